@@ -1,0 +1,169 @@
+Implementation plan
+===================
+
+The remote request executor (RRE) of the memory-pooling expander takes memory requests from eight host ports, translates and checks each one against its host's table, and issues it on one of four address-interleaved channel ports. Completions come back from the channels and leave on the host port in request order. The block is built in ASAP7 at 1.0 GHz as eight identical hardened partitions (``rre_host``, instances ``u_host0`` to ``u_host7``) and a top (``rre_top``) that holds the channel arbiters, the crossbars and the APB register block. The ports, registers and rules seen from outside are in the interface specification (doc/interface.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Contents
+   * - ``rre_host`` (each of 8)
+     - 1 ``fakeram_256x64``, 12 ``fakeregfile_64x64``
+     - decoder, translation, header buffer, write-data buffer, four lanes, reorder buffer, completion output
+   * - ``rre_top``
+     - none of its own
+     - four arbiters, request and completion trees, configuration registers, APB block, reset synchronizers
+   * - block
+     - 104
+     - 
+
+Memories
+--------
+
+``fakeram_256x64`` is a single-port 256 x 64 SRAM (16.72 x 42.0 um, signal pins on the west edge in M4). ``fakeregfile_64x64`` is a 1R1W 64 x 64 register file with separate read and write clocks (8.36 x 28.0 um, pins on the west edge in M4) and a bit write mask. Both clocks of every register file are tied to ``clk``. Both macros have a typical-only Liberty view in which the read access is 218 ps, so their timing at the slow corner is an estimate and carries a 10% derate.
+
+Each partition's line buffers were planned on the two-clock 128 x 64 register file, which the memory release withdraws. They are rebanked on the 64 x 64 register file with capacity, ports and cycle latency unchanged. The write-data buffer is four 64 x 64 (two wide for a 128-bit beat, two deep), and the reorder buffer is eight (two wide, four deep, with the bank equal to the beat index and the row equal to the entry). The build's set-up step drops ``fakeregfile_128x64`` from the kit's macro list, and a check fails when that name appears in any netlist, DEF or GDS.
+
+The shipped Verilog model of the register file does not match its LEF and Liberty pins, so the project uses its own simulation models of both macros (rtl/models). The SRAMs sit behind wrappers in rtl/lib, as do the clock gate and the synchronizer.
+
+``ROB_ENTRIES`` is 64. The reorder buffer's eight 64 x 64 macros hold exactly 64 lines and the macro count of 104 fixes them, so this build takes 48 to 64 entries and elaboration fails outside that range.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10.0 ns
+     - every partition and the top's datapath
+   * - ``apb_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - APB bus interface, asynchronous to ``clk``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. In mode ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Clock gates are the kit's ICG cell behind a wrapper, with the test enable tied to ``scan_en``.
+
+Every crossing between ``apb_clk`` and ``clk`` goes through a two-flop synchronizer and a four-phase request/acknowledge handshake whose data is held stable. The other crossings are the two reset inputs. ``rst_n`` and ``apb_rst_n`` each pass a two-flop synchronizer on their own clock and then act as synchronous resets, because the ASAP7 scan flops have no asynchronous reset. The core reset is stretched by 64 ``clk`` cycles, which is more than six ``apb_clk`` periods, so the APB side always sees it and drops a request that the core may have lost. It then reaches each partition through one register in the top and one in the partition.
+
+Every configuration register (weights, host enables, table index and data) lives in the core domain, so there is one copy of each and a core reset sets them all. The APB block holds only the bus interface, ``STATUS`` and its side of the handshake.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - decoder
+     - two-entry input skid buffer, framing by op and ``last``, header parse, lane select from address bits 7 to 6
+   * - translation
+     - 256-entry table in the ``fakeram_256x64``; table writes and reads from the configuration port take priority and delay one lookup
+   * - header buffer
+     - 32 entries in flops shared by four lanes, a free list, a linked list per lane with head and tail pointers, a credit counter per lane, payload and control parity per entry
+   * - write-data buffer
+     - 32 lines in four ``fakeregfile_64x64``, line index equal to the header entry index
+   * - lane (four)
+     - one staged packet (header and up to four beats in flops), packet-ready level and write bit to the top, grant from it, lane output register
+   * - reorder buffer
+     - ``ROB_ENTRIES`` lines in eight ``fakeregfile_64x64``, a status word per entry, an 8-beat completion queue per lane, a bank scheduler, in-order release
+   * - completion output
+     - two-entry output skid buffer, so ``host_cpl_ready`` only loads registers
+
+The header buffer is a shared buffer with a linked list per lane, as in the dynamic virtual-channel buffer of the reference paper (Design and Implementation of Dynamic Reliable Virtual Channel for Network-on-Chip, Section 4), with a parity bit per field group in place of its redundant copies. A lane may hold at most 16 of the 32 entries, so one lane that waits on a busy channel cannot take the whole buffer from the other three.
+
+Completion beats can arrive on all four lanes in one cycle, and each reorder bank takes one write per cycle. Each lane therefore has an 8-beat queue, and the bank scheduler writes any queued beat whose bank is free, the reorder head's beat first. The top sends a beat to a lane only while it holds a credit for that lane, so a queue never overflows and a long bank conflict stalls the channel's completion queue instead of losing data.
+
+Top
+---
+
+Each channel has a weighted round-robin arbiter over the eight hosts, placed in the spine below its channel's pins. It grants one whole packet in one cycle, holds its choice until the packet's beats fit in the channel's credits, and issues the next grant when the previous packet's last beat is scheduled, so the channel carries back-to-back packets. The packet-ready level and the grant each cross the spine in one cycle.
+
+The request crossbar is a registered three-level tree per channel. The column stage joins the two partitions of a column where their pins meet across the spine, the side stage merges the columns on each side of the channel's port, and the channel output register is the last stage. At most one request bus and one completion bus of each channel cross any vertical cut of the spine. Every host has the same number of registers to the port, so the arbiter knows when each granted packet arrives. The completion crossbar is a registered broadcast tree per channel that decodes ``ch<c>_cpl_host`` into one valid per partition and sends a beat only while it holds that partition lane's credit.
+
+Latency
+-------
+
+.. list-table:: Request, last host beat to first channel beat, idle lane and channel
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Level
+   * - 1
+     - host input (skid buffer)
+     - partition
+   * - 2
+     - table read (SRAM output)
+     - partition
+   * - 3
+     - header write
+     - partition
+   * - 4
+     - lane stage
+     - partition
+   * - 5
+     - grant
+     - top
+   * - 6
+     - lane output
+     - partition
+   * - 7
+     - column stage
+     - top
+   * - 8
+     - side stage
+     - top
+   * - 9
+     - channel output
+     - top
+
+The request path has 9 registers against the limit of 10, so one spare cycle remains. A write's data beats are written into the write-data buffer as they arrive, and the lane stage fetches the line two beats a cycle, so the count from a write's last beat is the same.
+
+.. list-table:: Completion, channel beat for the reorder head to host port
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Level
+   * - 1
+     - channel input
+     - top
+   * - 2
+     - broadcast stage
+     - top
+   * - 3
+     - lane input (head of the lane queue)
+     - partition
+   * - 4
+     - reorder write (macro)
+     - partition
+   * - 5
+     - reorder read (macro output)
+     - partition
+   * - 6
+     - read data, after the four-to-one bank mux
+     - partition
+   * - 7
+     - host output (head of the output skid buffer)
+     - partition
+
+The completion path has exactly 7 registers against the limit of 7, so there is no stage to add. Cycle 6 carries the 218 ps access, the four-to-one bank mux over a column of eight macros and its wire, which is why the reorder banks stand next to the completion output in the floorplan.
+
+Throughput
+----------
+
+With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 64 entries at one line per eight cycles last 512 cycles. The sustained workload's memory round trip of 448 cycles leaves 64 cycles for the 16 cycles of the two pipelines, the four completion beats, arbitration waits and margin.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. Two small Murphi models check the lane, credit and reorder protocol (doc/models.rst). The self-checking testbench at the top's ports is written from the specification by an engineer who did not write the RTL (doc/verification.rst). Its sustained workload measures the line rate and gives the activity for power.
