@@ -1,0 +1,171 @@
+module rre_top_arbiter
+  import rre_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [HOSTS-1:0]      pending,
+  input  logic [HOSTS-1:0]      write,
+  input  logic [HOSTS-1:0][3:0] weight,
+  input  logic                  credit_return,
+  output logic [HOSTS-1:0]      grant
+);
+
+  localparam int CREDIT_BITS = $clog2(CH_REQ_CREDITS + 1);
+
+  logic                   credit_return_q;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [HOSTS-1:0]       grant_q;
+  logic [HOSTS-1:0]       grant_write_q;
+  logic [HOSTS-1:0]       grant_old_q;
+  logic [1:0]             write_tail;
+  logic                   hold_valid;
+  logic [HOSTS-1:0]       hold_q;
+  logic [HOSTS-1:0]       current;
+  logic [3:0]             grant_count;
+  logic [3:0]             turn_weight;
+
+  // the counter takes a grant off one cycle late, so a read granted in the previous cycle
+  // is taken off here first
+  logic read_in_flight;
+  logic write_in_flight;
+  logic read_fits;
+  logic write_fits;
+  logic [HOSTS-1:0] fits;
+
+  assign read_in_flight = |(grant_q & ~grant_write_q);
+  assign write_in_flight = |grant_write_q;
+  assign read_fits = read_in_flight ? (credits >= CREDIT_BITS'(2)) : (credits >= CREDIT_BITS'(1));
+  assign write_fits = read_in_flight ? (credits >= CREDIT_BITS'(5)) : (credits >= CREDIT_BITS'(4));
+  assign fits = (write & {HOSTS{write_fits}}) | (~write & {HOSTS{read_fits}});
+
+  // a write keeps the channel for three more cycles
+  logic busy;
+
+  assign busy = write_in_flight || (write_tail != 2'd0);
+
+  // round-robin pick
+  // the masks depend on the pointer register alone and settle while the pending levels
+  // cross the spine, which leaves a few gate levels from pending to the grant register
+  logic [HOSTS-1:0][HOSTS-1:0] ahead;
+  logic [HOSTS-1:0]            eligible;
+  logic [HOSTS-1:0]            rotate_pick;
+  logic [3:0]                  pick_weight;
+  logic                        weight_left;
+  logic                        keep;
+  logic [HOSTS-1:0]            pick;
+  logic                        decide;
+
+  // ahead[i][j]: host j comes after the current host and before host i in the rotation,
+  // which ends with the current host
+  function automatic int distance(input int from, input int to);
+    return (to - from + HOSTS - 1) % HOSTS + 1;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < HOSTS; i++) begin
+      for (int j = 0; j < HOSTS; j++) begin
+        ahead[i][j] = 1'b0;
+        for (int p = 0; p < HOSTS; p++) begin
+          if (distance(p, j) < distance(p, i)) begin
+            ahead[i][j] |= current[p];
+          end
+        end
+      end
+    end
+  end
+
+  // a weight is taken when its host's turn starts, so a change acts from the next turn
+  always_comb begin
+    pick_weight = '0;
+    for (int h = 0; h < HOSTS; h++) begin
+      pick_weight |= weight[h] & {4{pick[h]}};
+    end
+  end
+
+  // the masked lanes were granted in the last two cycles and their pending level is stale
+  assign eligible = pending & ~grant_q & ~grant_old_q;
+
+  for (genvar i = 0; i < HOSTS; i++) begin : gen_rotate
+    assign rotate_pick[i] = eligible[i] && !(|(eligible & ahead[i]));
+  end
+
+  // the current host keeps the pointer while it has weight left and an eligible packet
+  assign weight_left = grant_count < turn_weight;
+  assign keep = weight_left && |(eligible & current);
+  assign pick = keep ? current : rotate_pick;
+  assign decide = !hold_valid && !busy && |eligible;
+
+  // grant now, or hold the winner until its beats fit
+  logic [HOSTS-1:0] grant_next;
+  logic             hold_next;
+
+  always_comb begin
+    if (hold_valid) begin
+      grant_next = hold_q & pending & fits;
+      hold_next = |(hold_q & pending & ~fits);
+    end else if (busy) begin
+      grant_next = '0;
+      hold_next = 1'b0;
+    end else begin
+      grant_next = pick & fits;
+      hold_next = |(pick & ~fits);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_valid) begin
+      hold_q <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= 1'b0;
+      credits <= CREDIT_BITS'(CH_REQ_CREDITS);
+      grant_q <= '0;
+      grant_write_q <= '0;
+      grant_old_q <= '0;
+      write_tail <= 2'd0;
+      hold_valid <= 1'b0;
+      // host 0 is first after reset
+      current <= HOSTS'(1) << (HOSTS - 1);
+      grant_count <= 4'd1;
+      turn_weight <= 4'd0;
+    end else begin
+      credit_return_q <= credit_return;
+      grant_q <= grant_next;
+      grant_write_q <= grant_next & write;
+      grant_old_q <= grant_q;
+      hold_valid <= hold_next;
+
+      // credits
+      if (write_in_flight) begin
+        credits <= credits - CREDIT_BITS'(BEATS_PER_LINE) + CREDIT_BITS'(credit_return_q);
+      end else if (read_in_flight) begin
+        credits <= credits - CREDIT_BITS'(1) + CREDIT_BITS'(credit_return_q);
+      end else begin
+        credits <= credits + CREDIT_BITS'(credit_return_q);
+      end
+
+      if (write_in_flight) begin
+        write_tail <= 2'd2;
+      end else if (write_tail != 2'd0) begin
+        write_tail <= write_tail - 2'd1;
+      end
+
+      // weight count
+      if (decide) begin
+        if (keep) begin
+          grant_count <= grant_count + 4'd1;
+        end else begin
+          current <= pick;
+          grant_count <= 4'd1;
+          turn_weight <= pick_weight;
+        end
+      end
+    end
+  end
+
+  assign grant = grant_q;
+
+endmodule
