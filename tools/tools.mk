@@ -1,0 +1,25 @@
+THREADS := 8
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT := medium
+SYNTH_RUN = $(SYNTH) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT)
+
+# cells that synthesis must not use: the platform's small cells, flops without a scan twin
+# (the swap after the floorplan needs one), scan flops themselves and clock gates beyond the
+# instantiated one
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# place and route
+PNR := laypnr
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_RUN = $(EQUIV) --config
