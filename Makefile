@@ -1,0 +1,102 @@
+include tools/tools.mk
+include flow/config.mk
+-include model/model.mk
+
+SHELL := /bin/bash
+BUILD := build
+PLATFORM := $(PLATFORM_DIR)/macros.txt
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS THREADS
+export SIGNOFF_MODE := func
+
+.DEFAULT_GOAL := place-host
+.PHONY: FORCE setup
+
+# A stamp holds the hash of its inputs' content and of the settings text, and is rewritten only
+# when that hash changes, so a stage reruns for an edit and never for a touch or a fresh checkout.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a step with its log; on failure show the end of the log
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "$(notdir $(basename $(2)))"
+	@set -o pipefail; ( $(1) ) > $(2) 2>&1 || { tail -40 $(2); echo "failed, see $(2)"; exit 1; }
+endef
+
+# platform
+$(BUILD)/platform/stamps/platform.sha: FORCE
+	$(call stamp,flow/setup_platform.tcl,$(KIT_PLATFORM))
+
+$(PLATFORM): $(BUILD)/platform/stamps/platform.sha
+	tclsh flow/setup_platform.tcl $(KIT_PLATFORM) $(PLATFORM_DIR)
+
+setup: $(PLATFORM)
+
+# synthesis of one level: $(1) level, $(2) top module, $(3) RTL, $(4) SDC, $(5) black boxes, $(6) their views
+define synthesis
+$(BUILD)/$(1)/stamps/synth.sha: FORCE | $(PLATFORM)
+	$$(call stamp,$(3) $(4) $(SYNTH_SCRIPT) $(PLATFORM) $(wildcard $(6)),$$(SYNTH_RUN) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT) $(5))
+
+$(BUILD)/$(1)/synth/$(2).v: $(BUILD)/$(1)/stamps/synth.sha
+	@mkdir -p $$(@D)
+	$$(call logged,SYNTH_TOP=$(2) SYNTH_OUT=$$(@D) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+		SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$(MACRO_LIBS)" SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS)" \
+		SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_EFFORT=$$(SYNTH_EFFORT) \
+		SYNTH_BLACKBOXES="$(5)" SYNTH_BLACKBOX_LIBS="$(6)" $$(SYNTH_RUN),$(BUILD)/$(1)/logs/synth.log)
+	@cat $$(@D)/vt.txt
+
+synth-$(1): $(BUILD)/$(1)/synth/$(2).v
+.PHONY: synth-$(1)
+endef
+
+# one layout stage: $(1) level, $(2) stage, $(3) the stage before (a database or the netlist),
+# $(4) further inputs, $(5) settings passed in the environment
+define layout_stage
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE | $(PLATFORM) $(3)
+	$$(call stamp,flow/common.tcl flow/$(1)/$(2).tcl $(3) $(4) $(PLATFORM) $$(PNR_HOOKS),$$(PNR_RUN) $(5))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha
+	$$(call logged,$(5) STAGE_IN=$(3) STAGE_OUT=$$@ REPORTS=$(BUILD)/$(1)/reports \
+		$$(PNR_RUN) flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(2)-$(1)
+endef
+
+# partition rre_host
+HOST_NETLIST := $(BUILD)/host/synth/rre_host.v
+HOST_ENV := DESIGN_TOP=rre_host DESIGN_NETLIST=$(HOST_NETLIST) DESIGN_SDC=$(HOST_SDC) \
+	UTILIZATION=$(HOST_UTILIZATION) DIE_HEIGHT=$(HOST_DIE_HEIGHT) ROUTING_LAYERS=$(HOST_ROUTING_LAYERS) \
+	PIN_LAYERS="$(HOST_PIN_LAYERS)" MACRO_HALO="$(HOST_MACRO_HALO)" \
+	SCAN_CHAINS=$(HOST_SCAN_CHAINS) SCAN_CHAIN_LIMIT=$(HOST_SCAN_CHAIN_LIMIT)
+
+$(eval $(call synthesis,host,rre_host,$(HOST_RTL),$(HOST_SDC),,))
+$(eval $(call layout_stage,host,floorplan,$(HOST_NETLIST),$(HOST_SDC),$(HOST_ENV)))
+$(eval $(call layout_stage,host,scan,$(BUILD)/host/floorplan.odb,$(HOST_SDC),$(HOST_ENV)))
+$(eval $(call layout_stage,host,pdn,$(BUILD)/host/scan.odb,,$(HOST_ENV)))
+$(eval $(call layout_stage,host,gpl,$(BUILD)/host/pdn.odb,$(HOST_SDC),$(HOST_ENV)))
+$(eval $(call layout_stage,host,place,$(BUILD)/host/gpl.odb,$(HOST_SDC),$(HOST_ENV)))
+
+HOST_PLACED_DEF := $(BUILD)/host/place.def
+$(HOST_PLACED_DEF): $(BUILD)/host/place.odb
+
+.PHONY: early-host check-floorplan-host picture-host check-withdrawn-host
+
+early-host: $(HOST_PLACED_DEF)
+	signoff run -j $(THREADS) signoff/rre_host.toml --early $(HOST_PLACED_DEF) --out $(BUILD)/host/early
+
+check-floorplan-host: $(HOST_PLACED_DEF)
+	$(HOST_ENV) DEF=$(HOST_PLACED_DEF) OUTLINE=$(BUILD)/host/reports/outline.tcl \
+		openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+
+check-withdrawn-host: $(HOST_PLACED_DEF)
+	tclsh scripts/check_withdrawn.tcl $(HOST_NETLIST) $(HOST_PLACED_DEF)
+
+picture-host: $(HOST_PLACED_DEF)
+	DEF=$(HOST_PLACED_DEF) IMAGE=$(BUILD)/host/place.png RESOLUTION=0.2 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl
+	convert $(BUILD)/host/place.png -resize 60% -colors 32 PNG8:doc/images/rre_host_placed.png

@@ -1,0 +1,24 @@
+source flow/common.tcl
+
+open_stage
+set_layers
+
+# timing-driven placement with the chains stitched
+set density 0.62
+global_placement -timing_driven -routability_driven -density $density -skip_io
+
+# repairs
+estimate_parasitics -placement
+repair_design {*}[tool_options repair_design]
+detailed_placement
+
+# Setup is repaired before the clock tree as well, because placement leaves small drivers on long
+# wires, which cost the placed design 170 to 190 ps.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+report_placed_timing placed_timing.txt
+close_stage
+write_def [file rootname [setting STAGE_OUT]].def

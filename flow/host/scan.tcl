@@ -1,0 +1,49 @@
+source flow/common.tcl
+
+open_stage
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Each plain flop becomes its scan twin under the same name, with the same clock, data and output
+# nets and its scan enable on scan_en. The kit's scan_replace stops on this platform, so the swap
+# is done on the database. Scan inputs stay open until the chains are stitched by location.
+set scan_enable [port_net $block scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+
+set plain {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFF|^DHL|^DLL} $master]} { lappend plain "[$inst getName] ($master)" }
+}
+if {[llength $plain]} {
+    error "flops without a scan twin: [lrange $plain 0 9]"
+}
+puts "scan: $swapped flops swapped"
+
+close_stage
