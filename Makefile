@@ -16,8 +16,8 @@ export SIGNOFF_MODE := func
 # when that hash changes, so a stage reruns for an edit and never for a touch or a fresh checkout.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # run a step with its log; on failure show the end of the log
