@@ -1,0 +1,92 @@
+source flow/top/stage.tcl
+
+open_top_stage
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails, M7 straps, and the M8 and M9 mesh over the whole die
+# The rails reach M7 by via stacks, with no M5 or M6 straps in between, so the spine's horizontal
+# layers are left to the crossbar wires.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -offset $strap_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch \
+    -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \
+    -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] -offset $mesh_offset
+
+# vias; the V6 and V8 arrays are spread to the deck's cut spacing
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 supply pins take vias from the M7 straps that cross them
+define_pdn_grid -name partitions -macro -cells rre_host -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# bump feed points for sign-off
+# Bumps lie on a square grid over the die less the notch, VDD and VSS in turn. Each bump feeds
+# every M9 strap of its net that runs under its pad, at the pad's centre.
+proc strap_boxes {net_name layer_name} {
+    set boxes {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+            lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+    }
+    return $boxes
+}
+
+set straps [dict create VDD [strap_boxes VDD M9] VSS [strap_boxes VSS M9]]
+set sources [dict create VDD {} VSS {}]
+set half [expr {$bump_size / 2.0}]
+set columns [expr {int(floor($die_width / $bump_pitch))}]
+set rows [expr {int(floor($die_height / $bump_pitch))}]
+set margin_x [expr {($die_width - $columns * $bump_pitch) / 2.0 + $bump_pitch / 2.0}]
+set margin_y [expr {($die_height - $rows * $bump_pitch) / 2.0 + $bump_pitch / 2.0}]
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$margin_x + $column * $bump_pitch}]
+        set y [expr {$margin_y + $row * $bump_pitch}]
+        if {$x + $half > $notch_x && $y + $half > $notch_y} continue
+        set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        set found 0
+        foreach box [dict get $straps $net] {
+            lassign $box x0 y0 x1 y1
+            if {$x1 > $x - $half && $x0 < $x + $half && $y0 <= $y && $y1 >= $y} {
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0}] $y]
+                incr found
+            }
+        }
+        if {!$found} {
+            error [format "bump at (%.1f, %.1f) finds no %s strap" $x $y $net]
+        }
+    }
+}
+set channel [open [report_file power_sources.toml] w]
+puts $channel "# bump feed points, written by flow/top/pdn.tcl (make pdn-top)"
+puts $channel "\[power\]"
+foreach net {VDD VSS} {
+    puts $channel "sources.$net = \["
+    foreach point [dict get $sources $net] {
+        puts $channel "    $point,"
+    }
+    puts $channel "\]"
+}
+close $channel
+puts [format "bumps at %.1f um: %d VDD and %d VSS feed points" $bump_pitch \
+    [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
+
+close_stage

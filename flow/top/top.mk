@@ -1,0 +1,41 @@
+# top rre_top, with the eight partitions as placed abstracts
+TOP_RTL := $(HOST_RTL) $(sort $(wildcard rtl/rre_top*.sv))
+TOP_SDC := constraints/rre_top.sdc
+TOP_NETLIST := $(BUILD)/top/synth/rre_top.v
+TOP_ROUTING_LAYERS := M1-M7
+
+# the partition's abstract, from the partition flow
+HOST_ABSTRACT_LEF ?= $(BUILD)/host/abstract/rre_host.lef
+HOST_ABSTRACT_LIB ?= $(BUILD)/host/abstract/rre_host_ss.lib
+
+TOP_SETTINGS := flow/top/stage.tcl flow/top/settings.tcl flow/top/pins.tcl
+TOP_ENV := DESIGN_TOP=rre_top DESIGN_NETLIST=$(TOP_NETLIST) DESIGN_SDC=$(TOP_SDC) \
+	HOST_LEF=$(HOST_ABSTRACT_LEF) HOST_LIB=$(HOST_ABSTRACT_LIB) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
+	DONT_USE="$(SYNTH_DONT_USE)"
+
+$(TOP_NETLIST): export SYNTH_RESETS := rst_n apb_rst_n
+$(eval $(call synthesis,top,rre_top,$(TOP_RTL),$(TOP_SDC),rre_host,$(HOST_ABSTRACT_LIB)))
+$(eval $(call layout_stage,top,floorplan,$(TOP_NETLIST),$(TOP_SDC) $(TOP_SETTINGS) $(HOST_ABSTRACT_LEF),$(TOP_ENV)))
+$(eval $(call layout_stage,top,pdn,$(BUILD)/top/floorplan.odb,$(TOP_SETTINGS) $(HOST_ABSTRACT_LEF),$(TOP_ENV)))
+$(eval $(call layout_stage,top,place,$(BUILD)/top/pdn.odb,$(TOP_SDC) $(TOP_SETTINGS) $(HOST_ABSTRACT_LIB),$(TOP_ENV)))
+$(eval $(call layout_stage,top,groute,$(BUILD)/top/place.odb,$(TOP_SETTINGS),$(TOP_ENV)))
+
+TOP_PLACED_DEF := $(BUILD)/top/place.def
+TOP_ROUTED_DEF := $(BUILD)/top/groute.def
+$(TOP_PLACED_DEF): $(BUILD)/top/place.odb
+$(TOP_ROUTED_DEF): $(BUILD)/top/groute.odb
+
+.PHONY: early-top picture-top power-sources-top
+
+early-top: $(TOP_PLACED_DEF)
+	signoff run signoff/rre_top.toml --early $(TOP_PLACED_DEF) --out $(BUILD)/top/early
+
+# the bump feed points that sign-off reads, from the grid that the pdn stage built
+power-sources-top: $(BUILD)/top/pdn.odb
+	cp $(BUILD)/top/reports/power_sources.toml signoff/rre_top.sources.toml
+
+# drawn at 0.25 um a pixel, where the spine's cells still show, then scaled down
+picture-top: $(TOP_ROUTED_DEF)
+	DEF=$(TOP_ROUTED_DEF) HOST_LEF=$(HOST_ABSTRACT_LEF) IMAGE=$(BUILD)/top/reports/rre_top_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/top/picture.tcl
+	convert $(BUILD)/top/reports/rre_top_placed.png -resize 1600x doc/images/rre_top_placed.png
