@@ -311,7 +311,9 @@ The memory partner preloads ``CH_CPL_CREDITS`` (8) completion credits per channe
 Arbitration
 -----------
 
-Each channel has a weighted round-robin arbiter over the eight hosts. Each host has one 4-bit weight, used by all four channels. The current host may take up to its weight of consecutive packets while it has one pending, and the turn then passes to the next host in order that has a packet pending. A weight of 0 acts as 1. The arbiter chooses the winner among the pending packets without looking at credits, and then holds that choice until the packet's beats fit in the credits, so a stream of reads cannot starve a four-beat write.
+Each channel has an interleaved weighted round-robin arbiter over the eight hosts. Each host has one 4-bit weight, used by all four channels, and a weight of 0 acts as 1. In a round each host may take up to its weight of packets, and the hosts with weight left take turns in host order, starting after the host granted last. A round ends when no host with a pending packet has weight left. A lane cannot restage a packet in the two cycles after its grant, so the weights share a channel among hosts whose lanes stay busy, for reads and writes alike.
+
+The arbiter chooses the winner among the pending packets without looking at credits, and then holds that choice until the packet's beats fit in the credits, so a stream of reads cannot starve a four-beat write.
 
 Ordering and collisions
 -----------------------
@@ -330,7 +332,7 @@ Ordering and collisions
    * - a table write and a lookup of the same entry
      - a request whose header beat is taken after the APB transfer that writes ``TBL_DATA_HI`` has completed is translated with the new entry; an earlier one may see either entry
    * - a weight change during traffic
-     - takes effect from the next turn of the round robin; no packet is lost or repeated
+     - takes effect in the current round, so a host that has already taken its new weight waits for the next round; no packet is lost or repeated
    * - a host disabled with requests in flight
      - a request whose header beat is taken after the APB transfer that clears the enable has completed completes with status 1; requests translated before it complete normally; requests in between may see either
    * - a host enabled

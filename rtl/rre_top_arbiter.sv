@@ -21,8 +21,7 @@ module rre_top_arbiter
   logic                   hold_valid;
   logic [HOSTS-1:0]       hold_q;
   logic [HOSTS-1:0]       current;
-  logic [3:0]             grant_count;
-  logic [3:0]             turn_weight;
+  logic [HOSTS-1:0][3:0]  used;
 
   // the counter takes a grant off one cycle late, so a read granted in the previous cycle
   // is taken off here first
@@ -43,15 +42,16 @@ module rre_top_arbiter
 
   assign busy = write_in_flight || (write_tail != 2'd0);
 
-  // round-robin pick
-  // the masks depend on the pointer register alone and settle while the pending levels
-  // cross the spine, which leaves a few gate levels from pending to the grant register
+  // interleaved weighted round robin
+  // a round gives each host up to its weight of grants, and the hosts take turns within it;
+  // the masks depend on registers alone and settle while the pending levels cross the spine
   logic [HOSTS-1:0][HOSTS-1:0] ahead;
   logic [HOSTS-1:0]            eligible;
-  logic [HOSTS-1:0]            rotate_pick;
-  logic [3:0]                  pick_weight;
-  logic                        weight_left;
-  logic                        keep;
+  logic [HOSTS-1:0]            quota_left;
+  logic [HOSTS-1:0]            in_round;
+  logic [HOSTS-1:0]            pick_in_round;
+  logic [HOSTS-1:0]            pick_new_round;
+  logic                        round_open;
   logic [HOSTS-1:0]            pick;
   logic                        decide;
 
@@ -74,25 +74,23 @@ module rre_top_arbiter
     end
   end
 
-  // a weight is taken when its host's turn starts, so a change acts from the next turn
-  always_comb begin
-    pick_weight = '0;
-    for (int h = 0; h < HOSTS; h++) begin
-      pick_weight |= weight[h] & {4{pick[h]}};
-    end
+  // a weight of 0 acts as 1
+  for (genvar h = 0; h < HOSTS; h++) begin : gen_quota
+    assign quota_left[h] = (used[h] == 4'd0) || (used[h] < weight[h]);
   end
 
   // the masked lanes were granted in the last two cycles and their pending level is stale
   assign eligible = pending & ~grant_q & ~grant_old_q;
+  assign in_round = eligible & quota_left;
 
   for (genvar i = 0; i < HOSTS; i++) begin : gen_rotate
-    assign rotate_pick[i] = eligible[i] && !(|(eligible & ahead[i]));
+    assign pick_in_round[i] = in_round[i] && !(|(in_round & ahead[i]));
+    assign pick_new_round[i] = eligible[i] && !(|(eligible & ahead[i]));
   end
 
-  // the current host keeps the pointer while it has weight left and an eligible packet
-  assign weight_left = grant_count < turn_weight;
-  assign keep = weight_left && |(eligible & current);
-  assign pick = keep ? current : rotate_pick;
+  // when no eligible host has weight left, a new round starts
+  assign round_open = |in_round;
+  assign pick = round_open ? pick_in_round : pick_new_round;
   assign decide = !hold_valid && !busy && |eligible;
 
   // grant now, or hold the winner until its beats fit
@@ -129,8 +127,7 @@ module rre_top_arbiter
       hold_valid <= 1'b0;
       // host 0 is first after reset
       current <= HOSTS'(1) << (HOSTS - 1);
-      grant_count <= 4'd1;
-      turn_weight <= 4'd0;
+      used <= '0;
     end else begin
       credit_return_q <= credit_return;
       grant_q <= grant_next;
@@ -154,13 +151,15 @@ module rre_top_arbiter
       end
 
       // weight count
+      // the count follows the pick, and a held winner is granted later without a new pick
       if (decide) begin
-        if (keep) begin
-          grant_count <= grant_count + 4'd1;
-        end else begin
-          current <= pick;
-          grant_count <= 4'd1;
-          turn_weight <= pick_weight;
+        current <= pick;
+        for (int h = 0; h < HOSTS; h++) begin
+          if (pick[h]) begin
+            used[h] <= round_open ? used[h] + 4'd1 : 4'd1;
+          end else if (!round_open) begin
+            used[h] <= 4'd0;
+          end
         end
       end
     end
