@@ -14,7 +14,7 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan enable: held at 1 in shift and at 0 in func, so each mode times only its own path through the scan flops
+# scan_en is 1 in shift and 0 in func, so each mode times only its own path through the scan flops
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # drive and load
@@ -34,7 +34,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# host ports: the top wires them straight to its own ports, so they keep the top's 400 ps
+# host ports keep the top's 400 ps, because the top wires them straight to its own ports
 set host_inputs [get_ports {host_req_valid host_req_data[*] host_req_tag[*] host_req_last host_cpl_ready}]
 set host_outputs [get_ports {host_req_ready host_cpl_valid host_cpl_data[*] host_cpl_tag[*] host_cpl_status[*] host_cpl_last}]
 set_input_delay {*}$outside -max 400 $host_inputs
@@ -42,9 +42,10 @@ set_input_delay {*}$outside -min 0 $host_inputs
 set_output_delay {*}$outside -max 400 $host_outputs
 set_output_delay {*}$outside -min 0 $host_outputs
 
-# spine ports: a top register sits on the other side, and the top keeps 55% of the period for its
-# clock to output or setup, the spine wire and repeaters, the column mux or decode, and the skew
-# between the two levels' trees; the partition keeps the rest, less the uncertainty
+# The other ports face a register of the top across the spine. The top keeps 55% of the period
+# for that register's clock to output or setup, the spine wire and its repeaters, the column mux
+# or decode and the skew between the two levels' trees, and the partition keeps the rest less the
+# uncertainty.
 set spine [expr {0.55 * $period}]
 
 # lanes
