@@ -100,3 +100,6 @@ picture-host: $(HOST_PLACED_DEF)
 	DEF=$(HOST_PLACED_DEF) IMAGE=$(BUILD)/host/place.png RESOLUTION=0.2 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl
 	convert $(BUILD)/host/place.png -resize 60% -colors 32 PNG8:doc/images/rre_host_placed.png
+
+# top rre_top
+-include flow/top/top.mk
