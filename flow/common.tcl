@@ -79,3 +79,23 @@ proc microns {dbu} {
 proc master_area {master} {
     expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
+
+# every supply pin on a supply net of its kind, also those of cells that the repairs added
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    if {[llength $open]} { error "[llength $open] supply pins are open, such as [lrange $open 0 4]" }
+}
+
+# no port or endpoint without timing
+proc check_constraints {} {
+    check_setup -verbose > [report_file check_setup.txt]
+    if {![check_setup]} { error "the constraints leave ports or endpoints untimed, see [report_file check_setup.txt]" }
+}

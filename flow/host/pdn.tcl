@@ -33,5 +33,6 @@ add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies
 
 close_stage

@@ -17,7 +17,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# the stage fails on an illegal placement, an open supply pin or a gap in the constraints
 check_placement -verbose
+global_connect
+check_supplies
+check_constraints
 
 report_placed_timing placed_timing.txt
 close_stage
