@@ -99,3 +99,18 @@ proc check_constraints {} {
     check_setup -verbose > [report_file check_setup.txt]
     if {![check_setup]} { error "the constraints leave ports or endpoints untimed, see [report_file check_setup.txt]" }
 }
+
+# the specification allows at most 25% SLVT cells, and setup repair swaps thresholds
+proc check_slvt_share {} {
+    set count {L 0 R 0 SL 0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} { dict incr count $vt }
+    }
+    set total [tcl::mathop::+ {*}[dict values $count]]
+    set share [expr {100.0 * [dict get $count SL] / $total}]
+    set channel [open [report_file vt.txt] w]
+    puts $channel [format "cells %d  LVT %d  RVT %d  SLVT %d (%.1f%%)" $total \
+        [dict get $count L] [dict get $count R] [dict get $count SL] $share]
+    close $channel
+    if {$share > 25.0} { error [format "SLVT cells are %.1f%% of all cells" $share] }
+}

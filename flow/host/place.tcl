@@ -18,11 +18,13 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
-# the stage fails on an illegal placement, an open supply pin or a gap in the constraints
+# the stage fails on an illegal placement, an open supply pin, a gap in the constraints or too
+# many SLVT cells
 check_placement -verbose
 global_connect
 check_supplies
 check_constraints
+check_slvt_share
 
 report_placed_timing placed_timing.txt
 close_stage
