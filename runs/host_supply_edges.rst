@@ -16,17 +16,12 @@ stacks cannot stand under them, so that rail was fed only at its two ends:
 
     g_lane\[1\].u_lane.req_data\[75\]$_DFFE_PP_,VSS,M1,120.4470,95.0400,0.213831
 
-Every register file also had one VDD or VSS rail with no via to the M5 straps, on the edge that
-it shares with its stacked neighbour:
-
-::
-
-    [WARNING PSM-9101] Net VSS: 12 pin(s) of blocks have metal that no wire or via joins to a
-    source, most of all u_rob.g_bank\[0\].g_half\[0\].u_rf.u_macro/VSS (5.3 % of its area).
-
-The memory grid takes the keep-out of the floorplan (1 um in y) as its halo when none is given,
-and the neighbour's keep-out then removes the vias within 1 um of the shared edge (0.5 um with the
-halo of 0.5 um tried first).
+The drop analysis also found that each of the 12 register files had one VSS rail (one of its 19)
+with no via to the M5 straps. The vias from M4 to M5 in the DEF showed the missing rails at
+y = 27.744 and 28.096 um, the two beside the edge between the stacked macros of a column. The
+memory grid takes the keep-out of the floorplan (1 um in y) as its halo when none is given, and
+the neighbour's keep-out then removes the vias within 1 um of that edge (0.5 um with the halo of
+0.5 um tried first).
 
 Fix
 ---

@@ -59,7 +59,7 @@ puts [format "outline %.3f x %.3f um: cells %.1f um2, scan %.1f um2, macros %.1f
 # memories
 # Along the south edge, west to east: the four reorder banks, the two write-data columns and the
 # table. Each column holds the two halves of a 128-bit word, low half at the bottom. Columns
-# stand in pairs back to back (MY, then R0), so the pin edges of a pair face one shared logic
+# stand in pairs back to back (MY, then R0), so the pin edges of a pair face one common logic
 # channel, and the table's pins face the channel west of it. Channels narrower than about 14 um
 # would get no taps.
 proc macro_group {pattern} {

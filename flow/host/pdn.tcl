@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Each register file draws about 2.4 mA through its M4 rails. M5 straps at a third of the core
 # pitch over the columns hold its own drop to about 1.2 mV, against 3.3 mV at the core pitch.
 # The halo must be given and small: the default takes the keep-out of the floorplan, and a
-# stacked neighbour's keep-out then drops the vias to the rails along the shared edge.
+# stacked neighbour's keep-out then drops the vias to the rails along the edge between them.
 set memory_pitch [expr {$strap_pitch / 3}]
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram_256x64} \
     -halo {0.02 0.02 0.02 0.02}
