@@ -34,7 +34,7 @@ foreach dir [setting SYNTH_INCLUDES] { lappend options -include $dir }
 foreach module [setting SYNTH_BLACKBOXES] { lappend options -blackbox $module }
 read_rtl {*}$options [setting SYNTH_FILES]
 
-# the constraints source the sign-off helper from its own folder
+# the constraints source the sign-off procedures from their own folder
 read_sdc -read_dir [setting SIGNOFF_DIR /opt/signoff] [setting SYNTH_SDC]
 
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
