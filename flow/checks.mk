@@ -1,0 +1,14 @@
+# checks of the project's own, outside the sign-off command
+
+EQUIV_SCRIPT := tools/equiv.sh
+
+# netlist of the placed partition, scan chains included
+$(BUILD)/host/place.v: $(BUILD)/host/place.odb
+	$(call logged,STAGE_DB=$< NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl,$(BUILD)/host/logs/place_netlist.log)
+
+# the placed partition against its RTL, scan held off and its outputs left out
+equiv-host: $(BUILD)/host/place.v
+	$(EQUIV_SCRIPT) $(BUILD)/eq/host rre_host $< "$(SLOW_LIBS) $(MACRO_LIBS)" "$(HOST_MACROS)" \
+		scan_out "scan_en: 0" $(BUILD)/host/synth/stages $(HOST_RTL)
+
+.PHONY: equiv-host
