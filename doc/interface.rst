@@ -21,7 +21,7 @@ Sizes
      - 4
      - channel ports, and lanes in each partition
    * - ``ROB_ENTRIES``
-     - 64
+     - 48
      - reorder entries per host (legal 48 to 64)
    * - ``HDR_ENTRIES``
      - 32
@@ -455,7 +455,7 @@ Latency and throughput
 
 With all eight hosts busy, each host sustains one 64-byte line per eight cycles, which is the channels' full rate, for memory round trips of up to 8 x ``ROB_ENTRIES`` cycles per reorder entry.
 
-The testbench measures these figures on the sustained workload and the directed runs. Every host reads consecutive lines, all weights are equal, ``host<h>_cpl_ready`` stays 1, and the memory partner answers each request after a fixed round trip of 448 cycles, counted from the cycle in which it takes the request's last beat to its first completion beat. That round trip is 8 x ``ROB_ENTRIES`` less 64 cycles, and the 64 cycles cover both pipelines (9 and 7 cycles), the four completion beats, arbitration waits and a margin, so a reorder entry lives at most 8 x ``ROB_ENTRIES`` cycles.
+The testbench measures these figures on the sustained workload and the directed runs. Every host reads consecutive lines, all weights are equal, ``host<h>_cpl_ready`` stays 1, and the memory partner answers each request after a fixed round trip of 320 cycles, counted from the cycle in which it takes the request's last beat to its first completion beat. That round trip is 8 x ``ROB_ENTRIES`` less 64 cycles, and the 64 cycles cover both pipelines (9 and 7 cycles), the four completion beats, arbitration waits and a margin, so a reorder entry lives at most 8 x ``ROB_ENTRIES`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ Each partition's line buffers were planned on the two-clock 128 x 64 register fi
 
 The shipped Verilog model of the register file does not match its LEF and Liberty pins, so the project uses its own simulation models of both macros (rtl/models). The SRAMs sit behind wrappers in rtl/lib, as do the clock gate and the synchronizer.
 
-``ROB_ENTRIES`` is 64. The reorder buffer's eight 64 x 64 macros hold exactly 64 lines and the macro count of 104 fixes them, so this build takes 48 to 64 entries and elaboration fails outside that range.
+The reorder buffer's eight 64 x 64 macros hold at most 64 lines and the macro count of 104 fixes them, so this build takes 48 to 64 entries and elaboration fails outside that range. The first synthesis gave about 34,000 cells for a partition against the planned 22,000, and the per-entry state recovers too little of that to matter, so ``ROB_ENTRIES`` is set to 48, the value nearest the plan. The planned sizes are corrected under Size below, with the function kept as it is.
 
 Clocks, resets and modes
 ------------------------
@@ -161,7 +161,7 @@ The completion path has exactly 7 registers against the limit of 7, so there is 
 Throughput
 ----------
 
-With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 64 entries at one line per eight cycles last 512 cycles. The sustained workload's memory round trip of 448 cycles leaves 64 cycles for the 16 cycles of the two pipelines, the four completion beats, arbitration waits and margin.
+With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 48 entries at one line per eight cycles last 384 cycles. The sustained workload's memory round trip of 320 cycles leaves 64 cycles for the 16 cycles of the two pipelines, the four completion beats, arbitration waits and margin.
 
 Verification
 ------------

@@ -15,7 +15,7 @@ package rre_pkg;
   localparam int BEATS_PER_LINE = 4;
 
   // reorder buffer; the eight 64 x 64 banks hold at most 64 entries
-  localparam int ROB_ENTRIES = 64;
+  localparam int ROB_ENTRIES = 48;
   localparam int ROB_ENTRIES_MIN = 48;
   localparam int ROB_ENTRIES_MAX = 64;
 
