@@ -2,7 +2,7 @@ include = ["signoff/rre_top.limits.toml", "signoff/rre_top.sources.toml"]
 design = "designs/rre_top.json"
 
 [vars]
-host_views = "build/host/abstract"
+host_views = "build/host/views"
 
 [files]
 synth = "build/top/synth/rre_top.v"
@@ -54,7 +54,7 @@ output_ns = [0.0, 4.0]
 name = "rre_host"
 lef = "$host_views/rre_host.lef"
 gds = "build/host/final.gds"
-lib = { slow = "$host_views/rre_host_ss.lib", typical = "$host_views/rre_host_tt.lib", fast = "$host_views/rre_host_ff.lib" }
+lib = { slow = "$host_views/rre_host_SS.lib", typical = "$host_views/rre_host_TT.lib", fast = "$host_views/rre_host_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

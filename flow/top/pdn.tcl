@@ -90,3 +90,4 @@ puts [format "bumps at %.1f um: %d VDD and %d VSS feed points" $bump_pitch \
     [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
 
 close_stage
+write_def [file rootname [setting STAGE_OUT]].def

@@ -25,7 +25,13 @@ TOP_ROUTED_DEF := $(BUILD)/top/groute.def
 $(TOP_PLACED_DEF): $(BUILD)/top/place.odb
 $(TOP_ROUTED_DEF): $(BUILD)/top/groute.odb
 
-.PHONY: early-top picture-top power-sources-top
+.PHONY: early-top picture-top power-sources-top ir-top
+
+# static drop of the grid before placement, with an estimated power for each partition
+TOP_HOST_POWER_MW ?= 55
+ir-top: $(BUILD)/top/pdn.odb
+	$(call logged,$(TOP_ENV) STAGE_IN=$(BUILD)/top/pdn.odb REPORTS=$(BUILD)/top/reports \
+		HOST_POWER_MW=$(TOP_HOST_POWER_MW) SUPPLY_V=0.7 $(PNR_RUN) flow/top/ir.tcl,$(BUILD)/top/logs/ir.log)
 
 early-top: $(TOP_PLACED_DEF)
 	signoff run signoff/rre_top.toml --early $(TOP_PLACED_DEF) --out $(BUILD)/top/early
