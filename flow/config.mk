@@ -21,7 +21,13 @@ MACRO_LIBS := $(foreach macro,$(HOST_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).l
 HOST_RTL := rtl/rre_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/rre_host*.sv))
 HOST_SDC := constraints/rre_host.sdc
 HOST_UTILIZATION := 0.52
-HOST_DIE_HEIGHT := 95.04
+# The height is set by the top, whose 3:1 die holds five partitions and four 12 um channels in
+# its south row, and two partition rows, a 70 um spine and 5 um edges in its height. With
+# W = 3 H, W = 5 w + 48 + 10, H = 2 h + 70 + 10 and w h = A, the placed outline of host-6
+# (A = 19,578 um2 at 52%) gives h = 113.5 um and w = 172.6 um, which leaves a spine of
+# 0.6 H - h - 5 = 65 um under the notch. The height is the nearest multiple of the 0.27 um row
+# (420 rows), and the width still follows from the utilization.
+HOST_DIE_HEIGHT := 113.40
 HOST_SCAN_CHAINS := 6
 HOST_SCAN_CHAIN_LIMIT := 2000
 HOST_ROUTING_LAYERS := M1-M6
