@@ -12,3 +12,13 @@ equiv-host: $(BUILD)/host/place.v
 		scan_out "scan_en: 0" $(BUILD)/host/synth/stages $(HOST_RTL)
 
 .PHONY: equiv-host
+
+# the top's constraints on its synthesized netlist, for a run that does not place the top
+early-top-synth: $(TOP_NETLIST)
+	signoff run -j $(THREADS) signoff/rre_top.toml --early $(TOP_NETLIST) --out $(BUILD)/top/early-synth
+
+# the checks of every landing
+test:
+	scripts/ci.sh
+
+.PHONY: early-top-synth test
