@@ -1,0 +1,165 @@
+Top-level testbench
+===================
+
+The testbench ``rre_tb`` drives ``rre_top`` at its ports only, as ``dut`` with no parameter override, and checks every completion, channel packet and APB answer against a reference model written from the interface specification (doc/interface.rst). It uses no DPI, writes no files and does not look inside the design. The only file it shares with the RTL is the size package, from which it takes ``ROB_ENTRIES``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``tb/rre_tb.sv``
+     - top module: clocks, the design, eight host agents, four memory partners, the APB agent and the watchdog
+   * - ``tb/rre_tb_pkg.sv``
+     - sizes, register map, packet types, the controls that runs set for the agents, the random generator, the contents of unwritten memory, and the request and table builders
+   * - ``tb/rre_ref_model.sv``
+     - reference model: tables, enables and weights as software set them, a memory image, expected completions per host in request order, expected channel packets per host and channel, and the figures
+   * - ``tb/rre_runs.sv``
+     - the runs, selected by ``+test=NAME`` and ``+seed=N``
+   * - ``tb/rre_host_agent.sv``
+     - host link partner: sends queued packets beat by beat, with optional idle cycles, holds ``host<h>_cpl_ready`` high, low or random, and hands every completion beat to the model
+   * - ``tb/rre_mem_model.sv``
+     - memory partner of one channel: a 16-beat request buffer, a memory image, completions after a programmed round trip
+   * - ``tb/rre_apb_agent.sv``
+     - APB3 master on ``apb_clk``, serving transfers in the order the runs post them, back to back while more are waiting
+
+The clock period comes from ``+period_ns`` (1 ns in every run); ``apb_clk`` runs at 10 ns with its edges away from those of ``clk``. Cycle numbers are ``clk`` rising edges, counted the same way at every port, so a latency is the difference of the edges at which the two ports take their beats. Every agent is a clocked process with nonblocking drives, like the design's own flops. A run drives the resets between clock edges and never at one.
+
+Reference model
+---------------
+
+The model takes a host packet when its last beat (by op length) is taken at the host port. It checks the framing, the host enable and the entry's valid and permission bits, and either expects one access error beat (status 1, data 0) or translates the address and expects the packet on channel ``address[7:6]``. A read's expected data comes from the model's memory image at that moment, which holds the lines that the host's earlier writes left, or the fill pattern of a line never written. The memory partner keeps its own image with the same fill pattern, so a mismatch shows data lost, stale or misrouted in either direction.
+
+Every channel packet must match a packet that its host had taken and not yet sent, with the same op and pool address, and a write must carry the host's four data beats. It is matched to the oldest such request, so two requests of one host to one line that swap places show as wrong data. The reorder entry in the packet must be below ``ROB_ENTRIES`` and must not be in use by another packet of that host for which the channel still owes completion beats. Every host completion beat is checked for tag, status, data, ``last`` and beat count against the oldest expected completion of that host, so completions out of request order, lost, repeated or never asked for all fail.
+
+Pool lines written by one host are never written by another. The tables give every host the same entries, and each host keeps to lines with its host number in line bits 18 to 16, except in a shared read-only segment. The order between hosts on one address is free, so this keeps every expected value exact.
+
+A core reset clears the model's expected traffic, disables every host and sets the weights to 1. The tables and the memory image stay, except that a line with a write still in flight is marked unknown until it is written again. While an APB write of ``HOST_ENABLE`` is in progress, a read of a host whose bit changes may complete either way, as the specification allows.
+
+Checks at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Checks
+   * - host request
+     - ``host<h>_req_ready`` is 0 from 8 cycles after ``rst_n`` falls until 64 cycles after it rises, and never unknown afterwards
+   * - host completion
+     - as above; a beat waiting for ``host<h>_cpl_ready`` keeps ``valid`` and every field
+   * - channel request
+     - a beat only with a credit (16 preloaded at reset, one more for each credit pulse of a beat taken after reset); a read is one beat with ``last`` and data 0; a write is four beats on consecutive cycles with ``last`` on the fourth; ``op``, ``addr``, ``host`` and ``entry`` constant over a packet; address bits 5 to 0 zero and bits 7 to 6 equal to the channel
+   * - channel request, arbitration
+     - no host takes more packets in a row than its weight (0 counts as 1) while another host's packet has waited at least 24 cycles, judged at the grant of the previous packet; the channel is never idle while credits have stayed at 12 or more for 8 cycles and a packet has waited 24 cycles from a host that sent nothing on that channel for 16 cycles
+   * - channel completion
+     - no more than 8 completion credits returned, and all 8 back when idle
+   * - APB
+     - ``apb_prdata`` is 0 except in the cycle that completes a read; ``apb_pready`` is 0 during an APB reset; ``pslverr`` and read data of every transfer as the register map gives them; no transfer waits more than 400 cycles
+   * - end of run
+     - nothing outstanding, nothing left unsent, every partner idle with its 16 request and 8 completion credits back
+
+The bench treats an access refused during a core reset as answered at once when it takes no more wait cycles than a read of ``STATUS``, the APB block's own register. The design answers both after one wait cycle.
+
+Memory partner
+--------------
+
+The partner leaves reset with ``rst_n``, drops everything it holds and preloads the design's 16 request credits and its own 8 completion credits. It takes beats from its buffer at a programmed rate (every cycle, one every N cycles, random stalls, or paused) and returns one credit pulse for each beat taken, never for a beat received before the reset. It executes a packet when it takes the packet's last beat, in arrival order, and answers after the programmed round trip, counted from that cycle to the cycle the design takes the first completion beat. It sends one beat per cycle while it holds a completion credit, in order or interleaving the beats of up to four due requests. Completions can be held and released on all four channels in the same cycle. Accesses to pool segment 0xEE fail: every write answers with a non-zero status and is not stored, and a read fails on beat ``address[9:8]`` with data 0.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 83
+
+   * - Run
+     - What it does and checks
+   * - ``basic``
+     - One request at a time on every host and channel: a write, its read back, a read of the shared segment. Then streams of writes, reads of the same lines and reads of unwritten lines from all hosts, with ``cpl_ready`` always high and then random with idle request cycles. Requires reads and writes of every host on every channel.
+   * - ``random +seed=1``, ``random +seed=2``
+     - Random traffic from all hosts with random weights changed halfway, random ``cpl_ready``, idle request cycles, random round trips (4 to 96), random partner stalls and interleaved completions. One host also sends access faults and broken framing. Seed 2 is write-heavy with ``cpl_ready`` mostly low. Requires good completions and completion stalls on every host.
+   * - ``errors``
+     - Access errors (invalid entry, read and write permission, no permission), broken framing of four kinds, memory errors on reads and writes, all between good requests, and a disabled host. Then the host enabled, a host disabled and enabled under a stream of reads, and requests right after the table write that changes their entry (new mapping, entry made invalid, made read-only).
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, cutting a host write after its header and two data beats, with channel 0 holding unconsumed beats. Requests wait at two host ports from the first cycle after ``rst_n`` rises and complete with status 1. APB during the reset: ``STATUS`` reads 1, core registers refuse at once. Then register reset values, table contents kept, the host re-enabled and its read completing, a write on channel 0 sent within 16 cycles of being taken, and traffic on every host.
+   * - ``apb_reset``
+     - APB reset alone six times under traffic, cutting a ``WEIGHT`` write, a ``TBL_DATA_HI`` write or a ``TBL_READ_LO`` read at a different point each time, with a transfer waiting for the first cycle after ``apb_rst_n`` rises. A cut write reads back either value and the same value 200 cycles later; the hosts stay enabled and the traffic completes.
+   * - ``apb_tables``
+     - Every core register read and written during a core reset (refused at once, no effect), then one host's whole table written back to back (528 transfers), entries read back, the register map (read-only writes, unused addresses, unused bits, ``TBL_READ_HI`` after refused writes), and traffic over the new table.
+   * - ``short_reset``
+     - An 8-cycle core reset placed 0 to 47 ns (plus a fraction) into a ``TBL_DATA_HI`` write, six times. Success requires the new entry; ``pslverr`` allows the old or the new one. The neighbouring entry and host 0 entry 0 (``TBL_INDEX`` after reset) must be unchanged.
+   * - ``bursts``
+     - Requests of one host held at the partners and released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Requires the partners to run out of completion credits.
+   * - ``mix``
+     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then a credit probe on each channel: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then two hosts at weights 3 and 1 share a channel with writes.
+   * - ``fairness``
+     - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0.
+   * - ``workload``
+     - The sustained workload: every host reads 320 consecutive lines, weights 1, ``cpl_ready`` high, round trip 8 x ``ROB_ENTRIES`` - 64 cycles (320). Prints the line interval and the window for power.
+
+Each run starts from both resets at power-up, released apart, with an APB access in the first cycle after ``apb_rst_n`` rises, and programs only the table entries it uses. A run fails on its first check's message (``ERROR cycle N: ...``), ends with ``BENCH FAIL`` and ``$error``, or else prints ``BENCH PASS`` last. A watchdog ends a run that passes its cycle limit, and a run stops early after 12 errors (``+error_limit=N`` changes this, ``+verbose`` traces every request).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Figure
+     - Measured as
+     - Value
+   * - ``line_interval_cycles``
+     - workload: for each host, cycles from the completion of its 64th line to that of its 256th, over 192; the worst host
+     - 8.00
+   * - ``req_latency_cycles``
+     - largest over requests that met an idle lane and channel: when taken, no request of any host waited for that channel, the partner held all 16 credits, nothing went out on the channel for 8 cycles, the host had no request waiting for any channel and three reorder entries free; and no other packet went out on the channel before it
+     - 9
+   * - ``cpl_latency_cycles``
+     - largest over beats that arrive while their request is the host's oldest one (every earlier completion has left the port), with ``host<h>_cpl_ready`` high from the channel beat to the host beat
+     - 7
+
+A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL, on which the twelve runs take about 27 s together, the APB table run 8 s of it.
+
+Design review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Coverage in this testbench
+   * - R1
+     - ``bursts``: bursts released on all channels to one host and to all hosts, with and without interleaving and writes; every beat checked in order, nothing lost.
+   * - R2
+     - ``mix``: read and write mix at full load, line rate checked; the credit probe shows the request credits back at exactly 16 when idle.
+   * - R3
+     - ``core_reset``: a write cut after two data beats; every later channel packet must match a request taken after the reset, and the first request after reset is parsed as a header.
+   * - R4
+     - Not tested here (see below).
+   * - R5
+     - ``apb_tables``: a whole table back to back, every core register during core reset, readback.
+   * - R6
+     - ``core_reset``: requests taken from the first cycle the port accepts them complete with status 1 until the host is re-enabled, then complete; registers at their reset values.
+   * - R7 to R9
+     - Not in the testbench: elaboration, routing and area.
+   * - C1
+     - ``fairness``: the write must go out within 64 cycles of being taken: the 10-cycle request limit, one read credit for each of the 7 other hosts at 4 cycles a credit (28), 4 credits for the write itself (16), and 10 cycles for the credit pulse, arbitration and the two-cycle lane mask. An arbiter that skips a packet that does not fit the credits sends the write only after the remaining reads, several hundred cycles later. The run also requires reads still waiting when the write goes out.
+   * - C2
+     - ``fairness``, port-visible part only: a host holding its completion ready low with more requests than reorder entries must not stop the other hosts' traffic, and ``HOST_FATAL`` stays 0. The fatal stop itself needs a control parity error, which the ports cannot cause.
+   * - C3
+     - ``short_reset``: six 8-cycle resets at different phases of a table write; only the intended entry may change.
+   * - C4
+     - ``core_reset`` and every partner: the partner returns no credit for beats it held at reset, a beat beyond 16 plus returned credits fails, and a write must go out within 16 cycles after reset (the 10-cycle limit and 6 of margin) where a counter left at its pre-reset value would wait for ever.
+
+Not tested
+----------
+
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested here; the partition's own parity test covers them. Scan and the scan ports are not exercised, and ``scan_en`` stays 0. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed.

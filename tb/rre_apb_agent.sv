@@ -1,0 +1,106 @@
+module rre_apb_agent
+  import rre_tb_pkg::*;
+(
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [11:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  localparam int IDLE = 0;
+  localparam int SETUP = 1;
+  localparam int ACCESS = 2;
+
+  int phase = IDLE;
+  int waits = 0;
+  int reset_cycles = 0;
+  int max_wait = 400;
+
+  initial begin
+    phase = IDLE;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+  end
+
+  function automatic void start();
+    apb_command_t command;
+    command = apb_commands.pop_front();
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= command.write;
+    paddr <= command.addr;
+    pwdata <= command.write ? command.wdata : random32();
+    waits = 0;
+    phase = SETUP;
+  endfunction
+
+  function automatic void finish(logic [31:0] rdata, logic error, logic cut);
+    apb_results.push_back({rdata, error, cut, 32'(waits)});
+    apb_served++;
+    phase = IDLE;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+    paddr <= 12'(random32());
+    pwdata <= random32();
+  endfunction
+
+  // transfers in the order posted, back to back while more are waiting; the bus master shares the
+  // APB reset and drops a transfer in progress
+  always @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      if (phase != IDLE)
+        finish('0, 1'b0, 1'b1);
+    end else begin
+      if (phase == SETUP) begin
+        penable <= 1'b1;
+        phase = ACCESS;
+      end else if (phase == ACCESS) begin
+        if (pready === 1'b1) begin
+          if (pslverr === 1'b1)
+            cover_apb_error++;
+          finish(prdata, pslverr, 1'b0);
+        end else begin
+          waits++;
+          cover_apb_wait++;
+          if (waits > max_wait) begin
+            fail($sformatf("apb: %s of %h has no pready after %0d cycles", pwrite ? "write" : "read", paddr, waits));
+            finish('0, 1'b1, 1'b0);
+          end
+        end
+      end
+      if (phase == IDLE && apb_commands.size() > 0)
+        start();
+    end
+  end
+
+  // a transfer waiting when the APB reset ends starts in the first cycle after it
+  always @(posedge apb_rst_n) begin
+    if (phase == IDLE && apb_commands.size() > 0)
+      start();
+  end
+
+  // prdata only in the cycle that completes a read, pready low in reset
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      reset_cycles++;
+      if (reset_cycles > 4 && pready !== 1'b0)
+        fail($sformatf("apb: pready is %b during APB reset", pready));
+    end else begin
+      reset_cycles = 0;
+      if (!(psel && penable && !pwrite && pready === 1'b1) && prdata !== 32'h0)
+        fail($sformatf("apb: prdata %h outside the cycle that completes a read (psel %b penable %b pwrite %b pready %b)",
+                       prdata, psel, penable, pwrite, pready));
+    end
+  end
+
+endmodule

@@ -1,0 +1,488 @@
+package rre_ref_pkg;
+
+  import rre_tb_pkg::*;
+
+  typedef struct packed {
+    logic [31:0]      seq;
+    logic [7:0]       tag;
+    logic             write;
+    logic [2:0]       beats;
+    logic [3:0][1:0]  status;
+    logic [3:0]       check_data;
+    line_t            data;
+    logic             normal;
+    logic             either;
+    logic             issued;
+    logic [1:0]       channel;
+    logic [33:0]      chaddr;
+    logic [6:0]       entry;
+    logic [63:0]      accept_cycle;
+    logic [3:0]       arrived;
+    logic [3:0][63:0] arrival;
+  } expect_t;
+
+  typedef struct packed {
+    logic [31:0] seq;
+    logic        write;
+    logic [33:0] chaddr;
+    line_t       data;
+    logic [63:0] accept_cycle;
+    logic        idle;
+    logic        either;
+    logic        entered;
+  } issue_t;
+
+  class rre_ref_model;
+
+    // configuration as software set it
+    logic [63:0] table_data [HOSTS][256];
+    bit table_known [HOSTS][256];
+    logic [7:0] host_enable;
+    logic [7:0] enable_uncertain;
+    logic [31:0] weight;
+    logic [31:0] weight_before;
+
+    // pool memory as the hosts wrote it
+    line_t image [logic [27:0]];
+    bit image_unknown [logic [27:0]];
+
+    // traffic in flight
+    expect_t completions [HOSTS][$];
+    issue_t issues [HOSTS][CHANNELS][$];
+    int beat_index [HOSTS];
+    int unsigned next_seq [HOSTS];
+    bit entry_busy [HOSTS][128];
+    int unsigned entry_seq [HOSTS][128];
+
+    // figures
+    longint ready_low_cycle [HOSTS];
+    int req_latency_max;
+    int req_latency_samples;
+    int cpl_latency_max;
+    int cpl_latency_samples;
+    longint last_issue_cycle [CHANNELS];
+    longint host_issue_cycle [HOSTS][CHANNELS];
+    int run_host [CHANNELS];
+    int run_length [CHANNELS];
+    int raw_run [CHANNELS];
+    int longest_run [CHANNELS][HOSTS];
+    longint line_done [HOSTS][$];
+    longint completed [HOSTS];
+    int issued [HOSTS];
+    int last_latency [HOSTS];
+
+    function new();
+      req_latency_max = -1;
+      cpl_latency_max = -1;
+      req_latency_samples = 0;
+      cpl_latency_samples = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int i = 0; i < 256; i++)
+          table_known[h][i] = 0;
+        next_seq[h] = 0;
+        completed[h] = 0;
+        issued[h] = 0;
+        last_latency[h] = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        raw_run[c] = 0;
+        for (int h = 0; h < HOSTS; h++)
+          longest_run[c][h] = 0;
+      end
+      core_reset();
+    endfunction
+
+    // core reset: traffic is lost, tables and memory stay
+    function void core_reset();
+      expect_t e;
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int i = 0; i < completions[h].size(); i++) begin
+          e = completions[h][i];
+          if (e.write && e.normal)
+            image_unknown[e.chaddr[33:6]] = 1;
+        end
+        completions[h].delete();
+        for (int c = 0; c < CHANNELS; c++) begin
+          issues[h][c].delete();
+          host_issue_cycle[h][c] = 0;
+        end
+        beat_index[h] = 0;
+        for (int i = 0; i < 128; i++)
+          entry_busy[h][i] = 0;
+        ready_low_cycle[h] = cycle;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        last_issue_cycle[c] = 0;
+        run_host[c] = -1;
+        run_length[c] = 0;
+      end
+      host_enable = 8'h00;
+      enable_uncertain = 8'h00;
+      weight = 32'h1111_1111;
+      weight_before = weight;
+    endfunction
+
+    function void table_write(int host, int index, logic [63:0] value);
+      table_data[host][index] = value;
+      table_known[host][index] = 1;
+    endfunction
+
+    function void set_weight(logic [31:0] value);
+      weight_before = weight;
+      weight = value;
+    endfunction
+
+    function int host_weight(logic [31:0] value, int host);
+      int w;
+      w = int'(value[4*host +: 4]);
+      return (w == 0) ? 1 : w;
+    endfunction
+
+    // no earlier request of the host waits for a channel, and reorder entries are free
+    function bit host_idle(int host);
+      for (int c = 0; c < CHANNELS; c++)
+        if (issues[host][c].size() != 0)
+          return 0;
+      return completions[host].size() < ROB_ENTRIES - 2;
+    endfunction
+
+    // reorder entries, header entries and the lane's header credits all had room when it was taken
+    function bit host_room(int host, int channel);
+      int waiting;
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        waiting += issues[host][c].size();
+      return completions[host].size() < ROB_ENTRIES - 2 && waiting < 30 && issues[host][channel].size() < 14;
+    endfunction
+
+    function bit channel_idle(int channel, longint now);
+      for (int g = 0; g < HOSTS; g++)
+        if (issues[g][channel].size() != 0)
+          return 0;
+      if (req_credits[channel] != CH_REQ_CREDITS)
+        return 0;
+      if (last_issue_cycle[channel] + 8 > now)
+        return 0;
+      return 1;
+    endfunction
+
+    // a packet taken whole at the host port, at the cycle of its last beat
+    function void host_request(int host, host_packet_t packet, longint now);
+      expect_t e;
+      issue_t r;
+      logic [63:0] entry;
+      logic [33:0] chaddr;
+      logic [27:0] line;
+      bit framing;
+      bit permitted;
+      bit enabled;
+      int index;
+      int channel;
+
+      e = '0;
+      e.seq = next_seq[host];
+      next_seq[host]++;
+      e.tag = packet.tag;
+      e.write = packet.write;
+      e.accept_cycle = now;
+      framing = packet.write ? (packet.last == 5'b10000) : packet.last[0];
+      index = int'(packet.addr[33:26]);
+      channel = int'(packet.addr[7:6]);
+      e.channel = 2'(channel);
+      entry = table_data[host][index];
+      enabled = host_enable[host] || enable_uncertain[host];
+      if (framing && enabled && !table_known[host][index])
+        fail($sformatf("bench: host %0d used table entry %0d before it was programmed", host, index));
+      permitted = framing && enabled && entry[10] && (packet.write ? entry[9] : entry[8]);
+      cover_op[host][channel][packet.write]++;
+
+      if (!permitted) begin
+        e.beats = 1;
+        e.status[0] = STATUS_ACCESS;
+        e.check_data = 4'b0001;
+        completions[host].push_back(e);
+        return;
+      end
+
+      chaddr = {entry[7:0], packet.addr[25:6], 6'b0};
+      line = chaddr[33:6];
+      e.normal = 1;
+      e.chaddr = chaddr;
+      e.either = enable_uncertain[host];
+      if (e.either && packet.write)
+        fail($sformatf("bench: host %0d wrote while its enable was changing", host));
+      r = '0;
+      r.seq = e.seq;
+      r.write = packet.write;
+      r.chaddr = chaddr;
+      r.data = packet.write ? packet.data : '0;
+      r.accept_cycle = now;
+      r.either = e.either;
+      r.idle = channel_idle(channel, now) && host_idle(host);
+      r.entered = host_room(host, channel);
+      issues[host][channel].push_back(r);
+
+      if (packet.write) begin
+        e.beats = 1;
+        e.check_data = 4'b0001;
+        if (memory_fails(chaddr, 0, 1)) begin
+          e.status[0] = STATUS_MEMORY;
+        end else begin
+          image[line] = packet.data;
+          if (image_unknown.exists(line))
+            image_unknown.delete(line);
+        end
+      end else begin
+        e.beats = 4;
+        for (int b = 0; b < 4; b++) begin
+          if (memory_fails(chaddr, b, 0)) begin
+            e.status[b] = STATUS_MEMORY;
+            e.check_data[b] = 1;
+          end else begin
+            // an if, not ?:, because one simulator reads the missing key first and then finds it
+            if (image.exists(line))
+              e.data[b] = image[line][b];
+            else
+              e.data[b] = fill_pattern(line, b);
+            e.check_data[b] = !image_unknown.exists(line);
+          end
+        end
+      end
+      if (verbose)
+        note($sformatf("host %0d request %0d tag %h %s %h to channel %0d at %h, first beat %h", host, e.seq, e.tag,
+                       packet.write ? "write" : "read", packet.addr, channel, chaddr, e.data[0]));
+      completions[host].push_back(e);
+    endfunction
+
+    // a whole packet seen on a channel, at the cycle of its first beat
+    function void channel_request(int channel, int host, int entry, bit write, logic [33:0] addr, line_t data, longint now);
+      issue_t r;
+      expect_t e;
+      int found;
+      int latency;
+
+      found = -1;
+      for (int i = 0; i < issues[host][channel].size(); i++) begin
+        if (issues[host][channel][i].chaddr == addr && issues[host][channel][i].write == write) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("channel %0d: %s of host %0d entry %0d at %h matches no request taken at the host port",
+                       channel, write ? "write" : "read", host, entry, addr));
+        return;
+      end
+      r = issues[host][channel][found];
+      issues[host][channel].delete(found);
+      if (verbose)
+        note($sformatf("channel %0d takes request %0d of host %0d as entry %0d", channel, r.seq, host, entry));
+      if (write && data != r.data)
+        fail($sformatf("channel %0d: write data of host %0d at %h differs from the host's", channel, host, addr));
+      if (entry >= ROB_ENTRIES) begin
+        fail($sformatf("channel %0d: host %0d entry %0d is beyond the reorder buffer", channel, host, entry));
+        return;
+      end
+      if (entry_busy[host][entry])
+        fail($sformatf("channel %0d: host %0d entry %0d is used again by request %0d (taken at cycle %0d) while request %0d holds it",
+                       channel, host, entry, r.seq, r.accept_cycle, entry_seq[host][entry]));
+      entry_busy[host][entry] = 1;
+      entry_seq[host][entry] = r.seq;
+      for (int i = 0; i < completions[host].size(); i++) begin
+        if (completions[host][i].seq == r.seq) begin
+          e = completions[host][i];
+          e.issued = 1;
+          e.entry = 7'(entry);
+          completions[host][i] = e;
+          break;
+        end
+      end
+
+      issued[host]++;
+      last_latency[host] = int'(now - r.accept_cycle);
+      if (r.idle && last_issue_cycle[channel] < r.accept_cycle) begin
+        latency = int'(now - r.accept_cycle);
+        if (latency > 9)
+          note($sformatf("request %0d of host %0d taken at cycle %0d reached idle channel %0d at cycle %0d",
+                         r.seq, host, r.accept_cycle, channel, now));
+        req_latency_samples++;
+        if (latency > req_latency_max)
+          req_latency_max = latency;
+      end
+      check_turn(channel, host);
+      last_issue_cycle[channel] = now;
+      host_issue_cycle[host][channel] = now;
+    endfunction
+
+    // no host takes more than its weight of packets in a row while another waits
+    function void check_turn(int channel, int host);
+      longint previous;
+      int waiting;
+      int limit;
+
+      previous = last_issue_cycle[channel];
+      waiting = -1;
+      for (int g = 0; g < HOSTS; g++) begin
+        if (g == host || issues[g][channel].size() == 0)
+          continue;
+        if (issues[g][channel][0].either)
+          continue;
+        if (issues[g][channel][0].accept_cycle + 24 < previous && host_issue_cycle[g][channel] + 24 < previous)
+          waiting = g;
+      end
+      if (run_host[channel] == host && waiting >= 0)
+        run_length[channel]++;
+      else
+        run_length[channel] = 1;
+      raw_run[channel] = (run_host[channel] == host) ? raw_run[channel] + 1 : 1;
+      if (raw_run[channel] > longest_run[channel][host])
+        longest_run[channel][host] = raw_run[channel];
+      run_host[channel] = host;
+      limit = host_weight(weight, host);
+      if (host_weight(weight_before, host) > limit)
+        limit = host_weight(weight_before, host);
+      if (run_length[channel] > limit)
+        fail($sformatf("channel %0d: host %0d took %0d packets in a row at weight %0d while host %0d waited",
+                       channel, host, run_length[channel], limit, waiting));
+    endfunction
+
+    // an idle cycle of a channel with credits to spare must not find a packet that could go
+    function void channel_gap(int channel, longint now);
+      for (int g = 0; g < HOSTS; g++) begin
+        if (issues[g][channel].size() == 0 || issues[g][channel][0].either || !issues[g][channel][0].entered)
+          continue;
+        if (issues[g][channel][0].accept_cycle + 24 <= now && host_issue_cycle[g][channel] + 16 <= now) begin
+          fail($sformatf("channel %0d: idle at cycle %0d while request %0d of host %0d has waited since cycle %0d",
+                         channel, now, issues[g][channel][0].seq, g, issues[g][channel][0].accept_cycle));
+          return;
+        end
+      end
+    endfunction
+
+    function void clear_runs();
+      for (int c = 0; c < CHANNELS; c++)
+        for (int h = 0; h < HOSTS; h++)
+          longest_run[c][h] = 0;
+    endfunction
+
+    // a completion beat that the memory partner puts on a channel, at the cycle the RRE takes it; the
+    // entry may be used again once the channel owes nothing more for it
+    function void channel_beat(int host, int entry, int beat, bit last, longint now);
+      expect_t e;
+      if (!entry_busy[host][entry]) begin
+        fail($sformatf("bench: completion for host %0d entry %0d, which is not outstanding", host, entry));
+        return;
+      end
+      if (last)
+        entry_busy[host][entry] = 0;
+      if (completions[host].size() > 0 && completions[host][0].seq == entry_seq[host][entry]) begin
+        e = completions[host][0];
+        e.arrived[beat] = 1;
+        e.arrival[beat] = now;
+        completions[host][0] = e;
+      end
+    endfunction
+
+    function void note_cpl_ready(int host, bit ready, longint now);
+      if (!ready)
+        ready_low_cycle[host] = now;
+    endfunction
+
+    function void host_beat(int host, beat_t data, logic [7:0] tag, logic [1:0] status, bit last, longint now);
+      expect_t e;
+      int b;
+      int latency;
+
+      cover_status[host][status]++;
+      if (completions[host].size() == 0) begin
+        fail($sformatf("host %0d: completion beat (tag %h, status %0d) with no request outstanding", host, tag, status));
+        return;
+      end
+      e = completions[host][0];
+      b = beat_index[host];
+
+      // a read that met an enable change may have been refused
+      if (e.either && b == 0 && status == STATUS_ACCESS) begin
+        if (e.issued)
+          fail($sformatf("host %0d: request %0d completed with an access error after it reached a channel", host, e.seq));
+        for (int i = 0; i < issues[host][e.channel].size(); i++) begin
+          if (issues[host][e.channel][i].seq == e.seq) begin
+            issues[host][e.channel].delete(i);
+            break;
+          end
+        end
+        e.normal = 0;
+        e.beats = 1;
+        e.status = '0;
+        e.status[0] = STATUS_ACCESS;
+        e.check_data = 4'b0001;
+        e.data = '0;
+        completions[host][0] = e;
+      end
+
+      if (tag !== e.tag)
+        fail($sformatf("host %0d: request %0d beat %0d has tag %h, expected %h", host, e.seq, b, tag, e.tag));
+      if (status !== e.status[b])
+        fail($sformatf("host %0d: request %0d (tag %h) beat %0d has status %0d, expected %0d",
+                       host, e.seq, e.tag, b, status, e.status[b]));
+      if (last !== (b == e.beats - 1))
+        fail($sformatf("host %0d: request %0d (tag %h) beat %0d has last %0d, expected %0d beats",
+                       host, e.seq, e.tag, b, last, e.beats));
+      if (e.check_data[b] && data !== e.data[b])
+        fail($sformatf("host %0d: request %0d (tag %h) beat %0d data %h, expected %h",
+                       host, e.seq, e.tag, b, data, e.data[b]));
+      if (e.normal && !e.issued)
+        fail($sformatf("host %0d: request %0d (tag %h) completed before it reached its channel", host, e.seq, e.tag));
+
+      if (e.arrived[b] && ready_low_cycle[host] < e.arrival[b]) begin
+        latency = int'(now - e.arrival[b]);
+        if (latency > 7)
+          note($sformatf("beat %0d of request %0d of host %0d taken from its channel at cycle %0d left at cycle %0d",
+                         b, e.seq, host, e.arrival[b], now));
+        cpl_latency_samples++;
+        if (latency > cpl_latency_max)
+          cpl_latency_max = latency;
+      end
+
+      beat_index[host]++;
+      if (b >= e.beats - 1) begin
+        void'(completions[host].pop_front());
+        beat_index[host] = 0;
+        completed[host]++;
+        if (!e.write)
+          line_done[host].push_back(now);
+      end
+    endfunction
+
+    function int outstanding(int host);
+      return completions[host].size();
+    endfunction
+
+    function int total_outstanding();
+      int n;
+      n = 0;
+      for (int h = 0; h < HOSTS; h++)
+        n += completions[h].size();
+      return n;
+    endfunction
+
+    function int unissued(int host, int channel);
+      return issues[host][channel].size();
+    endfunction
+
+    function void report_outstanding();
+      expect_t e;
+      for (int h = 0; h < HOSTS; h++) begin
+        if (completions[h].size() == 0)
+          continue;
+        e = completions[h][0];
+        $display("  host %0d: %0d outstanding, oldest request %0d tag %h %s channel %0d issued %0d entry %0d",
+                 h, completions[h].size(), e.seq, e.tag, e.write ? "write" : "read", e.channel, e.issued, e.entry);
+      end
+    endfunction
+
+  endclass
+
+  rre_ref_model model;
+
+endpackage

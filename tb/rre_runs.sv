@@ -1,0 +1,1092 @@
+`timescale 1ns / 1ps
+
+package rre_runs_pkg;
+
+  import rre_tb_pkg::*;
+  import rre_ref_pkg::*;
+
+  class rre_runs;
+
+    // TBL_DATA_LO as last written, so that table programming can skip it
+    static logic [31:0] table_low;
+    // fewest wait cycles of a STATUS read, the APB block's own answer time
+    static int status_waits;
+
+    static task run();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("error_limit=%d", error_limit));
+      verbose = $test$plusargs("verbose");
+      random_seed(seed);
+      rre_stimulus::make_standard();
+      table_low = 32'h0;
+      status_waits = 1000;
+      defaults();
+      note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+      case (test_name)
+        "basic":       test_basic();
+        "random":      test_random();
+        "errors":      test_errors();
+        "core_reset":  test_core_reset();
+        "apb_reset":   test_apb_reset();
+        "apb_tables":  test_apb_tables();
+        "short_reset": test_short_reset();
+        "bursts":      test_bursts();
+        "mix":         test_mix();
+        "fairness":    test_fairness();
+        "workload":    test_workload();
+        default:       fail($sformatf("no run named %s", test_name));
+      endcase
+      end_run();
+    endtask
+
+    static task end_run();
+      wait_quiet(30000, "end of run");
+      wait_cycles(40);
+      for (int h = 0; h < HOSTS; h++)
+        if (tx_queue[h].size() != 0)
+          fail($sformatf("host %0d: %0d requests never taken", h, tx_queue[h].size()));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (partner_pending[c] != 0)
+          fail($sformatf("channel %0d: memory partner still busy at the end", c));
+        if (req_credits[c] != CH_REQ_CREDITS)
+          fail($sformatf("channel %0d: %0d request credits with the RRE when idle, expected %0d", c, req_credits[c],
+                         CH_REQ_CREDITS));
+        if (cpl_credits[c] != CH_CPL_CREDITS)
+          fail($sformatf("channel %0d: %0d of %0d completion credits returned when idle", c, cpl_credits[c],
+                         CH_CPL_CREDITS));
+      end
+      report_coverage();
+      if (model.req_latency_samples > 0)
+        $display("FIGURE req_latency_cycles %0d", model.req_latency_max);
+      if (model.cpl_latency_samples > 0)
+        $display("FIGURE cpl_latency_cycles %0d", model.cpl_latency_max);
+      note($sformatf("%0d request and %0d completion latency samples, %0d cycles", model.req_latency_samples,
+                     model.cpl_latency_samples, cycle));
+      finishing = 1;
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+        $error("run %s failed with %0d errors", test_name, errors);
+      end
+      $finish;
+    endtask
+
+    static task report_coverage();
+      longint status_total [4];
+      longint reads;
+      longint writes;
+      longint req_stalls;
+      longint cpl_stalls;
+      status_total = '{default: 0};
+      reads = 0;
+      writes = 0;
+      req_stalls = 0;
+      cpl_stalls = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int s = 0; s < 4; s++)
+          status_total[s] += cover_status[h][s];
+        for (int c = 0; c < CHANNELS; c++) begin
+          reads += cover_op[h][c][0];
+          writes += cover_op[h][c][1];
+        end
+        req_stalls += cover_req_stall[h];
+        cpl_stalls += cover_cpl_stall[h];
+      end
+      note($sformatf("beats by status %0d/%0d/%0d/%0d, %0d reads, %0d writes, %0d request and %0d completion stall cycles",
+                     status_total[0], status_total[1], status_total[2], status_total[3], reads, writes, req_stalls,
+                     cpl_stalls));
+    endtask
+
+    static function void require(bit condition, string what);
+      if (!condition)
+        fail($sformatf("coverage: %s not reached", what));
+    endfunction
+
+    static function void defaults();
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int s = 0; s < 4; s++)
+          cover_status[h][s] = 0;
+        for (int c = 0; c < CHANNELS; c++)
+          cover_op[h][c] = '{0, 0};
+        cpl_ready_pct[h] = 100;
+        req_gap_pct[h] = 0;
+        cut_after_beats[h] = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        round_trip[c] = 12;
+        take_interval[c] = 1;
+        take_stall_pct[c] = 0;
+        take_pause[c] = 0;
+        hold_cpl[c] = 0;
+        interleave_cpl[c] = 0;
+      end
+    endfunction
+
+    // the next clk edge; one in this time step has already been seen
+    static task tick();
+      realtime now;
+      now = $realtime;
+      do
+        @(clock_tick);
+      while ($realtime == now);
+    endtask
+
+    static task apb_edge();
+      realtime now;
+      now = $realtime;
+      do
+        @(apb_tick);
+      while ($realtime == now);
+    endtask
+
+    static task wait_cycles(int count);
+      repeat (count) tick();
+    endtask
+
+    // resets change between clk edges
+    static task between_edges();
+      tick();
+      #(period_ns / 4.0);
+    endtask
+
+    static function bit quiet();
+      if (!hosts_sent_all() || model.total_outstanding() != 0)
+        return 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (partner_pending[c] != 0)
+          return 0;
+      return 1;
+    endfunction
+
+    static task wait_quiet(int limit, string what);
+      int count;
+      count = 0;
+      while (!quiet()) begin
+        tick();
+        count++;
+        if (count > limit) begin
+          fail($sformatf("%s: traffic still outstanding after %0d cycles", what, limit));
+          model.report_outstanding();
+          stop_request = 1;
+          return;
+        end
+      end
+    endtask
+
+    static task core_reset_begin();
+      core_reset_n = 1'b0;
+      model.core_reset();
+      flush_hosts();
+      table_low = 32'h0;
+    endtask
+
+    // APB, through the agent's queue
+
+    static function void apb_post(bit write, logic [11:0] addr, logic [31:0] wdata);
+      apb_commands.push_back({write, addr, wdata});
+      apb_posted++;
+    endfunction
+
+    static task apb_collect(output apb_result_t result);
+      wait (apb_results.size() > 0);
+      result = apb_results.pop_front();
+    endtask
+
+    static task apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output apb_result_t result);
+      apb_post(write, addr, wdata);
+      apb_collect(result);
+      if (result.cut)
+        fail($sformatf("apb: transfer to %h cut", addr));
+      if (!write && addr == REG_STATUS && int'(result.waits) < status_waits)
+        status_waits = int'(result.waits);
+    endtask
+
+    static task apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
+      apb_result_t result;
+      apb_transfer(1, addr, data, result);
+      if (result.error !== expect_error)
+        fail($sformatf("apb: write of %h to %h ends with pslverr %0d, expected %0d", data, addr, result.error,
+                       expect_error));
+    endtask
+
+    static task apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+      apb_result_t result;
+      apb_transfer(0, addr, 32'h0, result);
+      data = result.rdata;
+      if (result.error !== expect_error)
+        fail($sformatf("apb: read of %h ends with pslverr %0d, expected %0d", addr, result.error, expect_error));
+    endtask
+
+    static task apb_check(input logic [11:0] addr, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      apb_read(addr, data);
+      if (data !== expected)
+        fail($sformatf("apb: %s reads %h, expected %h", what, data, expected));
+    endtask
+
+    // the core reset refuses it at once: no later than the APB block answers STATUS
+    static task apb_refused(input bit write, input logic [11:0] addr);
+      apb_result_t result;
+      apb_transfer(write, addr, random32(), result);
+      if (result.error !== 1'b1 || int'(result.waits) > status_waits)
+        fail($sformatf("apb: %s of %h during core reset ends after %0d wait cycles with pslverr %0d, expected %0d and 1",
+                       write ? "write" : "read", addr, result.waits, result.error, status_waits));
+      if (result.rdata !== 32'h0)
+        fail($sformatf("apb: refused read of %h returns %h", addr, result.rdata));
+    endtask
+
+    static task wait_core_reset(input bit level, input int limit = 60);
+      logic [31:0] status;
+      for (int i = 0; i < limit; i++) begin
+        apb_read(REG_STATUS, status);
+        if (status !== 32'h0 && status !== 32'h1)
+          fail($sformatf("apb: STATUS reads %h", status));
+        if (status === 32'(level))
+          return;
+      end
+      fail($sformatf("apb: STATUS.CORE_RESET does not become %0d", level));
+      stop_request = 1;
+    endtask
+
+    static task select_entry(input int host, input int index);
+      apb_write(REG_TBL_INDEX, {21'h0, 3'(host), 8'(index)});
+    endtask
+
+    // the answer to a write posted earlier
+    static task write_answer(input logic [11:0] addr, input bit expect_error = 0);
+      apb_result_t result;
+      apb_collect(result);
+      if (result.cut || result.error !== expect_error)
+        fail($sformatf("apb: write to %h ends with pslverr %0d (cut %0d), expected %0d", addr, result.error, result.cut,
+                       expect_error));
+    endtask
+
+    // the three transfers of a table entry, posted together so that they run back to back
+    static function int post_entry(int host, int index, logic [63:0] value);
+      int posted;
+      posted = 2;
+      apb_post(1, REG_TBL_INDEX, {21'h0, 3'(host), 8'(index)});
+      if (value[31:0] !== table_low) begin
+        apb_post(1, REG_TBL_DATA_LO, value[31:0]);
+        table_low = value[31:0];
+        posted++;
+      end
+      apb_post(1, REG_TBL_DATA_HI, value[63:32]);
+      model.table_write(host, index, value);
+      return posted;
+    endfunction
+
+    static task program_entry(input int host, input int index, input logic [63:0] value);
+      int posted;
+      posted = post_entry(host, index, value);
+      repeat (posted)
+        write_answer(12'h0);
+    endtask
+
+    static task program_standard(input int index, input logic [7:0] hosts);
+      int posted;
+      posted = 0;
+      for (int h = 0; h < HOSTS; h++)
+        if (hosts[h])
+          posted += post_entry(h, index, rre_stimulus::standard_entry(index));
+      repeat (posted)
+        write_answer(12'h0);
+    endtask
+
+    static task read_entry(input int host, input int index, output logic [63:0] value);
+      apb_result_t result;
+      apb_post(1, REG_TBL_INDEX, {21'h0, 3'(host), 8'(index)});
+      apb_post(0, REG_TBL_READ_LO, 32'h0);
+      apb_post(0, REG_TBL_READ_HI, 32'h0);
+      write_answer(REG_TBL_INDEX);
+      for (int i = 0; i < 2; i++) begin
+        apb_collect(result);
+        if (result.cut || result.error)
+          fail($sformatf("apb: table read of entry %0d of host %0d ends with pslverr %0d", index, host, result.error));
+        value[32 * i +: 32] = result.rdata;
+      end
+    endtask
+
+    static task check_entry(input int host, input int index);
+      logic [63:0] value;
+      if (!model.table_known[host][index])
+        return;
+      read_entry(host, index, value);
+      if (value !== model.table_data[host][index])
+        fail($sformatf("apb: table entry %0d of host %0d reads %h, expected %h", index, host, value,
+                       model.table_data[host][index]));
+    endtask
+
+    static task set_enable(input logic [7:0] mask);
+      model.enable_uncertain = model.host_enable ^ mask;
+      apb_write(REG_HOST_ENABLE, {24'h0, mask});
+      model.host_enable = mask;
+      model.enable_uncertain = 8'h00;
+    endtask
+
+    static task set_weights(input logic [31:0] value);
+      apb_write(REG_WEIGHT, value);
+      model.set_weight(value);
+    endtask
+
+    // both resets from power-up, released apart, and the first access right after the APB reset
+    static task start_up();
+      core_reset_n = 1'b0;
+      apb_reset_n = 1'b0;
+      table_low = 32'h0;
+      repeat (12) apb_edge();
+      #3.0;
+      apb_reset_n = 1'b1;
+      between_edges();
+      core_reset_n = 1'b1;
+      wait_core_reset(0);
+    endtask
+
+    // cycles from the last beat of a host's next request to its first channel beat
+    static task request_latency(input int host, input int limit, output int latency);
+      int issued;
+      issued = model.issued[host];
+      latency = -1;
+      for (int i = 0; i < limit; i++) begin
+        tick();
+        if (model.issued[host] > issued) begin
+          latency = model.last_latency[host];
+          return;
+        end
+      end
+    endtask
+
+    // runs
+
+    static task test_basic();
+      int line;
+      watchdog_cycles = 30000;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      program_standard(IDX_SHARED, 8'hFF);
+      set_enable(8'hFF);
+
+      // one request at a time: every host and channel, a write and its read back
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          line = 4 * random_range(0, 255) + c;
+          rre_stimulus::send(h, 1, IDX_PRIVATE, line);
+          wait_quiet(500, "single write");
+          rre_stimulus::send(h, 0, IDX_PRIVATE, line);
+          wait_quiet(500, "single read");
+        end
+        rre_stimulus::send(h, 0, IDX_SHARED, 4 * random_range(0, 255) + h % 4);
+        wait_quiet(500, "single shared read");
+      end
+
+      // streams of writes, reads of the same lines and reads of lines never written
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int h = 0; h < HOSTS; h++) begin
+          cpl_ready_pct[h] = pass ? 50 : 100;
+          req_gap_pct[h] = pass ? 30 : 0;
+          for (int k = 0; k < 4; k++)
+            rre_stimulus::send(h, 1, IDX_PRIVATE, 2048 + 16 * pass + k);
+          for (int k = 0; k < 4; k++)
+            rre_stimulus::send(h, 0, IDX_PRIVATE, 2048 + 16 * pass + k);
+          for (int k = 0; k < 4; k++)
+            rre_stimulus::send(h, 0, IDX_PRIVATE, 4096 + 16 * pass + k);
+        end
+        wait_quiet(4000, "streams");
+      end
+
+      for (int h = 0; h < HOSTS; h++)
+        for (int c = 0; c < CHANNELS; c++)
+          require(cover_op[h][c][0] > 0 && cover_op[h][c][1] > 0,
+                  $sformatf("reads and writes of host %0d on channel %0d", h, c));
+    endtask
+
+    static task test_random();
+      bit heavy;
+      int faulty;
+      heavy = (seed % 2) == 0;
+      faulty = heavy ? 2 : 5;
+      watchdog_cycles = 40000;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      program_standard(IDX_SHARED, 8'hFF);
+      for (int i = IDX_SECOND; i <= IDX_NO_ACCESS; i++)
+        program_standard(i, 8'(1 << faulty));
+      set_enable(8'hFF);
+      set_weights(random32());
+      for (int h = 0; h < HOSTS; h++) begin
+        cpl_ready_pct[h] = heavy ? random_range(20, 60) : random_range(50, 90);
+        req_gap_pct[h] = random_range(0, 40);
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        round_trip[c] = random_range(4, 96);
+        take_stall_pct[c] = random_range(0, 30);
+        interleave_cpl[c] = chance(60);
+      end
+
+      // weights change in the middle of the traffic
+      for (int half = 0; half < 2; half++) begin
+        for (int h = 0; h < HOSTS; h++) begin
+          for (int k = 0; k < 16; k++) begin
+            if (h == faulty)
+              rre_stimulus::send_mixed(h, heavy ? 60 : 35, 25, 64);
+            else
+              rre_stimulus::send_plain(h, heavy ? 60 : 35, 64, 20);
+          end
+        end
+        if (half == 0) begin
+          wait_cycles(400);
+          set_weights(random32());
+        end
+      end
+      wait_quiet(20000, "random traffic");
+
+      require(cover_status[faulty][STATUS_ACCESS] > 0, $sformatf("access errors of host %0d", faulty));
+      for (int h = 0; h < HOSTS; h++) begin
+        require(cover_status[h][STATUS_OK] > 0, $sformatf("good completions of host %0d", h));
+        require(cover_cpl_stall[h] > 0, $sformatf("completion stalls of host %0d", h));
+      end
+    endtask
+
+    static task test_errors();
+      int line;
+      longint refused_before;
+      watchdog_cycles = 40000;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      for (int i = IDX_SECOND; i <= IDX_FAILING; i++)
+        program_standard(i, 8'h42);
+      set_enable(8'h7F);
+
+      // every fault between good requests on hosts 1 and 6; framing faults on all; host 7 disabled
+      for (int h = 0; h < HOSTS; h++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          line = 4 * random_range(0, 63) + c;
+          rre_stimulus::send(h, 1, IDX_PRIVATE, line);
+          if (h == 1 || (h == 6 && c < 2)) begin
+            rre_stimulus::send(h, 0, IDX_INVALID, line);
+            rre_stimulus::send(h, 1, IDX_INVALID, line);
+            rre_stimulus::send(h, 1, IDX_READ_ONLY, line);
+            rre_stimulus::send(h, 0, IDX_READ_ONLY, line);
+            rre_stimulus::send(h, 0, IDX_WRITE_ONLY, line);
+            rre_stimulus::send(h, 0, IDX_NO_ACCESS, line);
+            rre_stimulus::send(h, 1, IDX_NO_ACCESS, line);
+            rre_stimulus::send(h, 0, IDX_FAILING, line);
+            rre_stimulus::send(h, 1, IDX_FAILING, line);
+            rre_stimulus::send(h, 0, IDX_SECOND, line);
+          end
+          rre_stimulus::send_framed(h, 0, IDX_PRIVATE, line, 5'b00000);
+          rre_stimulus::send_framed(h, 1, IDX_PRIVATE, line, 5'b00001);
+          rre_stimulus::send_framed(h, 1, IDX_PRIVATE, line, 5'b01000);
+          rre_stimulus::send_framed(h, 1, IDX_PRIVATE, line, 5'b00000);
+          rre_stimulus::send_framed(h, 1, IDX_PRIVATE, line, 5'b10010);
+          rre_stimulus::send(h, 0, IDX_PRIVATE, line);
+        end
+      end
+      wait_quiet(8000, "faults");
+
+      set_enable(8'hFF);
+      for (int c = 0; c < CHANNELS; c++) begin
+        rre_stimulus::send(7, 1, IDX_PRIVATE, 100 + c);
+        rre_stimulus::send(7, 0, IDX_PRIVATE, 100 + c);
+      end
+      wait_quiet(2000, "host 7 enabled");
+
+      // host 2 disabled and enabled again under a stream of reads
+      refused_before = cover_status[2][STATUS_ACCESS];
+      req_gap_pct[2] = 60;
+      for (int k = 0; k < 100; k++)
+        rre_stimulus::send(2, 0, IDX_PRIVATE, random_range(0, 255));
+      wait_cycles(40);
+      set_enable(8'hFB);
+      wait_cycles(60);
+      set_enable(8'hFF);
+      wait_quiet(4000, "enable change");
+      require(cover_status[2][STATUS_ACCESS] > refused_before, "reads of host 2 refused while disabled");
+      req_gap_pct[2] = 0;
+
+      // requests right after the table write that changes their entry
+      program_entry(3, IDX_SECOND, rre_stimulus::entry(8'h53, 1, 1, 1));
+      rre_stimulus::send(3, 0, IDX_SECOND, 4);
+      rre_stimulus::send(3, 1, IDX_SECOND, 5);
+      rre_stimulus::send(3, 0, IDX_SECOND, 5);
+      wait_quiet(1000, "new entry");
+      program_entry(3, IDX_SECOND, rre_stimulus::entry(8'h53, 1, 1, 0));
+      rre_stimulus::send(3, 0, IDX_SECOND, 5);
+      wait_quiet(1000, "entry made invalid");
+      program_entry(3, IDX_SECOND, rre_stimulus::entry(8'h58, 1, 0, 1));
+      rre_stimulus::send(3, 1, IDX_SECOND, 6);
+      rre_stimulus::send(3, 0, IDX_SECOND, 6);
+      wait_quiet(1000, "entry made read-only");
+
+      for (int h = 0; h < HOSTS; h++)
+        require(cover_status[h][STATUS_ACCESS] > 0, $sformatf("access errors of host %0d", h));
+      require(cover_status[1][STATUS_MEMORY] > 0 && cover_status[6][STATUS_MEMORY] > 0, "memory errors");
+    endtask
+
+    static task test_core_reset();
+      int latency;
+      longint beats_before;
+      watchdog_cycles = 40000;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      set_enable(8'hFF);
+      take_interval[0] = 4;
+      for (int c = 0; c < CHANNELS; c++)
+        round_trip[c] = 40;
+
+      // traffic on every host, heavy on channel 0, whose partner takes a beat every four cycles
+      for (int h = 0; h < HOSTS; h++) begin
+        if (h == 2)
+          continue;
+        cpl_ready_pct[h] = 80;
+        for (int k = 0; k < 30; k++)
+          rre_stimulus::send(h, chance(50), IDX_PRIVATE, 4 * random_range(0, 63) + (chance(60) ? 0 : random_range(1, 3)));
+      end
+      rre_stimulus::send(2, 0, IDX_PRIVATE, 8);
+      rre_stimulus::send(2, 0, IDX_PRIVATE, 9);
+      while (packets_taken[2] != packets_queued[2])
+        tick();
+      wait_cycles(60);
+
+      // the reset cuts a write of host 2 after its header and two data beats
+      cut_after_beats[2] = 3;
+      rre_stimulus::send(2, 1, IDX_PRIVATE, 40);
+      @(host_cut);
+      #(period_ns / 4.0);
+      note($sformatf("core reset, %0d beats held by the channel 0 partner", partner_pending[0]));
+      core_reset_begin();
+
+      // requests that wait at the ports for the end of the reset
+      rre_stimulus::send(2, 0, IDX_PRIVATE, 12);
+      rre_stimulus::send(5, 1, IDX_PRIVATE, 13);
+
+      // APB during the reset
+      repeat (2) apb_edge();
+      wait_core_reset(1, 6);
+      apb_refused(1, REG_HOST_ENABLE);
+      between_edges();
+      core_reset_n = 1'b1;
+      apb_refused(0, REG_WEIGHT);
+      wait_core_reset(0);
+      wait_quiet(2000, "requests at the end of the core reset");
+
+      // registers after the core reset; the tables keep their contents
+      apb_check(REG_HOST_ENABLE, 32'h0, "HOST_ENABLE after core reset");
+      apb_check(REG_WEIGHT, 32'h1111_1111, "WEIGHT after core reset");
+      apb_check(REG_HOST_FATAL, 32'h0, "HOST_FATAL after core reset");
+      apb_check(REG_TBL_INDEX, 32'h0, "TBL_INDEX after core reset");
+      apb_check(REG_TBL_DATA_LO, 32'h0, "TBL_DATA_LO after core reset");
+      apb_check(REG_TBL_DATA_HI, 32'h0, "TBL_DATA_HI after core reset");
+      apb_check(REG_TBL_READ_HI, 32'h0, "TBL_READ_HI after core reset");
+      check_entry(2, IDX_PRIVATE);
+      check_entry(7, IDX_PRIVATE);
+
+      // host 2 completes once enabled again
+      set_enable(8'hFF);
+      rre_stimulus::send(2, 0, IDX_PRIVATE, 12);
+      wait_quiet(1000, "read after enable");
+
+      // the channel 0 credits start from the preload: with the partner paused, a write goes out at
+      // once and exactly 16 beats follow, reads after the writes taking any credit left over
+      take_pause[0] = 1;
+      beats_before = channel_req_beats[0];
+      for (int k = 0; k < 6; k++)
+        rre_stimulus::send(0, k < 4, IDX_PRIVATE, 4 * (20 + k));
+      request_latency(0, 400, latency);
+      if (latency < 0 || latency > 16)
+        fail($sformatf("channel 0: first write after core reset sent %0d cycles after it was taken, bound 16", latency));
+      wait_cycles(120);
+      if (channel_req_beats[0] - beats_before != CH_REQ_CREDITS)
+        fail($sformatf("channel 0: %0d request beats after core reset into a paused partner, expected the %0d preloaded",
+                       channel_req_beats[0] - beats_before, CH_REQ_CREDITS));
+      take_pause[0] = 0;
+      wait_quiet(2000, "writes after core reset");
+
+      for (int h = 0; h < HOSTS; h++)
+        for (int k = 0; k < 12; k++)
+          rre_stimulus::send_plain(h, 40, 256);
+      wait_quiet(8000, "traffic after core reset");
+      require(cover_status[2][STATUS_ACCESS] > 0 && cover_status[5][STATUS_ACCESS] > 0,
+              "requests refused after core reset");
+    endtask
+
+    static task test_apb_reset();
+      logic [31:0] old_weight;
+      logic [31:0] value;
+      logic [31:0] after;
+      logic [63:0] entry_old;
+      logic [63:0] entry_new;
+      logic [63:0] entry_after;
+      logic [63:0] entry_later;
+      apb_result_t result;
+      apb_result_t check;
+      int kind;
+      watchdog_cycles = 40000;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      program_entry(0, 9, rre_stimulus::entry(8'h77, 1, 1, 1));
+      set_enable(8'hFF);
+      for (int h = 0; h < HOSTS; h++) begin
+        cpl_ready_pct[h] = 70;
+        req_gap_pct[h] = 60;
+        for (int k = 0; k < 40; k++)
+          rre_stimulus::send_plain(h, 40, 256);
+      end
+
+      for (int k = 0; k < 6; k++) begin
+        kind = k % 3;
+        old_weight = model.weight;
+        value = random32();
+        entry_old = model.table_data[0][9];
+        entry_new = rre_stimulus::entry(8'(random32()), 1, 1, 1);
+        if (kind == 1) begin
+          select_entry(0, 9);
+          apb_write(REG_TBL_DATA_LO, entry_new[31:0]);
+          table_low = entry_new[31:0];
+        end
+
+        // the APB reset comes at a different point of the transfer each time
+        // the arbiter may run on either weight until the outcome is read back
+        if (kind == 0)
+          model.set_weight(value);
+        case (kind)
+          0:       apb_post(1, REG_WEIGHT, value);
+          1:       apb_post(1, REG_TBL_DATA_HI, entry_new[63:32]);
+          default: apb_post(0, REG_TBL_READ_LO, 32'h0);
+        endcase
+        repeat (k) apb_edge();
+        #(1.0 + 0.9 * k);
+        apb_reset_n = 1'b0;
+        repeat (10) apb_edge();
+        #3.3;
+
+        // an access waits for the first cycle after the APB reset
+        apb_post(0, REG_HOST_ENABLE, 32'h0);
+        apb_reset_n = 1'b1;
+        apb_collect(result);
+        if (!result.cut && result.error)
+          fail($sformatf("apb: transfer of kind %0d cut by the APB reset ends with pslverr", kind));
+        apb_collect(check);
+        if (check.cut || check.error || check.rdata !== 32'hFF)
+          fail($sformatf("apb: HOST_ENABLE read in the first cycle after an APB reset returns %h with pslverr %0d",
+                         check.rdata, check.error));
+        apb_check(REG_STATUS, 32'h0, "STATUS after APB reset");
+
+        // a cut write is done or not, and never done later
+        if (kind == 0) begin
+          apb_read(REG_WEIGHT, after);
+          if (!result.cut && after !== value)
+            fail($sformatf("apb: WEIGHT reads %h after a completed write of %h", after, value));
+          if (after !== old_weight && after !== value)
+            fail($sformatf("apb: WEIGHT reads %h after an APB reset cut the write of %h over %h", after, value,
+                           old_weight));
+          wait_cycles(200);
+          apb_check(REG_WEIGHT, after, "WEIGHT some time after an APB reset");
+          model.set_weight(after);
+        end else if (kind == 1) begin
+          read_entry(0, 9, entry_after);
+          if (!result.cut && entry_after !== entry_new)
+            fail($sformatf("apb: table entry reads %h after a completed write of %h", entry_after, entry_new));
+          if (entry_after !== entry_old && entry_after !== entry_new)
+            fail($sformatf("apb: table entry reads %h after an APB reset cut the write of %h over %h", entry_after,
+                           entry_new, entry_old));
+          wait_cycles(200);
+          read_entry(0, 9, entry_later);
+          if (entry_later !== entry_after)
+            fail($sformatf("apb: table entry changes from %h to %h after an APB reset", entry_after, entry_later));
+          model.table_write(0, 9, entry_after);
+        end
+      end
+      wait_quiet(20000, "traffic under APB resets");
+    endtask
+
+    static task test_apb_tables();
+      logic [31:0] data;
+      logic [11:0] unused [8];
+      logic [11:0] core_registers [8];
+      logic [63:0] values [16];
+      int host;
+      int posted;
+      watchdog_cycles = 80000;
+      host = 5;
+      start_up();
+
+      // every core register refuses access while the core is in reset
+      between_edges();
+      core_reset_begin();
+      wait_core_reset(1, 8);
+      core_registers = '{REG_HOST_ENABLE, REG_HOST_FATAL, REG_WEIGHT, REG_TBL_INDEX, REG_TBL_DATA_LO, REG_TBL_DATA_HI,
+                         REG_TBL_READ_LO, REG_TBL_READ_HI};
+      foreach (core_registers[i]) begin
+        apb_refused(0, core_registers[i]);
+        apb_refused(1, core_registers[i]);
+      end
+      apb_check(REG_STATUS, 32'h1, "STATUS during core reset");
+      between_edges();
+      core_reset_n = 1'b1;
+      wait_core_reset(0);
+      apb_check(REG_HOST_ENABLE, 32'h0, "HOST_ENABLE after writes refused in reset");
+      apb_check(REG_WEIGHT, 32'h1111_1111, "WEIGHT after writes refused in reset");
+
+      // a whole table back to back, sixteen kinds of entry with their own reserved bits, and read back
+      for (int j = 0; j < 16; j++)
+        values[j] = rre_stimulus::entry(8'(8'h80 + j), j % 4 != 3, j % 8 < 5, j != 6);
+      posted = 0;
+      for (int j = 0; j < 16; j++)
+        for (int i = j; i < 256; i += 16)
+          posted += post_entry(host, i, {random32(), values[j][31:0]});
+      repeat (posted)
+        write_answer(12'h0);
+      for (int i = 3; i < 256; i += 23)
+        check_entry(host, i);
+      check_entry(host, 255);
+
+      // register map
+      apb_write(REG_STATUS, 32'hFFFF_FFFF, 1);
+      apb_write(REG_HOST_FATAL, 32'hFFFF_FFFF, 1);
+      select_entry(host, 17);
+      apb_read(REG_TBL_READ_LO, data);
+      apb_read(REG_TBL_READ_HI, data);
+      select_entry(host, 18);
+      apb_write(REG_TBL_READ_LO, 32'hFFFF_FFFF, 1);
+      apb_write(REG_TBL_READ_HI, 32'hFFFF_FFFF, 1);
+      apb_check(REG_TBL_READ_HI, model.table_data[host][17][63:32], "TBL_READ_HI after refused writes");
+      unused = '{12'h024, 12'h028, 12'h030, 12'h100, 12'h7FC, 12'hFFC, 12'h002, 12'h011};
+      foreach (unused[i]) begin
+        apb_read(unused[i], data, 1);
+        if (data !== 32'h0)
+          fail($sformatf("apb: read of unused address %h returns %h", unused[i], data));
+        apb_write(unused[i], random32(), 1);
+      end
+      apb_write(REG_HOST_ENABLE, 32'hFFFF_FF00);
+      apb_check(REG_HOST_ENABLE, 32'h0, "HOST_ENABLE unused bits");
+      apb_write(REG_TBL_INDEX, 32'hFFFF_FFFF);
+      apb_check(REG_TBL_INDEX, 32'h7FF, "TBL_INDEX unused bits");
+      apb_write(REG_TBL_DATA_LO, 32'hA5C3_0F96);
+      table_low = 32'hA5C3_0F96;
+      apb_check(REG_TBL_DATA_LO, 32'hA5C3_0F96, "TBL_DATA_LO");
+      apb_write(REG_TBL_DATA_HI, 32'h5A3C_F069);
+      apb_check(REG_TBL_DATA_HI, 32'h5A3C_F069, "TBL_DATA_HI");
+      model.table_write(7, 255, 64'h5A3C_F069_A5C3_0F96);
+      check_entry(7, 255);
+      apb_check(REG_HOST_FATAL, 32'h0, "HOST_FATAL");
+      set_weights(32'h0F3C_A512);
+      apb_check(REG_WEIGHT, 32'h0F3C_A512, "WEIGHT");
+
+      // traffic over the table just written
+      set_enable(8'(1 << host));
+      cpl_ready_pct[host] = 80;
+      for (int k = 0; k < 48; k++)
+        rre_stimulus::send(host, chance(40), random_range(0, 255), random_range(0, 63));
+      wait_quiet(8000, "traffic over the new table");
+    endtask
+
+    static task test_short_reset();
+      int offsets [6];
+      int host;
+      int index;
+      logic [63:0] value;
+      logic [63:0] old_value;
+      logic [63:0] new_value;
+      apb_result_t result;
+      watchdog_cycles = 40000;
+      offsets = '{0, 6, 13, 22, 33, 47};
+      start_up();
+      program_entry(0, 0, rre_stimulus::entry(8'h66, 1, 1, 1));
+
+      for (int k = 0; k < 6; k++) begin
+        host = random_range(0, HOSTS - 1);
+        index = random_range(16, 254);
+        old_value = rre_stimulus::entry(8'(random32()), 1, 0, 1);
+        program_entry(host, index, old_value);
+        program_entry(host, index + 1, {random32(), old_value[31:0]});
+        new_value = rre_stimulus::entry(8'(random32()), 1, 1, 1);
+        select_entry(host, index);
+        apb_write(REG_TBL_DATA_LO, new_value[31:0]);
+
+        // an 8-cycle core reset lands at a different point of the table write each time
+        apb_post(1, REG_TBL_DATA_HI, new_value[63:32]);
+        #(offsets[k] + 0.37 * k);
+        core_reset_begin();
+        #(8.0 * period_ns);
+        core_reset_n = 1'b1;
+        apb_collect(result);
+        if (result.cut)
+          fail("apb: table write cut without an APB reset");
+        wait_core_reset(1);
+        wait_core_reset(0);
+
+        read_entry(host, index, value);
+        if (!result.error && value !== new_value)
+          fail($sformatf("apb: table write answered without pslverr left entry %0d of host %0d at %h, expected %h",
+                         index, host, value, new_value));
+        if (result.error && value !== new_value && value !== old_value)
+          fail($sformatf("apb: table write refused in core reset left entry %0d of host %0d at %h, expected %h or %h",
+                         index, host, value, old_value, new_value));
+        note($sformatf("reset %0d ns into a table write: pslverr %0d, entry %s", offsets[k], result.error,
+                       value === new_value ? "written" : "kept"));
+        model.table_write(host, index, value);
+
+        // no other entry changed
+        check_entry(host, index + 1);
+        check_entry(0, 0);
+      end
+    endtask
+
+    // completions of held requests released on every channel in the same cycle
+    static task burst(input logic [7:0] hosts, input int count, input int write_every, input bit interleave);
+      int waiting;
+      for (int c = 0; c < CHANNELS; c++) begin
+        hold_cpl[c] = 1;
+        interleave_cpl[c] = interleave;
+      end
+      for (int h = 0; h < HOSTS; h++) begin
+        if (!hosts[h])
+          continue;
+        for (int k = 0; k < count; k++)
+          rre_stimulus::send(h, write_every > 0 && k % write_every == write_every - 1, IDX_PRIVATE,
+                             64 * random_range(0, 15) + k);
+      end
+      for (int i = 0; i < 4000; i++) begin
+        tick();
+        waiting = 0;
+        for (int h = 0; h < HOSTS; h++)
+          for (int c = 0; c < CHANNELS; c++)
+            waiting += model.unissued(h, c);
+        if (hosts_sent_all() && waiting == 0)
+          break;
+      end
+      wait_cycles(24);
+      for (int c = 0; c < CHANNELS; c++)
+        hold_cpl[c] = 0;
+      wait_quiet(4000, "completion burst");
+    endtask
+
+    static task test_bursts();
+      longint stalls;
+      watchdog_cycles = 40000;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      set_enable(8'hFF);
+      for (int c = 0; c < CHANNELS; c++)
+        round_trip[c] = 4;
+
+      burst(8'h01, 16, 0, 0);
+      burst(8'h01, 16, 5, 0);
+      burst(8'h01, ROB_ENTRIES, 0, 0);
+      burst(8'h01, 48, 7, 1);
+      cpl_ready_pct[0] = 50;
+      burst(8'h01, 32, 0, 1);
+      cpl_ready_pct[0] = 100;
+      set_weights(32'hFFFF_FFFF);
+      burst(8'h08, ROB_ENTRIES, 0, 0);
+      set_weights(32'h4444_4444);
+      burst(8'hFF, 8, 6, 1);
+
+      stalls = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        stalls += cover_cpl_credit_stall[c];
+      require(stalls > 0, "completion credit stalls at the memory partner");
+    endtask
+
+    static task test_mix();
+      int probe_host;
+      longint start [HOSTS];
+      longint finish [HOSTS];
+      longint beats_before;
+      real interval;
+      real worst;
+      int waited;
+      bit done;
+      watchdog_cycles = 40000;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      set_enable(8'hFF);
+      for (int c = 0; c < CHANNELS; c++)
+        round_trip[c] = 64;
+
+      // full load: groups of four line writes, each followed by reads of the same four lines
+      for (int h = 0; h < HOSTS; h++) begin
+        start[h] = 0;
+        finish[h] = 0;
+        for (int k = 0; k < 128; k++) begin
+          if ((k / 4) % 2 == 0)
+            rre_stimulus::send(h, 1, IDX_PRIVATE, k);
+          else
+            rre_stimulus::send(h, 0, IDX_PRIVATE, k - 4);
+        end
+      end
+      waited = 0;
+      done = 0;
+      while (!done && waited < 8000) begin
+        tick();
+        waited++;
+        done = 1;
+        for (int h = 0; h < HOSTS; h++) begin
+          if (start[h] == 0 && model.completed[h] >= 32)
+            start[h] = cycle;
+          if (finish[h] == 0 && model.completed[h] >= 96)
+            finish[h] = cycle;
+          if (finish[h] == 0)
+            done = 0;
+        end
+      end
+      if (!done)
+        fail("mix: the full-load phase does not finish");
+      worst = 0.0;
+      for (int h = 0; h < HOSTS; h++) begin
+        interval = real'(finish[h] - start[h]) / 64.0;
+        if (interval > worst)
+          worst = interval;
+      end
+      note($sformatf("read and write mix: worst host %0.2f cycles per line", worst));
+      if (worst > 8.0)
+        fail($sformatf("mix: a host takes %0.2f cycles per line at full load, above 8", worst));
+      wait_quiet(6000, "full load");
+
+      // with the partner stopped, exactly the 16 preloaded credits go out
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          probe_host = (2 * c + kind) % HOSTS;
+          take_pause[c] = 1;
+          beats_before = channel_req_beats[c];
+          for (int k = 0; k < (kind ? 5 : 18); k++)
+            rre_stimulus::send(probe_host, kind, IDX_PRIVATE, 4 * random_range(512, 767) + c);
+          wait_cycles(120);
+          if (channel_req_beats[c] - beats_before != CH_REQ_CREDITS)
+            fail($sformatf("channel %0d: %0d request beats into a stopped partner after full load, expected the %0d preloaded",
+                           c, channel_req_beats[c] - beats_before, CH_REQ_CREDITS));
+          take_pause[c] = 0;
+          wait_quiet(2000, "credit probe");
+        end
+      end
+
+      // host 2 at weight 3 and host 6 at weight 1 share channel 1 with writes
+      set_weights(32'h1111_1311);
+      model.clear_runs();
+      for (int k = 0; k < 24; k++) begin
+        rre_stimulus::send(2, 1, IDX_PRIVATE, 4 * k + 1);
+        rre_stimulus::send(6, 1, IDX_PRIVATE, 4 * k + 1);
+      end
+      wait_quiet(4000, "weighted writes");
+      note($sformatf("weighted writes: longest run of host 2 on channel 1 is %0d packets", model.longest_run[1][2]));
+    endtask
+
+    static task test_fairness();
+      int latency;
+      int others;
+      bit others_done;
+      watchdog_cycles = 40000;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      set_enable(8'hFF);
+
+      // a write among reads streaming from seven hosts, credits back one every four cycles
+      take_interval[0] = 4;
+      round_trip[0] = 8;
+      for (int h = 1; h < HOSTS; h++)
+        for (int k = 0; k < 24; k++)
+          rre_stimulus::send(h, 0, IDX_PRIVATE, 4 * k);
+      wait_cycles(100);
+      rre_stimulus::send(0, 1, IDX_PRIVATE, 400);
+      request_latency(0, 2000, latency);
+      others = 0;
+      for (int h = 1; h < HOSTS; h++)
+        others += model.unissued(h, 0);
+      note($sformatf("write among reads sent %0d cycles after it was taken, %0d reads still waiting", latency, others));
+      if (latency < 0 || latency > 64)
+        fail($sformatf("channel 0: write waited %0d cycles behind streaming reads, bound 64", latency));
+      require(others > 0, "reads still streaming when the write went out");
+      wait_quiet(4000, "reads and a write");
+      take_interval[0] = 1;
+
+      // host 5 stops taking completions; the other hosts go on
+      cpl_ready_pct[5] = 0;
+      for (int k = 0; k < ROB_ENTRIES + 16; k++)
+        rre_stimulus::send(5, 0, IDX_PRIVATE, k);
+      for (int h = 0; h < HOSTS; h++)
+        if (h != 5)
+          for (int k = 0; k < 24; k++)
+            rre_stimulus::send_plain(h, 40, 256);
+      others_done = 0;
+      for (int i = 0; i < 4000 && !others_done; i++) begin
+        tick();
+        others_done = 1;
+        for (int h = 0; h < HOSTS; h++)
+          if (h != 5 && (packets_taken[h] != packets_queued[h] || model.outstanding(h) != 0))
+            others_done = 0;
+      end
+      if (!others_done)
+        fail("hosts blocked while host 5 holds its completion ready low");
+      require(cover_req_stall[5] > 0, "request stall of host 5");
+      apb_check(REG_HOST_FATAL, 32'h0, "HOST_FATAL with a stopped host");
+      cpl_ready_pct[5] = 100;
+      wait_quiet(4000, "host 5 released");
+    endtask
+
+    static task test_workload();
+      int lines;
+      int first;
+      int last;
+      real interval;
+      real worst;
+      int worst_host;
+      bit done;
+      realtime window_start;
+      watchdog_cycles = 40000;
+      lines = 320;
+      first = 64;
+      last = 256;
+      start_up();
+      program_standard(IDX_PRIVATE, 8'hFF);
+      set_enable(8'hFF);
+      for (int c = 0; c < CHANNELS; c++)
+        round_trip[c] = 8 * ROB_ENTRIES - 64;
+
+      for (int h = 0; h < HOSTS; h++)
+        for (int k = 0; k < lines; k++)
+          rre_stimulus::send(h, 0, IDX_PRIVATE, k);
+      done = 0;
+      window_start = 0;
+      for (int i = 0; i < 20000 && !done; i++) begin
+        tick();
+        if (window_start == 0) begin
+          window_start = $realtime;
+          for (int h = 0; h < HOSTS; h++)
+            if (model.line_done[h].size() < first + 1)
+              window_start = 0;
+        end
+        done = 1;
+        for (int h = 0; h < HOSTS; h++)
+          if (model.line_done[h].size() < last + 1)
+            done = 0;
+      end
+      if (!done) begin
+        fail("workload: lines still outstanding");
+        return;
+      end
+
+      worst = 0.0;
+      worst_host = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        interval = real'(model.line_done[h][last] - model.line_done[h][first]) / real'(last - first);
+        if (interval > worst) begin
+          worst = interval;
+          worst_host = h;
+        end
+      end
+      note($sformatf("workload: worst host %0d over lines %0d to %0d", worst_host, first, last));
+      $display("FIGURE line_interval_cycles %0.2f", worst);
+      $display("FIGURE workload_start_ns %0d", longint'(window_start));
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      wait_quiet(8000, "workload");
+      for (int h = 0; h < HOSTS; h++)
+        require(cover_req_stall[h] > 0, $sformatf("request stall of host %0d", h));
+    endtask
+
+  endclass
+
+endpackage
