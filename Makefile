@@ -80,6 +80,8 @@ $(eval $(call layout_stage,host,scan,$(BUILD)/host/floorplan.odb,$(HOST_SDC),$(H
 $(eval $(call layout_stage,host,pdn,$(BUILD)/host/scan.odb,,$(HOST_ENV)))
 $(eval $(call layout_stage,host,gpl,$(BUILD)/host/pdn.odb,$(HOST_SDC),$(HOST_ENV)))
 $(eval $(call layout_stage,host,place,$(BUILD)/host/gpl.odb,$(HOST_SDC),$(HOST_ENV)))
+$(eval $(call layout_stage,host,cts,$(BUILD)/host/place.odb,$(HOST_SDC) flow/host/corners.tcl,$(HOST_ENV)))
+$(eval $(call layout_stage,host,route,$(BUILD)/host/cts.odb,$(HOST_SDC) flow/host/corners.tcl,$(HOST_ENV)))
 
 HOST_PLACED_DEF := $(BUILD)/host/place.def
 $(HOST_PLACED_DEF): $(BUILD)/host/place.odb
@@ -95,6 +97,57 @@ check-floorplan-host: $(HOST_PLACED_DEF)
 
 check-withdrawn-host: $(HOST_PLACED_DEF)
 	tclsh scripts/check_withdrawn.tcl $(HOST_NETLIST) $(HOST_PLACED_DEF)
+
+# GDS of the routed partition; the memories have no layout of their own
+HOST_FINAL_DEF := $(BUILD)/host/final.def
+HOST_GDS := $(BUILD)/host/final.gds
+$(HOST_FINAL_DEF): $(BUILD)/host/route.odb
+
+$(HOST_GDS): $(HOST_FINAL_DEF) flow/merge_gds.py
+	$(call logged,$(PYTHON_EXE) flow/merge_gds.py --def $(HOST_FINAL_DEF) --top rre_host \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--gds $(CELL_GDS) --allow-empty 'fake.*' --out $@,$(BUILD)/host/logs/gds.log)
+
+gds-host: $(HOST_GDS)
+.PHONY: gds-host
+
+# Views of the partition for the top: an abstract and a timing view for each corner, each corner
+# in a session of its own, from the database of HOST_VIEW_STAGE (place, cts or route). The top's
+# make fragment reads its copies in abstract/.
+HOST_VIEW_STAGE ?= route
+HOST_VIEWS := $(BUILD)/host/views
+HOST_VIEW_SDC := $(HOST_VIEWS)/rre_host_views.sdc
+HOST_VIEW_ENV = $(HOST_ENV) STAGE_IN=$(BUILD)/host/$(HOST_VIEW_STAGE).odb VIEW_SDC=$(HOST_VIEW_SDC) \
+	VIEW_TREE=$(if $(filter place,$(HOST_VIEW_STAGE)),0,1) \
+	VIEW_SPEF=$(if $(filter route,$(HOST_VIEW_STAGE)),$(BUILD)/host/final.spef,none)
+
+$(BUILD)/host/stamps/views.sha: FORCE | $(BUILD)/host/$(HOST_VIEW_STAGE).odb
+	$(call stamp,flow/common.tcl flow/host/views.tcl $(HOST_SDC) $(BUILD)/host/$(HOST_VIEW_STAGE).odb,$(HOST_VIEW_STAGE))
+
+# the timing model would count the driving cell's delay into every arc from an input
+$(HOST_VIEW_SDC): $(BUILD)/host/stamps/views.sha
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(HOST_SDC) > $@
+
+$(HOST_VIEWS)/rre_host_%.lib: $(HOST_VIEW_SDC)
+	$(call logged,$(HOST_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" VIEW_LIB=$@ \
+		$(PNR_RUN) flow/host/views.tcl,$(BUILD)/host/logs/views_$*.log)
+
+$(HOST_VIEWS)/rre_host.lef: $(HOST_VIEW_SDC)
+	$(call logged,$(HOST_VIEW_ENV) VIEW_LIBS="$(SLOW_LIBS)" VIEW_LEF=$@ \
+		$(PNR_RUN) flow/host/views.tcl,$(BUILD)/host/logs/views_lef.log)
+
+$(BUILD)/host/abstract/rre_host.lef: $(HOST_VIEWS)/rre_host.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/host/abstract/rre_host_ss.lib: $(HOST_VIEWS)/rre_host_SS.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+views-host: $(foreach corner,SS TT FF,$(HOST_VIEWS)/rre_host_$(corner).lib) $(HOST_VIEWS)/rre_host.lef \
+	$(BUILD)/host/abstract/rre_host.lef $(BUILD)/host/abstract/rre_host_ss.lib
+.PHONY: views-host
 
 picture-host: $(HOST_PLACED_DEF)
 	DEF=$(HOST_PLACED_DEF) IMAGE=$(BUILD)/host/place.png RESOLUTION=0.2 \

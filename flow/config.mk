@@ -11,6 +11,7 @@ SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # memories of the partition; their views are typical only and serve every corner
 HOST_MACROS := fakeram_256x64 fakeregfile_64x64

@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is one run of the partition flow (``make place-host``) on the RTL of that time. Slack is
-setup at SS with the constraints' derates and uncertainty, on placement parasitics and ideal
-clocks. Paths into and out of the memories rest on their typical-only views with a 10% derate, so
-those figures are estimates. Hold is not repaired before the clock tree. Overflow is the global
-placer's final overflow, and area is the cell and memory area of ``report_design_area``. No run
-has been routed yet, so no DRC count exists.
+Each row is one run of the partition flow on the RTL of that time, up to the stage that it
+reached. Slack is setup at SS with the constraints' derates and uncertainty, on placement
+parasitics and ideal clocks for placed runs and on extracted wires and the built tree for routed
+ones. Hold is the worst of SS and FF, and is not repaired before the clock tree. Paths into and
+out of the memories rest on their typical-only views with a 10% derate, so those figures are
+estimates. Overflow is the global placer's final overflow for placed runs and the global
+router's, in tracks, for routed ones. DRC is the count of violations that the router left, and
+area is the cell and memory area of ``report_design_area``.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +76,48 @@ has been routed yet, so no DRC count exists.
      - not routed
      - 10,327
      - none
+   * - host-7, height of 420 rows for the top
+     - placement
+     - +60.0
+     - 0
+     - -6.4
+     - not recorded
+     - not routed
+     - not recorded
+     - :doc:`host_outline`
+   * - host-8, first route
+     - detailed route, stopped
+     - +5.9
+     - 0
+     - +6.2
+     - 0
+     - no access to 1,248 memory pins
+     - not recorded
+     - :doc:`host_routing`
+   * - host-9, memories on the M4 track pitch, 48 reorder entries
+     - detailed route
+     - +54.3
+     - 0
+     - +3.6
+     - 0
+     - 18
+     - not recorded
+     - :doc:`host_routing`
+   * - host-10, memory blockages apart, repair on extracted routes
+     - GDS
+     - +16.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 10,511
+     - :doc:`host_routing`
+   * - host-11, buffers on the ports, no reserve on M6, RTL of 32,305 cells
+     - GDS
+     - +19.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,643
+     - :doc:`host_routing`, :doc:`host_clock_tree`

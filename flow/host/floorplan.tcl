@@ -97,8 +97,16 @@ if {$channel_width < 14.0} {
     error [format "logic channels of %.2f um between the memories are too narrow" $channel_width]
 }
 
+# Stacked memories stand 0.072 um apart, the M4 spacing of wide metal, because their blockages are
+# wide metal. Each y is then rounded up to the M4 pitch, since the M4 pins lie on multiples of it
+# from the origin. Stacked flush at y = 28.0 um, the upper pins fell between tracks and the router
+# found no way into them.
+set memory_gap 0.072
+set memory_pin_pitch 0.048
+
 # x of each column and its orientation: pairs MY | channel | R0, then the last channel and the
-# table, flush with the east edge; x rounds up to the site grid so that no two columns overlap
+# table, flush with the east edge. The columns of neighbouring pairs abut exactly, because a
+# sliver between their blockages breaks the spacing rules of M1 to M3.
 proc snap_up {value pitch} { expr {ceil($value / $pitch - 1e-6) * $pitch} }
 set x 0.0
 set index 0
@@ -109,17 +117,17 @@ foreach column $columns {
         set x [expr {floor(($width - $column_width) / $site_width) * $site_width}]
         set orient R0
     } elseif {$index % 2 == 0} {
-        set x [snap_up $x $site_width]
         set orient MY
     } else {
         set x [snap_up [expr {$x + $channel_width}] $site_width]
         set orient R0
     }
+    set x [format %.3f $x]
     set y 0.0
     foreach inst $column {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+        set y [snap_up [expr {$y + [microns [[$inst getMaster] getHeight]] + $memory_gap}] $memory_pin_pitch]
     }
     set x [expr {$x + $column_width}]
     incr index

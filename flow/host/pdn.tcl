@@ -31,6 +31,24 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# The grid also makes supply pins of the rail and strap ends at the die edge. The pins are rebuilt
+# from the M6 straps alone, where the top joins them from M7.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    foreach old [$bterm getBPins] {
+        set pin [odb::dbBPin_create $bterm]
+        foreach box [$old getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] eq "M6"} {
+                odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        $pin setPlacementStatus FIRM
+        odb::dbBPin_destroy $old
+    }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_supplies

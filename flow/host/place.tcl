@@ -7,6 +7,10 @@ set_layers
 set density 0.62
 global_placement -timing_driven -routability_driven -density $density -skip_io
 
+# A buffer stands at every port that switches, so that the top sees one known cell at each pin.
+# The clock and scan_en, which case analysis holds, are left out.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
 # repairs
 estimate_parasitics -placement
 repair_design {*}[tool_options repair_design]
