@@ -176,7 +176,7 @@ The cuts listed under Left out keep the message model within the limit. With hos
 Variants
 --------
 
-Each variant edits one constant and must stop with its own message. ``make model-negative`` fails when a variant passes, fails on another message, or leaves the source unchanged.
+Each variant edits one constant and must stop with its own message. ``make model-negative`` fails when a variant passes, fails on another message, or leaves the source unchanged. In its run on 2026-12-20 every variant stopped on its message, and the eleven took 10.6 minutes, most of it compiling the verifiers.
 
 .. list-table::
    :header-rows: 1
