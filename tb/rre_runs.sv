@@ -334,14 +334,20 @@ package rre_runs_pkg;
 
     // both resets from power-up, released apart, and the first access right after the APB reset
     static task start_up();
+      apb_result_t result;
       core_reset_n = 1'b0;
       apb_reset_n = 1'b0;
       table_low = 32'h0;
       repeat (12) apb_edge();
       #3.0;
+      apb_post(0, REG_STATUS, 32'h0);
       apb_reset_n = 1'b1;
       between_edges();
       core_reset_n = 1'b1;
+      apb_collect(result);
+      if (result.cut || result.error || (result.rdata !== 32'h0 && result.rdata !== 32'h1))
+        fail($sformatf("apb: STATUS read in the first cycle after power-up returns %h with pslverr %0d", result.rdata,
+                       result.error));
       wait_core_reset(0);
     endtask
 
@@ -826,8 +832,10 @@ package rre_runs_pkg;
         if (result.error && value !== new_value && value !== old_value)
           fail($sformatf("apb: table write refused in core reset left entry %0d of host %0d at %h, expected %h or %h",
                          index, host, value, old_value, new_value));
-        note($sformatf("reset %0d ns into a table write: pslverr %0d, entry %s", offsets[k], result.error,
-                       value === new_value ? "written" : "kept"));
+        if (value === new_value)
+          note($sformatf("reset %0d ns into a table write: pslverr %0d, entry written", offsets[k], result.error));
+        else
+          note($sformatf("reset %0d ns into a table write: pslverr %0d, entry kept", offsets[k], result.error));
         model.table_write(host, index, value);
 
         // no other entry changed
