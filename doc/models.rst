@@ -229,7 +229,7 @@ Lane queue overflow (variant ``credit``, design review case R1). Three reads on 
 
 Stale pending level (variant ``mask``). A read is pending from cycle 1. The top's registered view rises in cycle 2 and the top grants. The partition sees the grant in cycle 3 and drops pending in cycle 4, but the top's view in cycle 4 still shows cycle 3, so with a one-cycle mask the top grants again and the partition sees a grant in cycle 5 with nothing pending. Test: one host sends back-to-back reads to one channel, and each request must appear on the channel exactly once.
 
-The variants ``order``, ``ownership``, ``data``, ``pipe-ownership`` and ``pipe-order`` stop within a few steps of their first request and show that those checks are live. Their tests are the bench's existing checks of order, data and reuse of entries. The variants ``deadlock`` and ``pipe-deadlock`` need a control parity error, which the ports cannot cause, so their test is a partition-level one: a control parity error on one host while completions for it are queued on a channel that another host also uses, after which the other host's completions and the channel's completion credits must go on. The variant ``reset`` needs a partner that breaks the integration rule, so the bench's core reset run, in which the partner drops its completions, already covers it.
+The variants ``order``, ``ownership``, ``data``, ``pipe-ownership`` and ``pipe-order`` stop within a few steps of their first request and show that those checks are live. Their tests are the bench's existing checks of order, data and reuse of entries. The variants ``deadlock`` and ``pipe-deadlock`` need a control parity error, which the ports cannot cause, so their test is a partition-level one: a control parity error on one host while completions for it are queued on a channel that another host also uses, after which the other host's completions and the channel's completion credits must go on. The variant ``reset`` breaks the integration rule on the partner side. Its test is a core reset while completions wait in the top and the lanes (``host_cpl_ready`` low), followed at once by a read that takes reorder entry 0 again, whose completion must carry only its own beats.
 
 Decisions made for the models
 -----------------------------
@@ -240,7 +240,7 @@ These points were open in the plan, and the models take them as follows.
 - A pending level raised before a control parity error stays until its grant, and the packet is sent. Its completion is discarded.
 - A translation fault uses a reorder entry only, but is accepted under the same rule as any request.
 - Only the head of a lane queue can be written, and each lane loses at most one beat per cycle, because ``lane<l>_cpl_credit`` carries one credit a cycle.
-- After the reorder head's beat, the banks go to the lowest lane. The model checks this fixed order, and a rotating order after the head keeps the same properties because no check depends on it.
+- After the reorder head's beat, the banks go to the lowest lane. A rotating order after the head is not checked by the model.
 - A write completion leaves its lane queue like a beat but takes no bank, and sets the entry's status.
 - The free list gives the lowest free header entry, and an entry freed in a cycle can be given out from the next one.
 - An entry appended to a lane list that the lane stage empties in the same cycle becomes the head.
