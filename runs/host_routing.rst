@@ -103,6 +103,14 @@ electrical check failed host-10 on 525 ports that met logic directly. The antenn
 wiring check no open. The power grid had also made supply pins of the rail and strap ends on
 M1, M2 and M5 at the die edge, and the pins are now rebuilt from the M6 straps alone.
 
+Sign-off's slack and electrical checks pass on host-11 in both modes and at every corner:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 725 s
+    PASS  slack        36 of 36 items passed, 728 s
+    figures: period_ns=1 setup_slack_ns=0.019169 hold_slack_ns=0.007602
+
 The first GDS lost every via with warnings only, because the stream-out read the LEF files by
 paths relative to the DEF's folder. It now takes absolute paths and fails when a via of the wiring
 did not come out as a cell, which it was seen to do with the technology LEF left out.
