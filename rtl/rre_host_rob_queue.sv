@@ -179,7 +179,7 @@ module rre_host_rob_queue
   end
 
   // the top sends a beat only with a credit, so a full queue never sees one
-  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(in_valid && head_valid && filled[SLOTS-1]));
 
 endmodule
