@@ -290,7 +290,7 @@ Host completion link
      - 0
      - 2
 
-``host<h>_cpl_last`` is 1 on the final beat of each completion, and ``host<h>_cpl_tag`` carries the request's tag on every beat. The completions of one host leave in the order in which their header beats were taken at the host port, whatever the channels return first. ``host<h>_cpl_ready`` may be held low for any time. Beats then wait, and the reorder entries they hold stay allocated.
+``host<h>_cpl_last`` is 1 on the final beat of each completion, and ``host<h>_cpl_tag`` carries the request's tag on every beat. The completions of one host leave in the order in which their header beats were taken at the host port, whatever the channels return first. ``host<h>_cpl_ready`` may be held low for any time. Beats then wait and no beat is lost. A reorder entry is freed when its last beat has been read out of the reorder buffer, and up to three beats can wait in the output registers beyond it, so a host that holds ``ready`` low can have a few more than ``ROB_ENTRIES`` requests taken.
 
 Channel request link
 --------------------
@@ -349,7 +349,7 @@ The header buffer keeps two parity bits per entry, one over the payload (channel
 
 A payload parity error completes the request with status 2 through its reorder index, which is trusted because its own parity is good, and sends nothing to the channel. The other requests go on.
 
-A control parity error cannot be completed safely, because the reorder index or the link may be wrong. It sets the host's bit in ``HOST_FATAL``, and from then until the next core reset the partition holds ``host<h>_req_ready`` and ``host<h>_cpl_valid`` at 0 and raises no new packet. It finishes packets that were already granted, and it keeps taking completion beats on its lanes, discarding them and returning their credits, so that no channel and no other host is blocked.
+A control parity error cannot be completed safely, because the reorder index or the link may be wrong. It sets the host's bit in ``HOST_FATAL``, and from then until the next core reset the partition holds ``host<h>_req_ready`` and ``host<h>_cpl_valid`` at 0 and raises no new packet. It finishes packets that were already granted, a packet that was pending stays pending until it is granted and is then sent, and it keeps taking completion beats on its lanes, discarding them and returning their credits, so that no channel and no other host is blocked.
 
 Registers
 ---------
@@ -415,7 +415,7 @@ Unused register bits read as 0 and ignore writes. An access to any other address
 Resets
 ------
 
-``rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must be held for at least 8 cycles of its clock. Inside, each passes a two-flop synchronizer on its own clock. The core reset is then held for a further 64 ``clk`` cycles after ``rst_n`` has risen, so that the APB side always sees it. It reaches the partitions through one more register.
+``rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must be held for at least 8 cycles of its clock. Inside, each passes a two-flop synchronizer on its own clock, so ``STATUS.CORE_RESET`` follows ``rst_n`` up to three ``apb_clk`` cycles late, and ``apb_pready`` falls from the third ``apb_clk`` edge after ``apb_rst_n`` falls. The core reset is then held for a further 64 ``clk`` cycles after ``rst_n`` has risen, so that the APB side always sees it. It reaches the partitions through one more register.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,7 @@ Resets
    * - end of a core reset
      - credit counters are preloaded (16 request credits per channel, 8 completion credits per partition lane); ``host<h>_req_ready`` rises; a request taken before its host is enabled again completes with status 1
    * - APB access to a core register while the core is in reset
-     - completes at once with ``apb_pslverr`` at 1, no effect
+     - completes with ``apb_pslverr`` at 1 without waiting for the core, in the same time as a ``STATUS`` access, no effect
    * - APB transfer waiting for the core when the core reset comes
      - completes with ``apb_pslverr`` at 1; a write that the core had already performed stays done
    * - APB reset alone (``apb_rst_n`` low)
