@@ -43,9 +43,10 @@
       "rtl/rre_top_reset.sv",
       "tb/rre_tb_pkg.sv",
       "tb/rre_ref_model.sv",
+      "tb/rre_runs.sv",
+      "tb/rre_mem_model.sv",
       "tb/rre_host_agent.sv",
       "tb/rre_apb_agent.sv",
-      "tb/rre_mem_model.sv",
       "tb/rre_tb.sv"
     ],
     "inc": [],
@@ -55,6 +56,7 @@
     "plusargs": [
       "+test=basic",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=errors",
       "+test=core_reset",
       "+test=apb_reset",

@@ -55,9 +55,10 @@
     "files": [
       "tb/rre_tb_pkg.sv",
       "tb/rre_ref_model.sv",
+      "tb/rre_runs.sv",
+      "tb/rre_mem_model.sv",
       "tb/rre_host_agent.sv",
       "tb/rre_apb_agent.sv",
-      "tb/rre_mem_model.sv",
       "tb/rre_tb.sv"
     ],
     "inc": [],
@@ -66,6 +67,7 @@
     "plusargs": [
       "+test=basic",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=errors",
       "+test=core_reset",
       "+test=apb_reset",
@@ -81,7 +83,8 @@
   "model": "tb/rre_ref_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rre_host"
   ],
   "platform": "asap7",
   "flow": {

@@ -51,3 +51,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
+
+# power over the sustained workload's measuring window
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -108,3 +108,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into chains after the first global placement"
+
+# power over the sustained workload's measuring window
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
