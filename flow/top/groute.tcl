@@ -4,11 +4,29 @@ open_top_stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-set guide_file [report_file route.guide]
-global_route -allow_congestion -verbose -congestion_report_file [report_file congestion.rpt] \
-    -guide_file $guide_file
+global_route -allow_congestion -verbose -congestion_report_file [report_file congestion.rpt]
 
-report_placed_timing routed_timing.txt
+# repair on the global routes' parasitics, where long spine wires are timed by their layers, and
+# route again the nets that it changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_buffer_removal -skip_remap
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+set guide_file [report_file route.guide]
+write_guides $guide_file
+
+# setup and hold on the global routes' parasitics
+estimate_parasitics -global_routing
+set timing [report_file routed_timing.txt]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_wns -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+puts [format "routed_timing.txt: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # crossbar wires across the spine
 # Every net's guides on the horizontal layers inside the spine are joined per layer and gcell row,

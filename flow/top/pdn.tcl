@@ -14,8 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -offset $strap_offset
+add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $spine_strap_pitch \
+    -spacing [expr {$spine_strap_pitch / 2.0 - $strap_width}] -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch \
     -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \
@@ -27,9 +27,13 @@ add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M6 supply pins take vias from the M7 straps that cross them
+# partitions: M7 straps at a finer pitch over them, with vias down to their M6 supply pins and up
+# to the M8 mesh
 define_pdn_grid -name partitions -macro -cells rre_host -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width $strap_width -pitch $host_strap_pitch \
+    -spacing [expr {$host_strap_pitch / 2.0 - $strap_width}] -offset $strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

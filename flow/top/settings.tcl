@@ -29,7 +29,7 @@ set column_grid 0.576
 # (about 1,560 wires on M2, M4 and M6 besides the straps).
 set channel_max 12.0
 set edge_y 5.0
-set spine_min 66.0
+set spine_min 70.0
 set column_step [snap_down [expr {$host_width + $channel_max}] $column_grid]
 set channel_width [format %.3f [expr {$column_step - $host_width}]]
 set width_min [expr {5 * $host_width + 4 * $channel_width + 2 * $edge_y}]
@@ -65,7 +65,7 @@ set core_east [snap_up [expr {$die_width - $edge_x}] $site_width]
 set notch_keepout_x [snap_down [expr {$notch_x - $halo_y}] $site_width]
 set notch_keepout_y [snap_down [expr {$notch_y - $halo_y}] $row_height]
 set spine_height [format %.3f [expr {$north_y - $south_y - $host_height}]]
-if {$spine_height < $spine_min} {
+if {$spine_height < $spine_min - $row_height} {
     error "spine of $spine_height um is below its minimum"
 }
 
@@ -80,13 +80,16 @@ set pin_clearance 0.1
 # Bumps stand on a square grid, VDD and VSS in turn, each feeding the M9 straps of its net under its
 # pad. The M8 and M9 straps are 1.8 um wide, under the layers' 2 um limit, and 1.8 um apart, over the
 # deck's 1 um for wide metal. M7 straps cross each partition's M6 supply pins every 10.8 um per net.
+# In the spine they stand twice as far apart, because each one brings a column of via stacks down
+# to the rails that narrows every horizontal layer that the crossbar buses use.
 set bump_pitch 30.0
 set bump_size 15.0
 set mesh_width 1.8
 set mesh_pitch 7.2
 set mesh_offset 2.0
 set strap_width 0.544
-set strap_pitch 10.8
+set host_strap_pitch 10.8
+set spine_strap_pitch 21.6
 set strap_offset 2.0
 
 # placement

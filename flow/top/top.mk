@@ -27,10 +27,10 @@ $(TOP_ROUTED_DEF): $(BUILD)/top/groute.odb
 
 .PHONY: early-top picture-top power-sources-top ir-top
 
-# static drop of the grid before placement, with an estimated power for each partition
+# static drop of the placed top, with an estimated power for each partition
 TOP_HOST_POWER_MW ?= 55
-ir-top: $(BUILD)/top/pdn.odb
-	$(call logged,$(TOP_ENV) STAGE_IN=$(BUILD)/top/pdn.odb REPORTS=$(BUILD)/top/reports \
+ir-top: $(BUILD)/top/place.odb
+	$(call logged,$(TOP_ENV) STAGE_IN=$(BUILD)/top/place.odb REPORTS=$(BUILD)/top/reports \
 		HOST_POWER_MW=$(TOP_HOST_POWER_MW) SUPPLY_V=0.7 $(PNR_RUN) flow/top/ir.tcl,$(BUILD)/top/logs/ir.log)
 
 early-top: $(TOP_PLACED_DEF)
@@ -44,4 +44,4 @@ power-sources-top: $(BUILD)/top/pdn.odb
 picture-top: $(TOP_ROUTED_DEF)
 	DEF=$(TOP_ROUTED_DEF) HOST_LEF=$(HOST_ABSTRACT_LEF) IMAGE=$(BUILD)/top/reports/rre_top_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/top/picture.tcl
-	convert $(BUILD)/top/reports/rre_top_placed.png -resize 1600x doc/images/rre_top_placed.png
+	convert $(BUILD)/top/reports/rre_top_placed.png -resize 1200x -colors 32 PNG8:doc/images/rre_top_placed.png
