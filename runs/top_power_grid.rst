@@ -1,0 +1,94 @@
+Top power grid
+==============
+
+The top's grid is M1 and M2 rails in its own rows, M7 straps over the whole die, and M8 and M9
+meshes fed from a modelled bump array. The partitions' M6 supply pins take vias from the M7 straps
+that cross them. The first runs used a temporary abstract of the partition while its own was not
+yet written, and every drop here rests on an estimated partition power, so all figures are
+estimates.
+
+Cause
+-----
+
+The first grid had M5 straps in the spine between the rails and M7, as the partition has. The
+grid generator stopped on the channels between partition columns, where the partitions block M5
+and the straps cannot reach the rails:
+
+::
+
+    [WARNING PDN-0178] Remaining channel (464.5300, 5.1210) - (615.8500, 264.0690) on M5 for nets: VDD, VSS
+    [ERROR PDN-0179] Unable to repair all channels.
+
+The same stop came with the kit's M5 pitch of 2.16 um. M6 straps in the spine would also take
+horizontal tracks from the crossbar buses that cross it.
+
+Fix
+---
+
+The top has no M5 or M6 straps. The rails reach the M7 straps through via stacks (V2 to V6, cut
+pitch 0.078 um on V6), which leaves M2, M4 and M6 in the spine to signals. The grid then closed
+with every shape of VDD and VSS connected.
+
+Static drop
+-----------
+
+The drop was then estimated with OpenROAD's bump model at TT (0.7 V), with 55 mW for each
+partition (the specification's 21 mW of memories and an estimate of its logic) and the top's own
+cells unplaced, on the 807 x 269 um outline of the architecture's partition estimate. The solver
+reports one node for each partition, at its centre, and the drop there includes the spread of its
+current into the top's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Bumps
+     - Worst drop in the spine
+     - Worst drop at a partition
+   * - M7 21.6 um pitch, M8 and M9 1.6 um at 10.8 um
+     - 40 um, 20 um pads
+     - 8.8 mV (1.26%)
+     - 40.9 mV (5.85%)
+   * - M7 at 10.8 um
+     - 40 um, 20 um pads
+     - 9.7 mV (1.38%)
+     - 29.2 mV (4.17%)
+   * - M7 at 10.8 um, M8 and M9 1.8 um at 7.2 um
+     - 30 um, 15 um pads
+     - 3.9 mV (0.55%)
+     - 18.4 mV (2.63%)
+
+The last grid was kept. The bump pitch of 30 um and the straps under each pad are written as the
+sign-off feed points by the pdn stage (``make power-sources-top``). On the partition's own abstract
+(outline 920.97 x 306.99 um, M7 straps at 21.6 um in the spine and 10.8 um over the partitions, see
+the record of the spine straps) the same grid gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Solver and stage
+     - VDD, top's cells
+     - VSS, top's cells
+     - VDD, partitions
+     - VSS, partitions
+   * - OpenROAD, grid alone
+     - no cells placed
+     - not run
+     - 2.89 mV (0.41%)
+     - not run
+   * - place and route tool (``make ir-top``), placed top
+     - 2.30 mV (0.33%)
+     - 2.88 mV (0.41%)
+     - 2.07 mV (0.30%)
+     - 1.48 mV (0.21%)
+
+The top's cells draw their power at the timer's default activity in the second row.
+
+Not checked
+-----------
+
+The partitions' power is an estimate until the partition has a power figure of its own, and no
+run used the testbench's activity. On the temporary abstract the two solvers disagreed by ten
+times at the partition node (11.5 mV against 1.2 mV on the same grid); on the partition's own
+abstract they agree within 1 mV, but the figure that sign-off's ir check reads is not known until
+it runs on a routed top. The vias have not been through the DRC deck.
