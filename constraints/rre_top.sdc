@@ -75,10 +75,10 @@ set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # crossings between apb_clk and clk
-# Each crossing is a four-phase handshake: the request and acknowledge pass two-flop synchronizers,
-# and the command and read data are held stable until the other side has seen the synchronized
-# level, so they are sampled two or more cycles after they settle. Each path is bounded to one clk
-# period, with its clock latency left out, and has no hold check.
+# The request and acknowledge of the four-phase handshake, and the core-in-reset level, pass
+# two-flop synchronizers. The command and the read data are held stable until the other side has
+# seen the synchronized level, so they are sampled two or more cycles after they settle. Each path
+# is bounded to one clk period, with its clock latency left out, and has no hold check.
 set apb_to_core [get_pins {u_cfg.u_req_sync.stage1*/D u_cfg.word_q*/D u_cfg.write_q*/D u_cfg.wdata_q*/D}]
 set core_to_apb [get_pins {u_apb.u_ack_sync.stage1*/D u_apb.prdata_q*/D u_reset.u_core_in_reset_sync.stage1*/D}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to $apb_to_core
