@@ -167,3 +167,81 @@ Verification
 ------------
 
 The specification and a reference model come before the RTL. Two small Murphi models check the lane, credit and reorder protocol (doc/models.rst). The self-checking testbench at the top's ports is written from the specification by an engineer who did not write the RTL (doc/verification.rst). Its sustained workload measures the line rate and gives the activity for power.
+
+Size
+----
+
+The first synthesis at the slow corner (run host-5 and its successors in runs/) gave the figures below, against the plan's 22,000 cells for a partition and 16,000 for the top. The lane completion queues (four lanes of 8 beats of 137 bits), the lane stages (a header and four 128-bit beats each) and the request and completion trees of the top hold most of the flops, and each is required by the function, so the planned sizes are corrected instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Flops
+     - Cell area (um2)
+   * - ``rre_host``
+     - 22,000
+     - 32,501
+     - 11,561
+     - 5,563 and 3,511 of macros
+   * - ``rre_top`` (own logic)
+     - 16,000
+     - 27,862
+     - about 12,000
+     - 4,761
+   * - block
+     - 192,000
+     - 287,870
+     - about 104,500
+     -
+
+Each partition's scan chains hold at most 2,000 flops, so its six chains carry up to 12,000 flops, 439 more than the partition has.
+
+Floorplan
+---------
+
+The outline is a 3:1 rectangle with the expander's management controller in a notch at its north-east corner, 0.25 W by 0.4 H. The south row holds ``u_host0``, ``u_host2``, ``u_host4``, ``u_host6`` and ``u_host7`` in R0, and the north row ``u_host1``, ``u_host3`` and ``u_host5`` in MX, so every partition's pin edge faces the spine between the rows. The APB block sits in the north row's slot west of the notch, beside its pins. Host pins are on the south edge in host order, channel pins on the north edge west of the notch, and the APB pins on the notch's west side.
+
+The partition's area A follows from 52% utilization of its cells, the scan flops' growth and its macros, which gives about 19,100 um2. Five partitions and four channels of 12 um set the width, W = 5 w + 48 + 2 m, and two rows, the spine and the margins set the height, H = 2 h + S + 2 m. With W = 3 H, w h = A, a spine S of 70 um and margins m of 5 um, the partition comes to about 170 by 113 um, and its height is fixed at 420 rows (113.4 um) while its width follows the utilization. The spine under the notch is then 0.6 H - h - m, about 65 um.
+
+.. list-table:: Outline (runs top-5 and host-11)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 920.97 x 306.99 um
+   * - notch
+     - 230.26 x 122.58 um, from (690.71, 184.41)
+   * - partition
+     - 169.8 x 113.4 um
+   * - channels between partitions
+     - 11.7 um
+   * - spine
+     - 69.9 um, 65 um under the notch
+
+The spine height comes from its horizontal wiring. At most one request bus and one completion bus of each channel cross a vertical cut, about 1,560 crossbar wires, which at a usable 30 to 35 tracks per um of M2, M4 and M6 need about 50 um, and the spine's own straps and logic take the rest. The global route of run top-5 counted 2,890 wires on its worst cut against 4,362 tracks (66%).
+
+All signal pins of ``rre_host`` lie on its north edge on M3 and M5, in groups placed over the units they serve. Its macros sit along the south edge in columns with their west pin edges facing the logic beside them: the reorder buffer as four bank columns of two stacked register files, the write-data buffer as two columns of two and the table as one macro. Partitions route M1 to M6 and the top M1 to M7, and M8 and M9 carry power.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 2.0% in each partition, measured from its M6 power pins, and 1.0% in the top. The estimates take 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``. Each partition has M1 rails, M5 straps over its macro columns down to their M4 power pins, and M6 straps that are its power pins. Each register file draws about 2.4 mA, and at a 1.8 um M5 strap pitch over the macros its drop is about 1.2 mV, against 3.3 mV at the 5.4 um pitch over the logic. The top has M8 and M9 meshes fed from a modeled bump array, with via stacks to the partitions' M6 pins and to the spine's own rails.
+
+Clocking of the levels
+----------------------
+
+The top's clock tree is balanced to the partitions' internal insertion delay, which the partition's timing view gives (174 to 217 ps at its clock pins in the placed runs), so that paths between top and partition registers see little skew. Inside a partition the SRAM clock pins are taken off the macro tree and put on the register tree.
+
+Port budgets
+------------
+
+The top's host ports connect straight to the partitions, so a partition's host ports keep the top's 400 ps budget. Its lane, configuration and reset ports face a top register across the spine. The top keeps 55% of the period (550 ps in ``func``, 5.5 ns in ``shift``) for that register's clock-to-output or setup, the spine wire and its repeaters, the column mux or decode and the skew between the two levels' trees, and the partition gets the other 45%.
+
+Scan
+----
+
+Plain flops become the kit's scan flops after the floorplan and are stitched by location after a first global placement. Each partition has six chains (``scan_in`` and ``scan_out`` bits 6h+5 to 6h at the top) and the top's own logic eight (bits 55 to 48), each of at most 2,000 flops. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and the ICG test enable is tied to it.

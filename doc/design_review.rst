@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviews that had only the requirements and the plan. Each worked concrete cases through it and reported only faults that it could show with a failing case. A second review of the plan added the cases C1 to C4. The table keeps each finding, the fix taken into the plan and the specification, and the test or run that covers it. The runs named ``bench:NAME`` are runs of the top-level testbench (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four lanes start read completions for one host in the same cycle. With one write per bank per cycle the lanes fall into a stagger, a lane queue grows past its depth and read data is dropped, so the host hangs on an entry that never completes.
+     - high
+     - 8-beat completion queue per lane, a bank scheduler that writes any queued beat whose bank is free with the reorder head first, and a per-lane completion credit from partition to top, so a conflict stalls the channel instead of dropping a beat.
+     - ``bench:bursts``; the pipeline model (doc/models.rst)
+   * - R2
+     - The packet-ready level carried no length, so the arbiter could not tell a one-beat read from a four-beat write, and either overlapped beats and overdrew credits or capped writes at one line per ten cycles.
+     - medium
+     - The lane adds a write bit (``lane<l>_req_write``); the arbiter takes one or four beats from it for credits and grant spacing.
+     - ``bench:mix`` (line rate at full load, request credits back at their reset value when idle)
+   * - R3
+     - A core reset cuts a host write after two data beats. The host keeps a data beat valid through the reset, the decoder takes it as a header, and later packets are parsed off by two beats.
+     - high
+     - Host and channel link partners share the core reset and abandon packets in progress; stated as an integration rule in the interface specification, section Resets.
+     - ``bench:core_reset`` (write cut mid-packet, a header in the first cycle after reset, nothing of the cut packet on a channel)
+   * - R4
+     - One parity bit over a whole header entry also covered the reorder index and link. A flipped index bit completed the wrong entry with an error, and a flipped link lost or repeated lane entries.
+     - high
+     - Separate payload and control parity. A payload error completes through the trusted index; a control error sets the host's fatal status and stops the partition's host port until core reset.
+     - partition parity test (tests/, error injection inside the header buffer)
+   * - R5
+     - Software programs 2,048 table entries while the core is in reset; the plan held one table write in the APB domain, so transfers were overwritten or stalled without bound.
+     - high
+     - Every configuration register lives in the core domain; the APB block carries one transfer at a time through a four-phase handshake, and an access while the core is in reset ends at once with ``apb_pslverr``.
+     - ``bench:apb_tables`` (back-to-back programming, access during core reset, readback)
+   * - R6
+     - Weights reached the core 23 to 44 cycles after a core reset and host enables were not resent, so early requests were arbitrated with reset weights or failed.
+     - medium
+     - Removed with R5: one copy of each register, in the core domain; a core reset sets weights to 1 and disables every host, and software re-enables it.
+     - ``bench:core_reset`` (first access after reset refused until the host is re-enabled); four-state reset simulation
+   * - R7
+     - ``ROB_ENTRIES`` above 64 does not fit the eight 64 x 64 macros; at 80 the 6-bit row aliases entry 64 onto entry 0.
+     - medium
+     - The 104-macro count caps this build at 64; elaboration fails outside 48 to 64.
+     - elaboration check with an out-of-range value (tests/)
+   * - R8
+     - The spine carried about 2,112 crossbar wires across its worst cut against about 1,419 derated horizontal tracks.
+     - high
+     - Three-level request tree that first pairs the two partitions of a column, so at most one request and one completion bus per channel cross a cut (about 1,560 wires); the spine grows to about 70 um.
+     - global route of the top with placed partition abstracts (runs/)
+   * - R9
+     - A 138 x 95 um partition at 52% leaves too little area per cell for about 6,400 scan flops.
+     - medium
+     - Partitions grow in width; the outline follows from the first synthesis at 52% utilization.
+     - first synthesis of ``rre_host`` and the floorplan check (runs/)
+   * - C1
+     - Reads starve a write when channel credits are scarce: every returned credit lets a one-beat read through, and the four-beat write never sees four credits.
+     - high
+     - The arbiter chooses the winner by weight without looking at credits and holds it, granting nobody else on the channel, until its beats fit.
+     - ``bench:fairness``; the message model with the hold rule switched off fails
+   * - C2
+     - A fatal parity error in one partition stops its completion side; its lane queue fills, the beat at the head of the channel's shared completion queue waits for ever, and every host on that channel stops.
+     - high
+     - A failed partition stops only its host port and new packet-ready levels; it finishes granted packets and keeps taking lane completion beats, discarding them and returning their credits.
+     - partition parity test (tests/); the message model
+   * - C3
+     - A core reset of 8 cycles falls between two ``apb_clk`` edges. The core forgets a table write it had acknowledged, sees the request still high after reset and performs it again with the cleared index, so entry 0 receives entry 5's mapping.
+     - high
+     - The core reset is stretched by 64 ``clk`` cycles, so the APB side always sees it and drops or fails its request; after reset the core side takes a request only after seeing the request low.
+     - ``bench:short_reset`` (8-cycle core resets at several phases against ``apb_clk`` during table writes, then readback)
+   * - C4
+     - Channel credits after reset were undefined; if counters start at 0 and the partner pulses its initial credits, pulses sent during the executor's synchronizer delay are lost and no write is ever granted.
+     - medium
+     - Each sender preloads the published buffer depth at the end of core reset (16 request credits, 8 completion credits), and credit pulses are returned only for beats consumed after reset.
+     - ``bench:core_reset`` and ``bench:mix`` (beats never exceed preload plus returned credits; a write is granted after reset)
