@@ -121,3 +121,61 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 10,643
      - :doc:`host_routing`, :doc:`host_clock_tree`
+
+Top
+---
+
+Each row is one run of the top flow, on the partition's abstract and timing views of that time,
+up to the stage that it reached. Slack and hold are read as for the partition. Before the clock
+tree the partitions' clock pins are ideal, and the timing view's own insertion delay stands in for
+the top's tree. Overflow is the global placer's final overflow for placed runs and the global
+router's, in tracks, for routed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - top-5, before scan
+     - global route
+     - +20.3
+     - 0
+     - +25.4
+     - 2,306
+     - not routed
+     - not recorded
+     - :doc:`top_first_placement`
+   * - top-6a, scan chains, APB flops split by the strip cut
+     - placement
+     - -46.1
+     - -164.9
+     - +59.0
+     - not recorded
+     - not routed
+     - 163,631
+     - :doc:`top_scan`
+   * - top-6b, APB flops in one chain
+     - placement
+     - -60.4
+     - -654.0
+     - +58.9
+     - not recorded
+     - not routed
+     - not recorded
+     - :doc:`top_scan`
+   * - top-6, ready ports of the north row moved
+     - placement
+     - -17.3
+     - -57.3
+     - +58.9
+     - 0.099
+     - not routed
+     - 163,218
+     - :doc:`top_scan`

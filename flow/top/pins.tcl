@@ -69,6 +69,20 @@ for {set host 0} {$host < 8} {incr host} {
         lappend patterns "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
     }
     set names [by_partition_pin [port_names $patterns] u_host$host]
+
+    # The completion ready of a north partition crosses the south row and the spine, the longest
+    # way of any host port, so it takes the end of its host's share nearest the partition pin.
+    if {[lindex [lsearch -inline -index 0 $partitions u_host$host] 2] eq "north"} {
+        set ready host${host}_cpl_ready
+        set names [lsearch -all -inline -exact -not $names $ready]
+        set pin [[[ord::get_db_block] findInst u_host$host] findITerm host_cpl_ready]
+        set pin_x [microns [[$pin getBBox] xCenter]]
+        if {$pin_x < ($from + $to) / 2.0} {
+            set names [linsert $names 0 $ready]
+        } else {
+            lappend names $ready
+        }
+    }
     spread_pins $names $pin_layer_vertical $from $to [expr {$pin_depth / 2.0}] 1
 }
 

@@ -3,6 +3,10 @@ TOP_RTL := $(HOST_RTL) $(sort $(wildcard rtl/rre_top*.sv))
 TOP_SDC := constraints/rre_top.sdc
 TOP_NETLIST := $(BUILD)/top/synth/rre_top.v
 TOP_ROUTING_LAYERS := M1-M7
+# the top's own chains follow the partitions' 48 on the scan ports
+TOP_SCAN_FIRST_CHAIN := 48
+TOP_SCAN_CHAINS := 8
+TOP_SCAN_CHAIN_LIMIT := 2000
 
 # the partition's abstract, from the partition flow
 HOST_ABSTRACT_LEF ?= $(BUILD)/host/abstract/rre_host.lef
@@ -11,13 +15,16 @@ HOST_ABSTRACT_LIB ?= $(BUILD)/host/abstract/rre_host_ss.lib
 TOP_SETTINGS := flow/top/stage.tcl flow/top/settings.tcl flow/top/pins.tcl
 TOP_ENV := DESIGN_TOP=rre_top DESIGN_NETLIST=$(TOP_NETLIST) DESIGN_SDC=$(TOP_SDC) \
 	HOST_LEF=$(HOST_ABSTRACT_LEF) HOST_LIB=$(HOST_ABSTRACT_LIB) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
-	DONT_USE="$(SYNTH_DONT_USE)"
+	DONT_USE="$(SYNTH_DONT_USE)" SCAN_FIRST_CHAIN=$(TOP_SCAN_FIRST_CHAIN) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
+	SCAN_CHAIN_LIMIT=$(TOP_SCAN_CHAIN_LIMIT)
 
 $(TOP_NETLIST): export SYNTH_RESETS := rst_n apb_rst_n
 $(eval $(call synthesis,top,rre_top,$(TOP_RTL),$(TOP_SDC),rre_host,$(HOST_ABSTRACT_LIB)))
 $(eval $(call layout_stage,top,floorplan,$(TOP_NETLIST),$(TOP_SDC) $(TOP_SETTINGS) $(HOST_ABSTRACT_LEF),$(TOP_ENV)))
-$(eval $(call layout_stage,top,pdn,$(BUILD)/top/floorplan.odb,$(TOP_SETTINGS) $(HOST_ABSTRACT_LEF),$(TOP_ENV)))
-$(eval $(call layout_stage,top,place,$(BUILD)/top/pdn.odb,$(TOP_SDC) $(TOP_SETTINGS) $(HOST_ABSTRACT_LIB),$(TOP_ENV)))
+$(eval $(call layout_stage,top,scan,$(BUILD)/top/floorplan.odb,$(TOP_SDC) $(TOP_SETTINGS) $(HOST_ABSTRACT_LIB),$(TOP_ENV)))
+$(eval $(call layout_stage,top,pdn,$(BUILD)/top/scan.odb,$(TOP_SETTINGS) $(HOST_ABSTRACT_LEF),$(TOP_ENV)))
+$(eval $(call layout_stage,top,stitch,$(BUILD)/top/pdn.odb,$(TOP_SDC) $(TOP_SETTINGS) $(HOST_ABSTRACT_LIB),$(TOP_ENV)))
+$(eval $(call layout_stage,top,place,$(BUILD)/top/stitch.odb,$(TOP_SDC) $(TOP_SETTINGS) $(HOST_ABSTRACT_LIB),$(TOP_ENV)))
 $(eval $(call layout_stage,top,groute,$(BUILD)/top/place.odb,$(TOP_SETTINGS),$(TOP_ENV)))
 
 TOP_PLACED_DEF := $(BUILD)/top/place.def
