@@ -32,7 +32,12 @@ TOP_ROUTED_DEF := $(BUILD)/top/groute.def
 $(TOP_PLACED_DEF): $(BUILD)/top/place.odb
 $(TOP_ROUTED_DEF): $(BUILD)/top/groute.odb
 
-.PHONY: early-top picture-top power-sources-top ir-top
+.PHONY: early-top picture-top power-sources-top ir-top check-floorplan-top
+
+# the placed top against the floorplan and scan targets
+check-floorplan-top: $(TOP_PLACED_DEF)
+	$(TOP_ENV) DEF=$(TOP_PLACED_DEF) OUTLINE=$(BUILD)/top/reports/outline.tcl \
+		openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan_top.tcl
 
 # static drop of the placed top, with an estimated power for each partition
 TOP_HOST_POWER_MW ?= 55
