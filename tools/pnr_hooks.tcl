@@ -2,3 +2,12 @@
 
 # scan_en is held by case analysis, and its net would keep all its loads unbuffered
 set ::tool_options(repair_design) {-case_ports}
+
+# settings of the top's stages, applied as each stage opens its database
+# Repairs would otherwise sharpen the wires over the partitions and into their pins against
+# switching neighbours, which no limit asks for and which overflowed the spine with buffers. Port
+# buffers are kept, each input's at its pin, through every repair.
+set ::tool_settings(top) {
+    set_signoff_parts -noise_cures 0
+    set_opt_config -keep_port_buffers 1
+}
