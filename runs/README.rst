@@ -179,3 +179,12 @@ router's, in tracks, for routed ones.
      - not routed
      - 163,218
      - :doc:`top_scan`
+   * - top-7, the top's tool settings
+     - placement
+     - -3.3
+     - -9.5
+     - +58.9
+     - 0.099
+     - not routed
+     - 162,521
+     - :doc:`top_scan`

@@ -69,6 +69,14 @@ that round alone, on the -60.4 ps placement, was -49.0 ps.
      - +58.9
      - 1,585
      - 1
+   * - top-7, top-6 with the top's tool settings
+     - -3.3 / -9.5
+     - +58.9
+     - 1,585
+     - 1
+
+In top-7 the repairs no longer cure nets against switching neighbours, and keep a buffer at every
+port, the eight scan outputs included, which the tie cells had driven before (``tools/README.rst``).
 
 Not checked
 -----------

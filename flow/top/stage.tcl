@@ -11,10 +11,18 @@ proc read_host_library {} {
     }
 }
 
+# settings that only the place-and-route tool takes come from its hooks in tools/
+proc apply_tool_settings {} {
+    if {[info exists ::tool_settings(top)]} {
+        uplevel #0 $::tool_settings(top)
+    }
+}
+
 proc open_top_stage {} {
     read_libraries
     read_host_library
     read_db [setting STAGE_IN]
     read_constraints
+    apply_tool_settings
     file mkdir [setting REPORTS]
 }
