@@ -188,3 +188,12 @@ router's, in tracks, for routed ones.
      - not routed
      - 162,521
      - :doc:`top_scan`
+   * - top-8, clock tree balanced to the partitions' insertion delay
+     - clock tree
+     - -79.4
+     - -354.9
+     - +7.3
+     - not measured
+     - not routed
+     - 163,074
+     - :doc:`top_clock_tree`

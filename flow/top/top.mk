@@ -27,6 +27,13 @@ $(eval $(call layout_stage,top,stitch,$(BUILD)/top/pdn.odb,$(TOP_SDC) $(TOP_SETT
 $(eval $(call layout_stage,top,place,$(BUILD)/top/stitch.odb,$(TOP_SDC) $(TOP_SETTINGS) $(HOST_ABSTRACT_LIB),$(TOP_ENV)))
 $(eval $(call layout_stage,top,groute,$(BUILD)/top/place.odb,$(TOP_SETTINGS),$(TOP_ENV)))
 
+# from the clock tree on, the partition's timing views of both corners
+TOP_HOST_LIB_SS ?= $(BUILD)/host/views/rre_host_SS.lib
+TOP_HOST_LIB_FF ?= $(BUILD)/host/views/rre_host_FF.lib
+TOP_CORNER_ENV := $(TOP_ENV) HOST_LIB_SS=$(TOP_HOST_LIB_SS) HOST_LIB_FF=$(TOP_HOST_LIB_FF)
+TOP_CORNER_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_HOST_LIB_SS) $(TOP_HOST_LIB_FF)
+$(eval $(call layout_stage,top,cts,$(BUILD)/top/place.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
+
 TOP_PLACED_DEF := $(BUILD)/top/place.def
 TOP_ROUTED_DEF := $(BUILD)/top/groute.def
 $(TOP_PLACED_DEF): $(BUILD)/top/place.odb
