@@ -70,6 +70,8 @@ package rre_ref_pkg;
     longint completed [HOSTS];
     int issued [HOSTS];
     int last_latency [HOSTS];
+    // host and op of the latest packets of each channel, as 2 x host + op
+    int channel_order [CHANNELS][$];
 
     function new();
       req_latency_max = -1;
@@ -299,6 +301,9 @@ package rre_ref_pkg;
       end
 
       issued[host]++;
+      channel_order[channel].push_back(2 * host + int'(write));
+      if (channel_order[channel].size() > 64)
+        void'(channel_order[channel].pop_front());
       last_latency[host] = int'(now - r.accept_cycle);
       if (r.idle && last_issue_cycle[channel] < r.accept_cycle) begin
         latency = int'(now - r.accept_cycle);

@@ -873,6 +873,61 @@ package rre_runs_pkg;
       wait_quiet(4000, "completion burst");
     endtask
 
+    // One line per channel to host 0, the reorder head's first. The partners release the two
+    // channels after the head's in one cycle and the other two a cycle later, or all four at once.
+    // A write among the reads puts its single completion beat before a read's beats.
+    static task release_lines(input int head, input bit with_write, input bit together);
+      int channel;
+      int waiting;
+      longint first_beat [CHANNELS];
+      longint beats_before [CHANNELS];
+      if (verbose)
+        note($sformatf("lines to host 0 with the reorder head on channel %0d, write %0d, together %0d", head, with_write,
+                       together));
+      for (int c = 0; c < CHANNELS; c++) begin
+        hold_cpl[c] = 1;
+        interleave_cpl[c] = 0;
+      end
+      for (int k = 0; k < CHANNELS; k++) begin
+        channel = (head + k) % CHANNELS;
+        if (with_write && k == 2)
+          rre_stimulus::send(0, 1, IDX_PRIVATE, 4 * random_range(0, 255) + channel);
+        rre_stimulus::send(0, 0, IDX_PRIVATE, 4 * random_range(0, 255) + channel);
+      end
+      for (int i = 0; i < 400; i++) begin
+        tick();
+        waiting = 0;
+        for (int c = 0; c < CHANNELS; c++)
+          waiting += model.unissued(0, c);
+        if (hosts_sent_all() && waiting == 0)
+          break;
+      end
+      wait_cycles(8);
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        first_beat[c] = 0;
+        beats_before[c] = channel_cpl_beats[c];
+      end
+      hold_cpl[(head + 1) % CHANNELS] = 0;
+      hold_cpl[(head + 2) % CHANNELS] = 0;
+      if (!together)
+        tick();
+      hold_cpl[head] = 0;
+      hold_cpl[(head + 3) % CHANNELS] = 0;
+      for (int i = 0; i < 40; i++) begin
+        for (int c = 0; c < CHANNELS; c++)
+          if (first_beat[c] == 0 && channel_cpl_beats[c] != beats_before[c])
+            first_beat[c] = cycle;
+        tick();
+      end
+      if (first_beat[(head + 1) % CHANNELS] != first_beat[(head + 2) % CHANNELS] ||
+          first_beat[head] != first_beat[(head + 1) % CHANNELS] + (together ? 0 : 1) ||
+          first_beat[(head + 3) % CHANNELS] != first_beat[head])
+        fail($sformatf("bench: release of channels at cycles %0d %0d %0d %0d does not follow the pattern", first_beat[0],
+                       first_beat[1], first_beat[2], first_beat[3]));
+      wait_quiet(400, "lines released on every channel");
+    endtask
+
     static task test_bursts();
       longint stalls;
       watchdog_cycles = 40000;
@@ -881,6 +936,11 @@ package rre_runs_pkg;
       set_enable(8'hFF);
       for (int c = 0; c < CHANNELS; c++)
         round_trip[c] = 4;
+
+      // staggered releases, the reorder head on each channel in turn
+      for (int head = 0; head < CHANNELS; head++)
+        for (int kind = 0; kind < 4; kind++)
+          release_lines(head, kind[1], kind[0]);
 
       burst(8'h01, 16, 0, 0);
       burst(8'h01, 16, 5, 0);
@@ -905,6 +965,7 @@ package rre_runs_pkg;
       longint start [HOSTS];
       longint finish [HOSTS];
       longint beats_before;
+      int issued_before;
       real interval;
       real worst;
       int waited;
@@ -955,8 +1016,19 @@ package rre_runs_pkg;
         fail($sformatf("mix: a host takes %0.2f cycles per line at full load, above 8", worst));
       wait_quiet(6000, "full load");
 
-      // with the partner stopped, exactly the 16 preloaded credits go out
+      // back-to-back reads of one host, each sent exactly once
       for (int c = 0; c < CHANNELS; c++) begin
+        probe_host = (2 * c + 1) % HOSTS;
+        beats_before = channel_req_beats[c];
+        issued_before = model.issued[probe_host];
+        for (int k = 0; k < 16; k++)
+          rre_stimulus::send(probe_host, 0, IDX_PRIVATE, 4 * random_range(256, 511) + c);
+        wait_quiet(2000, "back-to-back reads");
+        if (channel_req_beats[c] - beats_before != 16 || model.issued[probe_host] - issued_before != 16)
+          fail($sformatf("channel %0d: 16 back-to-back reads of host %0d went out as %0d beats and %0d packets", c,
+                         probe_host, channel_req_beats[c] - beats_before, model.issued[probe_host] - issued_before));
+
+        // with the partner stopped, exactly the 16 preloaded credits go out
         for (int kind = 0; kind < 2; kind++) begin
           probe_host = (2 * c + kind) % HOSTS;
           take_pause[c] = 1;
@@ -965,8 +1037,8 @@ package rre_runs_pkg;
             rre_stimulus::send(probe_host, kind, IDX_PRIVATE, 4 * random_range(512, 767) + c);
           wait_cycles(120);
           if (channel_req_beats[c] - beats_before != CH_REQ_CREDITS)
-            fail($sformatf("channel %0d: %0d request beats into a stopped partner after full load, expected the %0d preloaded",
-                           c, channel_req_beats[c] - beats_before, CH_REQ_CREDITS));
+            fail($sformatf("channel %0d: %0d request beats into a stopped partner, expected the %0d preloaded", c,
+                           channel_req_beats[c] - beats_before, CH_REQ_CREDITS));
           take_pause[c] = 0;
           wait_quiet(2000, "credit probe");
         end
@@ -1033,7 +1105,66 @@ package rre_runs_pkg;
       apb_check(REG_HOST_FATAL, 32'h0, "HOST_FATAL with a stopped host");
       cpl_ready_pct[5] = 100;
       wait_quiet(4000, "host 5 released");
+
+      // held winner keeps its count in the round
+      // Hosts 0 and 1 take the last two credits with a read each, and host 1's write is then
+      // chosen and held. Hosts 2 and 3 at weight 4 keep the round open while host 1's lane
+      // stages its next read, which must wait for the next round, after host 0's write.
+      set_weights(32'h1111_4421);
+      take_pause[0] = 1;
+      for (int k = 0; k < 5; k++)
+        rre_stimulus::send(4, k < 3, IDX_PRIVATE, 4 * (300 + k));
+      while (req_credits[0] != 2)
+        tick();
+      model.channel_order[0].delete();
+      rre_stimulus::send(0, 0, IDX_PRIVATE, 4 * 310);
+      rre_stimulus::send(1, 0, IDX_PRIVATE, 4 * 320);
+      rre_stimulus::send(1, 1, IDX_PRIVATE, 4 * 321);
+      rre_stimulus::send(1, 0, IDX_PRIVATE, 4 * 322);
+      wait_cycles(30);
+      rre_stimulus::send(0, 1, IDX_PRIVATE, 4 * 311);
+      for (int k = 0; k < 12; k++) begin
+        rre_stimulus::send(2, 0, IDX_PRIVATE, 4 * (330 + k));
+        rre_stimulus::send(3, 0, IDX_PRIVATE, 4 * (350 + k));
+      end
+      wait_cycles(40);
+      take_interval[0] = 4;
+      take_pause[0] = 0;
+      wait_quiet(3000, "held write in a round");
+      take_interval[0] = 1;
+      check_held_turn();
     endtask
+
+    // host 1's packets between host 0's read and write, at most its weight
+    static function void check_held_turn();
+      int read_at;
+      int write_at;
+      int count;
+      string order;
+      order = "";
+      read_at = -1;
+      write_at = -1;
+      foreach (model.channel_order[0][i]) begin
+        order = {order, $sformatf(" %0d%s", model.channel_order[0][i] / 2, model.channel_order[0][i] % 2 ? "w" : "r")};
+        if (model.channel_order[0][i] == 0)
+          read_at = i;
+        if (model.channel_order[0][i] == 1)
+          write_at = i;
+      end
+      if (verbose)
+        note($sformatf("channel 0 order, host and op:%s", order));
+      if (read_at < 0 || write_at < read_at) begin
+        fail($sformatf("channel 0: the read and the write of host 0 are not in the order%s", order));
+        return;
+      end
+      count = 0;
+      for (int i = read_at + 1; i < write_at; i++)
+        if (model.channel_order[0][i] / 2 == 1)
+          count++;
+      if (count > 2)
+        fail($sformatf("channel 0: host 1 at weight 2 took %0d packets while the write of host 0 waited (order%s)", count,
+                       order));
+    endfunction
 
     static task test_workload();
       int lines;
