@@ -95,11 +95,11 @@ Runs
    * - ``short_reset``
      - An 8-cycle core reset placed 0 to 47 ns (plus a fraction) into a ``TBL_DATA_HI`` write, six times. Success requires the new entry; ``pslverr`` allows the old or the new one. The neighbouring entry and host 0 entry 0 (``TBL_INDEX`` after reset) must be unchanged.
    * - ``bursts``
-     - Requests of one host held at the partners and released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Requires the partners to run out of completion credits.
+     - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Requires the partners to run out of completion credits.
    * - ``mix``
-     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then a credit probe on each channel: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then two hosts at weights 3 and 1 share a channel with writes.
+     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then two hosts at weights 3 and 1 share a channel with writes.
    * - ``fairness``
-     - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0.
+     - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0. Then a held winner: with weights 1, 2, 4 and 4 for hosts 0 to 3 and two request credits left at a paused partner, hosts 0 and 1 each send a read to channel 0, host 1 a write and a read after it, host 0 a write, and hosts 2 and 3 twelve reads each; the partner then takes a beat every 4 cycles. Host 1 may send at most 2 packets on the channel between host 0's read and host 0's write.
    * - ``workload``
      - The sustained workload: every host reads 320 consecutive lines, weights 1, ``cpl_ready`` high, round trip 8 x ``ROB_ENTRIES`` - 64 cycles (320). Prints the line interval and the window for power.
 
@@ -123,9 +123,11 @@ Figures
      - 9
    * - ``cpl_latency_cycles``
      - largest over beats that arrive while their request is the host's oldest one (every earlier completion has left the port), with ``host<h>_cpl_ready`` high from the channel beat to the host beat
-     - 7
+     - 8 (7 in every run but ``bursts``)
 
-A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL, on which the twelve runs take about 27 s together, the APB table run 8 s of it.
+A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take 22 s together when run one after another in Verilator, the APB table run 8 to 10 s of it. The staggered releases, the back-to-back reads and the held winner added 2,000 cycles and about 0.5 s.
+
+The completion latency misses its limit of 7 in ``bursts``. In its interleaved burst of 48 requests, beat 2 of host 0's oldest request (entry 8) is taken at channel 0 at cycle 3047 and leaves the host port at cycle 3055, and beat 3 takes 8 cycles as well (3050 to 3058). The channel's completion queue holds younger beats of the same host ahead of it, and at cycle 3048 ``ch0_cpl_credit`` is 0 because the host's lane 0 has no credit left, its queue being full of younger beats that wait for their banks. The head's beat therefore waits behind them in the shared queue before it reaches the lane's express path. Before the staggered releases were added, the same burst gave 16 cycles.
 
 Design review cases
 -------------------
@@ -137,29 +139,92 @@ Design review cases
    * - Case
      - Coverage in this testbench
    * - R1
-     - ``bursts``: bursts released on all channels to one host and to all hosts, with and without interleaving and writes; every beat checked in order, nothing lost.
+     - ``bursts``: one line per channel released with lanes 1 and 2 in one cycle and the head's lane 0 a cycle later (the case of the protocol models, doc/models.rst), then all four together, each also with a write completion among the reads; then bursts released on all channels to one host and to all hosts, with and without interleaving and writes. Every beat is checked in order and nothing may be lost. A lane beat without a credit is caught inside the design, by the lane queue's overflow assertion, which fails the run.
    * - R2
      - ``mix``: read and write mix at full load, line rate checked; the credit probe shows the request credits back at exactly 16 when idle.
    * - R3
      - ``core_reset``: a write cut after two data beats; every later channel packet must match a request taken after the reset, and the first request after reset is parsed as a header.
    * - R4
-     - Not tested here (see below).
+     - Partition parity test (below): a payload parity error completes with status 2, a control parity error stops the host port.
    * - R5
      - ``apb_tables``: a whole table back to back, every core register during core reset, readback.
    * - R6
-     - ``core_reset``: requests taken from the first cycle the port accepts them complete with status 1 until the host is re-enabled, then complete; registers at their reset values.
+     - ``core_reset``: requests taken from the first cycle the port accepts them complete with status 1 until the host is re-enabled, then complete; registers at their reset values. The four-state reset simulation (below) shows no control output unknown after reset.
    * - R7 to R9
      - Not in the testbench: elaboration, routing and area.
    * - C1
      - ``fairness``: the write must go out within 64 cycles of being taken: the 10-cycle request limit, one read credit for each of the 7 other hosts at 4 cycles a credit (28), 4 credits for the write itself (16), and 10 cycles for the credit pulse, arbitration and the two-cycle lane mask. An arbiter that skips a packet that does not fit the credits sends the write only after the remaining reads, several hundred cycles later. The run also requires reads still waiting when the write goes out.
    * - C2
-     - ``fairness``, port-visible part only: a host holding its completion ready low with more requests than reorder entries must not stop the other hosts' traffic, and ``HOST_FATAL`` stays 0. The fatal stop itself needs a control parity error, which the ports cannot cause.
+     - ``fairness``, port-visible part: a host holding its completion ready low with more requests than reorder entries must not stop the other hosts' traffic, and ``HOST_FATAL`` stays 0. The fatal stop itself needs a control parity error, which the ports cannot cause, so the partition parity test (below) covers it.
    * - C3
      - ``short_reset``: six 8-cycle resets at different phases of a table write; only the intended entry may change.
    * - C4
      - ``core_reset`` and every partner: the partner returns no credit for beats it held at reset, a beat beyond 16 plus returned credits fails, and a write must go out within 16 cycles after reset (the 10-cycle limit and 6 of margin) where a counter left at its pre-reset value would wait for ever.
 
+Partition parity test
+---------------------
+
+``tests/host_parity.sh`` runs ``tests/host_parity_tb.sv`` in the simulator and in Verilator and exits non-zero unless both print ``HOST PARITY PASS``. The bench instantiates ``rre_host`` alone with the memories' simulation models and drives its ports as a simple top would. A host partner sends packets on the request port and takes every completion beat. Each lane is granted when its ``pending`` level is 1, at most once in 7 cycles, its packets go to a memory that answers after 6 cycles, and a completion beat is sent only with one of the lane's credits (8 at reset, one back per ``lane<l>_cpl_credit`` pulse). Completions are checked in request order for tag, status, data and ``last``.
+
+A parity error is injected by flipping one stored bit in the header buffer. The lane under test is left ungranted with a packet staged, two more headers are queued behind it, and the bit of the list head (``u_hdrbuf.list_head``) is flipped in ``u_hdrbuf.entry_payload_parity`` or ``u_hdrbuf.entry_control_parity``. The whole vector is forced and released between clock edges, because a single bit of a variable cannot be forced, and the bench checks that the flipped value stays. The flip waits until the entry's successor is linked, because the link write rewrites the control parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Checks
+   * - payload parity error, on a read (lanes 0 and 3) and a write (lane 2)
+     - the request completes in order with one beat, status 2, data 0 and its tag; it never appears on the lane (2 packets of the 3); the write's data never reaches memory; ``host_fatal`` stays 0; the following requests and traffic on every lane complete
+   * - control parity error, on lane 0
+     - ``host_fatal`` rises and stays 1 until the core reset; from the next cycle on ``host_req_ready`` and ``host_cpl_valid`` stay 0, so no completion beat appears and the requests offered afterwards are not taken; the write granted on lane 1 together with lane 0's read sends all four beats, its last one while ``host_fatal`` is already 1; the read pending on lane 2 stays pending and is sent once granted; completions held at memory on all four lanes are then taken and every lane gets its 8 credits back
+   * - core reset after the fatal error
+     - ``host_fatal`` falls, and a read and a write on every lane complete
+
+The test takes 0.6 s in the simulator and 34 s in Verilator, most of it building. It fails on the current RTL on one check. The lane drops ``pending`` when ``host_fatal`` rises, where the interface specification, section Errors, keeps a pending packet pending until it is granted and then sends it. At cycle 262 the bench sees ``host_fatal`` at 1 while ``host_req_ready`` and ``lane2_req_pending`` are still 1, and from cycle 263 on both are 0, so lane 2's packet is never granted and never sent. On a scratch copy whose lane keeps a staged packet's level under a fatal error and raises no new one, both simulators pass.
+
+Four-state reset simulation
+---------------------------
+
+``tests/reset_xcheck.sh`` runs ``tests/reset_xcheck_tb.sv`` in the simulator in four states and exits non-zero unless it prints ``RESET XCHECK PASS``. The bench holds every valid, ready and credit input of ``rre_top`` idle, leaves every data input unknown and starts the design and the memories unknown. It holds both resets from power-up, releases ``apb_rst_n`` after 12 ``apb_clk`` cycles and ``rst_n`` 20 ``clk`` cycles later, and checks for 400 ``clk`` cycles from the release of ``rst_n`` that none of these outputs is unknown: ``host<h>_req_ready``, ``host<h>_cpl_valid``, ``host<h>_cpl_last``, ``ch<c>_req_valid``, ``ch<c>_req_last``, ``ch<c>_cpl_credit``, ``apb_pready``, ``apb_pslverr`` and ``scan_out``. It fails at once if ``host0_req_ready`` is known before the first clock edge, which shows a simulator that does not run in four states. The run takes 1 s and passes on the current RTL.
+
+Checks seen to fail
+-------------------
+
+Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted in a copy that also keeps the pending level under a fatal error, so that only the planted fault fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - Fault in the scratch copy
+     - Outcome
+   * - ``bursts``, staggered release
+     - lane queues of 3 beats (``CPL_QUEUE_DEPTH``), with which the run passes, and the top's completion tree sending a lane beat without the lane's credit
+     - the lane queue's overflow assertion fires on host 0 lane 2 at 1,346 ns, in the first staggered release with the head on channel 0, as in the protocol models' case
+   * - ``bursts``, staggered release
+     - the bank scheduler no longer gives way to the reorder head's express beat
+     - ``lines released on every channel: traffic still outstanding after 400 cycles`` in cycle 1780
+   * - ``mix``, back-to-back reads and credit probe
+     - the arbiter masks a granted lane only in the second cycle after its grant
+     - in the probe after the back-to-back reads of channel 0, the channel stays idle from cycle 2252 with reads waiting, although by the partner's count the design holds its credits
+   * - ``fairness``, held winner
+     - the arbiter restarts a host's count in the round when its chosen packet is held for credits
+     - ``host 1 at weight 2 took 3 packets while the write of host 0 waited (order 0r 1r 1w 2r 3r 1r ... 0w)`` in cycle 2960; the run's other checks pass
+   * - partition parity test, payload
+     - the header buffer's payload parity check tied to 0
+     - the read with the flipped bit completes with status 0 and four beats instead of one beat with status 2
+   * - partition parity test, control
+     - the bank scheduler stops taking lane beats while fatal
+     - lanes 0, 1 and 2 get 4, 7 and 4 of their 8 completion credits back
+   * - four-state reset simulation
+     - the reset of the APB block's ``pslverr`` register removed
+     - ``apb_pslverr is x after reset`` from the first checked cycle; the reset of the completion output's tag, status and ``last`` register removed gives ``host<h>_cpl_last is x``
+
+The protocol models' stale-level case does not occur in this RTL. The lane's ``pending`` register is the only delay on the level, so the arbiter's second mask cycle changes nothing, and removing it passes every run. Removing the first mask cycle instead gives stray grants, which the lane ignores because no packet is staged, so they show as lost credits and not as a repeated packet. A repeated packet fails the reference model's match of channel packets against requests, as a scratch copy whose lane also takes a stray grant showed in ``mix`` at cycle 1971. Likewise, the arbiter that skips a winner that does not fit fails the C1 check in ``fairness`` but passes the held-winner check, because the reads of hosts 2 and 3, which fit, then go ahead of both writes.
+
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested here; the partition's own parity test covers them. Scan and the scan ports are not exercised, and ``scan_en`` stays 0. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised, and ``scan_en`` stays 0. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed.
