@@ -207,11 +207,12 @@ module rre_host_lane
   assign load_first = packet_ready && req_grant;
   assign sending = beat_select[3:1] != '0;
 
+  // a packet staged after a fatal error is never offered; one offered before stays offered until granted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_ready <= 1'b0;
     end else begin
-      packet_ready <= enter_ready || (packet_ready && !req_grant);
+      packet_ready <= (enter_ready && !fatal) || (packet_ready && !req_grant);
     end
   end
 
@@ -226,14 +227,14 @@ module rre_host_lane
     end
   end
 
-  // pending level and write bit
+  // pending level and write bit; the pending register is a twin of packet_ready, so that it drives the pin alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_pending <= 1'b0;
       req_write <= 1'b0;
     end else begin
-      req_pending <= !fatal && (enter_ready || (packet_ready && !req_grant));
-      req_write <= !fatal && ((enter_ready && state == FETCH) || (packet_ready && stage_op && !req_grant));
+      req_pending <= (enter_ready && !fatal) || (packet_ready && !req_grant);
+      req_write <= (enter_ready && !fatal && state == FETCH) || (packet_ready && stage_op && !req_grant);
     end
   end
 
