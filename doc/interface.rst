@@ -449,9 +449,11 @@ Latency and throughput
    * - request: host port cycle of the last beat of a request to the channel port cycle of its first beat, idle lane and channel
      - 9
      - 10
-   * - completion: channel port cycle of a beat for the host's oldest request to the host port cycle of that beat, ``host<h>_cpl_ready`` at 1
+   * - completion: channel port cycle of a beat for the host's oldest request to the host port cycle of that beat, idle completion path, ``host<h>_cpl_ready`` at 1
      - 7
      - 7
+
+Both paths are counted with nothing queued ahead. For the request path the lane and the channel are idle. For the completion path the memory partner holds all the completion credits of its channel when it sends the beat, so the channel's completion queue is empty, and no earlier beat of that channel for the same host is still to leave the host port, so the lane's completion queue is empty too. A beat that meets queued beats waits for them, as in any queue, and a long bank conflict stalls the channel's completion queue instead of losing data.
 
 With all eight hosts busy, each host sustains one 64-byte line per eight cycles, which is the channels' full rate, for memory round trips of up to 8 x ``ROB_ENTRIES`` cycles per reorder entry.
 
@@ -470,7 +472,7 @@ The testbench measures these figures on the sustained workload and the directed 
      - the largest request latency over requests that met an idle lane and channel
      - at most 10
    * - ``cpl_latency_cycles``
-     - the largest completion latency over beats for a host's oldest request with ``host<h>_cpl_ready`` at 1
+     - the largest completion latency over beats for a host's oldest request that met an idle completion path, with ``host<h>_cpl_ready`` at 1
      - at most 7
 
 Partition ports
