@@ -3,9 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.result
 
 step() {
     local name=$1
@@ -13,31 +11,45 @@ step() {
     local start=$SECONDS
     echo "== $name: $*"
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "pass $name ($((SECONDS - start)) s)"
+        echo "pass $name ($((SECONDS - start)) s)" | tee "build/ci/$name.result"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+        echo "FAIL $name ($((SECONDS - start)) s)" | tee "build/ci/$name.result"
         tail -25 "build/ci/$name.log"
     fi
 }
 
-# function
-step host-function signoff run signoff/rre_host.toml --only lock,design,bench --out build/ci/host-function
-step top-function signoff run signoff/rre_top.toml --only lock,design,bench --out build/ci/top-function
-step rob-entries tests/rob_entries.sh build/ci/rob_entries
+# testbench, coverage of the bench's runs by mutants, on both levels
+function_checks() {
+    step host-function signoff run -j 4 signoff/rre_host.toml --only lock,design,bench,mutants --out build/ci/host-function
+    step top-function signoff run -j 4 signoff/rre_top.toml --only lock,design,bench,mutants --out build/ci/top-function
+}
 
-# partition through placement, its equivalence with the RTL and its floorplan
-step place-host make place-host
-step equiv-host make equiv-host
-step floorplan-host make check-floorplan-host
-step withdrawn-host make check-withdrawn-host
+# the project's own tests
+own_tests() {
+    step rob-entries tests/rob_entries.sh build/ci/rob_entries
+    step host-parity tests/host_parity.sh build/ci/host_parity
+    step reset-xcheck tests/reset_xcheck.sh build/ci/reset_xcheck
+}
 
+# partition through placement, its equivalence with the RTL and its floorplan, then the
 # constraints of every level before routing
-step early-host make early-host
-step early-top make early-top-synth
+flow_checks() {
+    step place-host make place-host
+    step equiv-host make equiv-host
+    step floorplan-host make check-floorplan-host
+    step withdrawn-host make check-withdrawn-host
+    step early-host make early-host
+    step early-top make early-top-synth
+}
 
-echo "failed:${failures:- none}"
+function_checks > build/ci/function.out 2>&1 &
+function_pid=$!
+own_tests > build/ci/own.out 2>&1
+flow_checks > build/ci/flow.out 2>&1
+wait $function_pid
+cat build/ci/own.out build/ci/flow.out build/ci/function.out
+
+passed=$(cat build/ci/*.result | grep -c "^pass")
+failed=$(cat build/ci/*.result | grep -c "^FAIL")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
