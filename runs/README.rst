@@ -120,6 +120,24 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - 10,643
+     - :doc:`host_routing`
+   * - host-12, soft blockages above the memory columns, RTL of 32,501 cells
+     - GDS
+     - +26.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,669
+     - :doc:`host_routing`
+   * - host-13, slew of the scan_en tree repaired, RTL of 32,371 cells
+     - GDS
+     - +40.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,639
      - :doc:`host_routing`, :doc:`host_clock_tree`
 
 Top

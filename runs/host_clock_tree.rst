@@ -1,7 +1,7 @@
 Clock tree of rre_host
 ======================
 
-The tree of host-11 is built of BUFx12 LVT buffers, with clock wires estimated on M5 (19 ohm/um)
+The tree of host-13 is built of BUFx12 LVT buffers, with clock wires estimated on M5 (19 ohm/um)
 in place of the kit's 51 ohm/um, and a skew limit of 30 ps. The memories' clock pins are taken
 off the clock before the tree is built, and each memory then gets a buffer of its own beside the
 nearest leaf buffer, fed from that leaf's input net. Without this, the tree builder gives the
@@ -9,9 +9,9 @@ memories a tree of their own that clocks them early.
 
 ::
 
-    [INFO CTS-0018]     Created 450 clock buffers.
-    [INFO CTS-0901]  Latency 213.3 - 232.8 ps, skew 19.5 ps, largest slew at a register 44.7 ps, wire 24603 um
-    cts: 13 memories hung on the register tree, 91 leaf buffers
+    [INFO CTS-0018]     Created 440 clock buffers.
+    [INFO CTS-0901]  Latency 204.9 - 222.2 ps, skew 17.2 ps, largest slew at a register 46.3 ps, wire 23737 um
+    cts: 13 memories hung on the register tree, 86 leaf buffers
 
 Insertion delay
 ---------------
@@ -27,20 +27,20 @@ Arrival at the clock pins on the routed, extracted layout, midway between early 
      - Memories, range (ps)
      - Timing view, mean (ps)
    * - SS
-     - 206.5
-     - 196.2 to 219.6
-     - 212.0 to 231.7
-     - 188.6
+     - 199.0
+     - 191.0 to 216.9
+     - 201.6 to 223.8
+     - 179.3
    * - TT
      - not measured
      - not measured
      - not measured
-     - 139.7
+     - 133.7
    * - FF
-     - 119.5
-     - 113.5 to 130.2
-     - 123.9 to 136.0
-     - 112.3
+     - 115.8
+     - 108.7 to 129.9
+     - 117.4 to 132.8
+     - 107.9
 
 The first three columns include the constraints' BUFx4 driving the clock port. The timing views
 are written without a driving cell, so their mean is the delay from a sharp edge at the pin, and
@@ -50,16 +50,16 @@ registers' mean at SS, which eases the write paths into them and costs the read 
 Hold
 ----
 
-Before hold repair the worst hold slack was -15.6 ps, at registers fed from ports through the
+Before hold repair the worst hold slack was -19.8 ps, at registers fed from ports through the
 port buffers alone:
 
 ::
 
-    reset_n$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  148.0  132.4  -15.6 (VIOLATED)
-    u_rob.g_lane[1].u_queue.g_slot[1].stored_word[92]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  150.9  135.8  -15.2 (VIOLATED)
+    reset_n$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  145.4  125.5  -19.8 (VIOLATED)
+    u_rob.g_lane[2].u_queue.g_slot[3].stored_word[106]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  146.1  133.5  -12.6 (VIOLATED)
 
-Of 1,289 failing endpoints, 1,174 were the lane completion queues' slot and express registers,
-which take the lane data ports without logic, and 50 were memory pins. The ports have a minimum
+Of 617 failing endpoints, 537 were the lane completion queues' slot and express registers, which
+take the lane data ports without logic, and 23 were memory pins. The ports have a minimum
 input delay of 0 against the registers' mean arrival, and the queue registers stand behind clock
 gates, 10 to 20 ps after the mean. Before the ports had buffers (host-10) the worst was -52.2 ps
 on 4,452 endpoints. Hold is repaired to 6 ps beyond the constraints' 8 ps at every stage, because
@@ -73,20 +73,20 @@ the same paths time a few picoseconds worse in flat timing:
      - Setup WNS after (ps)
      - Hold WNS after (ps)
    * - clock tree
-     - 1,517
-     - +19.9
-     - +6.0
+     - 1,756
+     - +27.5
+     - +5.6
    * - global route
-     - 1,247
-     - +14.5
-     - +8.2
+     - 1,177
+     - +21.3
+     - +6.4
    * - detailed route
-     - 1,090
-     - +19.7
-     - +7.8
+     - 1,089
+     - +40.0
+     - +7.9
 
 Each new estimate of the wires moves many port paths back under the margin, so every stage adds
-over a thousand. The 3,854 hold buffers, mostly HB1xp67 at 0.058 um2, take about 2.3% of the cell
+over a thousand. The 4,022 hold buffers, mostly HB1xp67 at 0.058 um2, take about 2.4% of the cell
 and memory area.
 
 Not checked

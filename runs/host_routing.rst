@@ -3,8 +3,9 @@ Routing of rre_host
 
 The partition routes on M2 to M6 with its memories in columns along the south edge. The memories
 block M1 to M4, so over a column only M5 runs vertically and M6 horizontally. The first routes
-failed three times on the memories, each at a different step, before host-10 routed clean, and
-host-11 then needed the rest of M6 over the columns.
+failed three times on the memories, each at a different step, before host-10 routed clean.
+host-11 then needed the rest of M6 over the columns, host-12 room at the columns' tops, and
+host-13 a repair of the scan enable's tree.
 
 Overflow over the memory columns
 --------------------------------
@@ -34,6 +35,23 @@ and M6 overflowed there again with a tenth kept:
 M6 is the top layer of the partition, so no via above it takes its tracks, and it now keeps no
 reserve. host-11 ends global routing with no overflow, with its tightest area at 120% of what the
 detailed router can fill and 2.0% of the die above 100%, and the detailed route closes.
+
+Crowding at the top of a column
+-------------------------------
+
+The next placement of the same flow overflowed on M2 and M4 at the top corner of the second
+write-data column, where the nets between the two channels beside it turn round the column:
+
+::
+
+    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+    comment: capacity:19 usage:20 congestion:2
+    bbox = (118.5600, 55.8600) - (119.1300, 56.4300) on Layer -
+
+The rows just above the column held as many cells as any others (41 to 43 cells in 4 x 2 um, against
+8 to 15 beside the column's top edge). host-12 puts a soft placement blockage over a 3 um strip
+above every column, a keep-out wider on each side, and routes with no overflow on the RTL of
+32,501 cells.
 
 No access to the upper memories
 -------------------------------
@@ -95,6 +113,16 @@ Result
      - 0
      - +19.7
      - +7.8
+   * - host-12, strips above the columns
+     - GDS
+     - 0
+     - +26.0
+     - +7.5
+   * - host-13, scan_en tree repaired, new RTL
+     - GDS
+     - 0
+     - +40.0
+     - +7.9
 
 From host-10 on, the flow also repairs timing on the extracted routes (1,090 hold buffers in
 host-11), places fillers and decap cells, and routes once more to mend what they break. host-11
@@ -103,13 +131,31 @@ electrical check failed host-10 on 525 ports that met logic directly. The antenn
 wiring check no open. The power grid had also made supply pins of the rail and strap ends on
 M1, M2 and M5 at the die edge, and the pins are now rebuilt from the M6 straps alone.
 
-Sign-off's slack and electrical checks pass on host-11 in both modes and at every corner:
+Sign-off's slack and electrical checks passed on host-11 in both modes and at every corner:
 
 ::
 
     PASS  electrical   13 of 13 items passed, 725 s
     PASS  slack        36 of 36 items passed, 728 s
     figures: period_ns=1 setup_slack_ns=0.019169 hold_slack_ns=0.007602
+
+On host-12 the electrical check failed on slew:
+
+::
+
+    fail slew/func/SS: 12 pins over; worst rebuffer3906/A 0.3433 ns (at most 0.32), rebuffer3944/A 0.3433 ns (at most 0.32)
+    net3907 fanout 12: rebuffer3907(INVx1_ASAP7_75t_R)/Y ... rebuffer3906(INVx3_ASAP7_75t_R)/A ...
+
+The net is in the buffer tree of scan_en, where setup repair had left an INVx1 driving eleven
+inverters. The flow holds scan_en by case analysis, so its own report read 13 to 19 ps there and
+no repair acted. The global route stage now repairs slew and load once with the case lifted.
+host-13, on the RTL of 32,371 cells, passes both checks:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 616 s
+    PASS  slack        36 of 36 items passed, 619 s
+    figures: period_ns=1 setup_slack_ns=0.051047 hold_slack_ns=0.006197
 
 The first GDS lost every via with warnings only, because the stream-out read the LEF files by
 paths relative to the DEF's folder. It now takes absolute paths and fails when a via of the wiring

@@ -145,6 +145,20 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Nets between the channels on either side of a column turn round its top, where global routing
+# overflowed on M2 and M4 with the rows above filled as densely as any. A soft blockage over a
+# strip of 3 um above each column, a keep-out wider on each side, keeps the global placer out and
+# leaves them room. It is soft because the taps and row ends there are fixed.
+set column_top_strip 3.0
+foreach column $columns {
+    set top [lindex $column end]
+    set box [$top getBBox]
+    set x_low [expr {max(0.0, [microns [$box xMin]] - $halo_x)}]
+    set x_high [expr {min($width, [microns [$box xMax]] + $halo_x)}]
+    set y_low [microns [$box yMax]]
+    create_blockage -region [list $x_low $y_low $x_high [expr {$y_low + $column_top_strip}]] -soft
+}
+
 # pins
 # Every signal pin lies on the north edge, which faces the spine in both rows of the top, on M3 and
 # M5 in turn. The groups run west to east above the units that they serve: completions and the

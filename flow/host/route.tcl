@@ -39,6 +39,13 @@ global_route -start_incremental
 repair_design {*}[tool_options repair_design]
 repair_timing -setup
 repair_timing -hold -hold_margin 6
+
+# Case analysis holds scan_en, so no repair or report sees the slew on its buffer tree, where
+# setup repair had left an INVx1 driving eleven inverters at 343 ps against a limit of 320 ps.
+# Its limits are repaired once with the case lifted, and the mode's value is then set again.
+unset_case_analysis [get_ports scan_en]
+repair_design {*}[tool_options repair_design]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 check_overflow $congestion
@@ -56,9 +63,10 @@ set drc [report_file route_drc.rpt]
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
 write_db ${stem}_detailed.odb
 
-# hold and setup again on extracted wires, with the hold margin of the tree stage
+# Hold and setup again on extracted wires, with the hold margin of the tree stage. The repair
+# extracts every net exactly, as the final extraction does, so that both read the same wires.
 set rules [file join [setting PLATFORM_DIR] rcx_patterns.rules]
-repair_routed_timing -hold_margin 6 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -hold_margin 6 -extract_args [list -ext_model_file $rules -exact] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $top]
 
 # Decap cells added after routing can break the spacing to the wires, so the router runs once more
