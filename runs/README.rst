@@ -215,3 +215,21 @@ router's, in tracks, for routed ones.
      - not routed
      - 163,074
      - :doc:`top_clock_tree`
+   * - top-9, routed, spine straps kept off the partitions' pin edge
+     - GDS
+     - -92.3
+     - -430.4
+     - -7.5
+     - 67
+     - 0
+     - 164,045
+     - :doc:`top_routing`
+   * - top-10, hold repaired on extracted wires
+     - GDS
+     - -92.3
+     - -430.4
+     - +13.7
+     - 67
+     - 0
+     - 164,134
+     - :doc:`top_routing`

@@ -29,7 +29,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: M7 straps at a finer pitch over them, with vias down to their M6 supply pins and up
 # to the M8 mesh
-define_pdn_grid -name partitions -macro -cells rre_host -grid_over_boundary -voltage_domains CORE
+# The spine's straps stop 1.6 um short of the partitions' pin edges. Every host wire crosses that
+# edge on M7 and drops there to the south row's pins, and a strap ending at the edge left the global
+# route a track short in each strap column. The first rail of the spine, 2.16 um from the edge, is
+# still reached.
+define_pdn_grid -name partitions -macro -cells rre_host -grid_over_boundary -voltage_domains CORE \
+    -halo [list 0 $strap_halo 0 $strap_halo]
 add_pdn_stripe -grid partitions -layer M7 -width $strap_width -pitch $host_strap_pitch \
     -spacing [expr {$host_strap_pitch / 2.0 - $strap_width}] -offset $strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

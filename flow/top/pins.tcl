@@ -30,9 +30,12 @@ proc by_partition_pin {names instance} {
     return [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
 }
 
-# pins spread evenly between two points of an edge, each on the nearest track of its layer
+# pins spread evenly between two points of an edge, each on the nearest track of its layer and as
+# wide as the layer's wires, the only width below 0.1 um that the layer's width table allows
 proc spread_pins {names layer from to edge_position vertical} {
-    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set width [ord::dbu_to_microns [$tech_layer getWidth]]
+    set grid [[ord::get_db_block] findTrackGrid $tech_layer]
     set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
     set origin [ord::dbu_to_microns [lindex $tracks 0]]
     set pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
@@ -43,10 +46,10 @@ proc spread_pins {names layer from to edge_position vertical} {
         set along [expr {$origin + round(($along - $origin) / $pitch) * $pitch}]
         if {$vertical} {
             place_pin -pin_name $name -layer $layer -location [list $along $edge_position] \
-                -pin_size [list 0.032 $::pin_depth]
+                -pin_size [list $width $::pin_depth]
         } else {
             place_pin -pin_name $name -layer $layer -location [list $edge_position $along] \
-                -pin_size [list $::pin_depth 0.032]
+                -pin_size [list $::pin_depth $width]
         }
         incr index
     }

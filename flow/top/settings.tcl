@@ -91,6 +91,7 @@ set strap_width 0.544
 set host_strap_pitch 10.8
 set spine_strap_pitch 21.6
 set strap_offset 2.0
+set strap_halo 1.6
 
 # placement
 set place_density 0.35

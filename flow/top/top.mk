@@ -33,6 +33,22 @@ TOP_HOST_LIB_FF ?= $(BUILD)/host/views/rre_host_FF.lib
 TOP_CORNER_ENV := $(TOP_ENV) HOST_LIB_SS=$(TOP_HOST_LIB_SS) HOST_LIB_FF=$(TOP_HOST_LIB_FF)
 TOP_CORNER_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_HOST_LIB_SS) $(TOP_HOST_LIB_FF)
 $(eval $(call layout_stage,top,cts,$(BUILD)/top/place.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
+$(eval $(call layout_stage,top,route,$(BUILD)/top/cts.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
+
+# GDS of the routed top with the routed partition's own GDS, which the partition flow writes; it is
+# read as it stands, so that a top build never starts the partition's flow
+TOP_FINAL_DEF := $(BUILD)/top/final.def
+TOP_GDS := $(BUILD)/top/final.gds
+TOP_HOST_GDS ?= $(BUILD)/host/final.gds
+$(TOP_FINAL_DEF): $(BUILD)/top/route.odb
+
+$(TOP_GDS): $(TOP_FINAL_DEF) flow/merge_gds.py
+	$(call logged,$(PYTHON_EXE) flow/merge_gds.py --def $(TOP_FINAL_DEF) --top rre_top \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(HOST_ABSTRACT_LEF) \
+		--gds $(CELL_GDS) $(TOP_HOST_GDS) --allow-empty 'fake.*' --out $@,$(BUILD)/top/logs/gds.log)
+
+gds-top: $(TOP_GDS)
+.PHONY: gds-top
 
 TOP_PLACED_DEF := $(BUILD)/top/place.def
 TOP_ROUTED_DEF := $(BUILD)/top/groute.def
@@ -59,8 +75,8 @@ early-top: $(TOP_PLACED_DEF)
 power-sources-top: $(BUILD)/top/pdn.odb
 	cp $(BUILD)/top/reports/power_sources.toml signoff/rre_top.sources.toml
 
-# drawn at 0.25 um a pixel, where the spine's cells still show, then scaled down
-picture-top: $(TOP_ROUTED_DEF)
-	DEF=$(TOP_ROUTED_DEF) HOST_LEF=$(HOST_ABSTRACT_LEF) IMAGE=$(BUILD)/top/reports/rre_top_placed.png \
+# the routed top, drawn at 0.25 um a pixel, where the spine's cells still show, then scaled down
+picture-top: $(TOP_FINAL_DEF)
+	DEF=$(TOP_FINAL_DEF) HOST_LEF=$(HOST_ABSTRACT_LEF) IMAGE=$(BUILD)/top/reports/rre_top_routed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/top/picture.tcl
-	convert $(BUILD)/top/reports/rre_top_placed.png -resize 1200x -colors 32 PNG8:doc/images/rre_top_placed.png
+	convert $(BUILD)/top/reports/rre_top_routed.png -resize 1200x -colors 32 PNG8:doc/images/rre_top_routed.png

@@ -1,0 +1,121 @@
+source flow/top/stage.tcl
+source flow/top/corners.tcl
+
+open_corner_stage
+read_built_constraints
+set_dont_use [setting DONT_USE]
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set stem [file rootname [setting STAGE_OUT]]
+set final [file join [file dirname [setting STAGE_OUT]] final]
+
+# global route
+# The overflow lies at the partitions' pin edges, where every top wire ends on M3 or M5 and turns
+# on M2, M4 and M6. The lower layers keep a reserve for the detailed router's pin access, and M6
+# and M7, which hold no cell pins, keep less.
+set route_adjustments {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.0 M7 0.0}
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion [report_file route_congestion.rpt]
+file delete $congestion
+global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
+
+# The global route of the spine's middle, where the crossbar buses cross the via stacks of the M7
+# straps, ends a track over on about 50 gcell edges, each beside edges with room, which the detailed
+# router was seen to finish without violations. The stage goes on with such a rest and stops on a
+# larger one, which the congestion report lists edge by edge.
+set overflow_limit 100
+proc check_overflow {file limit} {
+    if {![file exists $file]} return
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set edges [regexp -all {violation type} $text]
+    set short [regexp -all {capacity:0 } $text]
+    puts "global route: $edges gcell edges over capacity, $short of them without a track"
+    if {$edges > $limit || $short} {
+        error "global route overflows on $edges gcell edges, see $file"
+    }
+}
+check_overflow $congestion $overflow_limit
+report_wire_length -summary -global_route > [report_file global_route_wires.txt]
+
+# repair on the routes, then route the changed nets again
+estimate_parasitics -global_routing
+report_corner_timing global_route_timing_before_repair.txt
+global_route -start_incremental
+repair_design {*}[tool_options repair_design]
+repair_timing -setup -skip_remap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The repair's incremental route leaves its new nets where they first land, and about 250 edges
+# over, so the whole die is routed again around the repaired netlist.
+global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
+check_overflow $congestion $overflow_limit
+check_placement -verbose
+global_connect
+check_supplies
+check_slvt_share
+estimate_parasitics -global_routing
+report_corner_timing global_route_timing.txt
+write_db ${stem}_global.odb
+
+# detailed route; M1 holds only the cells' pins
+set top [lindex [split [setting ROUTING_LAYERS] -] 1]
+set drc [report_file route_drc.rpt]
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
+write_db ${stem}_detailed.odb
+
+# hold again on extracted wires, where the channel inputs missed by up to 8 ps, and the changed nets
+# routed again
+set rules [file join [setting PLATFORM_DIR] rcx_patterns.rules]
+extract_parasitics -ext_model_file $rules
+write_spef ${stem}_detailed.spef
+read_spef ${stem}_detailed.spef
+report_corner_timing detailed_route_timing_before_repair.txt
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
+
+# Decap cells added after routing can break the spacing to the wires, so the router runs once more
+# after the fill and mends what it broke. The rows hold cells of all three thresholds, and each
+# needs fillers of its own.
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
+set channel [open $drc]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+puts "route: $markers router violations left"
+
+set antennas [check_antennas -report_file [report_file antennas.txt]]
+if {$antennas} {
+    error "$antennas antenna violations, see [report_file antennas.txt]"
+}
+report_wire_length -summary -detailed_route > [report_file route_wires.txt]
+
+# results; the database and the DEF are written before extraction, which drops the router's patches
+close_stage
+write_def ${final}.def
+write_verilog ${final}.v
+write_sdc ${final}.sdc
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $rules
+write_spef ${final}.spef
+read_spef ${final}.spef
+report_clock_tree route_clock.txt
+report_corner_timing route_timing.txt
