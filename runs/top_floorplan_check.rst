@@ -36,6 +36,17 @@ layers set to M1-M8, it failed as it must:
 
 A missing DEF ends with ``FAIL  cannot read the design`` and exit 1.
 
+On the top-10 placement the chain rule lost chain 53 after 643 flops, where the repair had put a
+``CKINVDCx20`` between a flop and the next scan input, and counted 11,258 of the 12,120 flops. The
+trace now follows clock inverters too, and the check passes on the top-10 placement. It also
+passes on the routed top-10 DEF, where it reads the signal wires from the DEF's ``NETS`` section,
+and fails on a copy in which one segment of net ``_06198_`` was moved from M7 to M8:
+
+::
+
+    FAIL  no signal wire above M7 _06198_
+    floorplan check: 1 failed
+
 .. list-table::
    :header-rows: 1
 
@@ -49,9 +60,16 @@ A missing DEF ends with ``FAIL  cannot read the design`` and exit 1.
      - 2 failed, exit 1
    * - no DEF
      - failed, exit 1
+   * - top-10 placement, chain trace through buffers and inverters only
+     - 2 failed (chain 53)
+   * - top-10 placement and routed DEF
+     - passed
+   * - top-10 routed, one signal segment moved to M8
+     - 1 failed, exit 1
 
 Not checked
 -----------
 
-The placed DEF holds no signal wires, so the layer rule for signals has effect only on a routed
-DEF. The check reads the flow's settings from the environment that make gives it.
+``make check-floorplan-top`` reads the placed DEF, which holds no signal wires, so the layer rule
+for signals has effect only when the check is given the routed DEF. The check reads the flow's
+settings from the environment that make gives it.

@@ -169,15 +169,27 @@ verdict $ordered "host pins in host order from the west"
 # layers
 # Signals route on M1 to M7 and supplies use M8 and M9 above them.
 set top_level [[$tech findLayer M7] getRoutingLevel]
+# signal wires are read from the DEF's NETS section, layer names standing alone among the points
+set high_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend high_layers [$layer getName] }
+}
 set high_signals {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high_signals [$net getName] }
+set def_file [open [setting DEF]]
+set in_nets 0
+set net_name ""
+while {[gets $def_file line] >= 0} {
+    if {!$in_nets} {
+        if {[string match "NETS *" $line]} { set in_nets 1 }
+        continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} { set net_name $name }
+    foreach layer $high_layers {
+        if {[regexp "\\s$layer\\s" $line]} { lappend high_signals $net_name }
     }
 }
+close $def_file
 verdict [expr {![llength $high_signals]}] "no signal wire above M7 [lrange [lsort -unique $high_signals] 0 4]"
 set high_pins {}
 foreach bterm [$block getBTerms] {
@@ -222,7 +234,7 @@ proc next_on_chain {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} { return [list flop $inst] }
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend front [$out getNet] }
                 }
