@@ -42,7 +42,8 @@ The spine's straps now stop 1.6 um short of the partitions (the partition grid's
 still reaches the spine's first rail, and every pin is as wide as its layer's wires. The edge
 overflow went, and about 50 single-track overflows remain in the spine's middle (x = 435 to
 480 um, rows 120 to 170 um), each beside edges with room, where the crossbar buses cross the via
-stacks of the M7 straps every 10.8 um. Lower reserves (0.10, 0.05) and 300 rounds changed nothing.
+stacks of the M7 straps every 10.8 um. Lower reserves (0.10 on M2 and M3, 0.05 on M4 and M5, which
+the stage keeps) and 300 rounds changed nothing.
 The stage therefore accepts up to 100 overflowing edges with a free track beside them and stops
 on more, or on any edge without a track. The detailed router finished them with no violation.
 

@@ -10,9 +10,9 @@ set stem [file rootname [setting STAGE_OUT]]
 set final [file join [file dirname [setting STAGE_OUT]] final]
 
 # global route
-# The overflow lies at the partitions' pin edges, where every top wire ends on M3 or M5 and turns
-# on M2, M4 and M6. The lower layers keep a reserve for the detailed router's pin access, and M6
-# and M7, which hold no cell pins, keep less.
+# A tenth of M2 and M3 and a twentieth of M4 and M5 are kept for the detailed router's pin access,
+# and nothing of M6 and M7, which hold no cell pins. With a quarter kept on every layer, the spine's
+# middle and the partitions' pin edges overflowed by 272 tracks.
 set route_adjustments {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.0 M7 0.0}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
