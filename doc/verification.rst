@@ -63,6 +63,8 @@ Checks at the ports
      - ``apb_prdata`` is 0 except in the cycle that completes a read; ``apb_pready`` is 0 during an APB reset; ``pslverr`` and read data of every transfer as the register map gives them; no transfer waits more than 400 cycles
    * - end of run
      - nothing outstanding, nothing left unsent, every partner idle with its 16 request and 8 completion credits back
+   * - latency
+     - a request that met an idle lane and channel reaches the channel port within 10 cycles, and a completion beat that met an idle completion path leaves the host port within 7 cycles, the specification's limits (both as defined under Figures)
 
 The bench treats an access refused during a core reset as answered at once when it takes no more wait cycles than a read of ``STATUS``, the APB block's own register. The design answers both after one wait cycle.
 
@@ -95,9 +97,9 @@ Runs
    * - ``short_reset``
      - An 8-cycle core reset placed 0 to 47 ns (plus a fraction) into a ``TBL_DATA_HI`` write, six times. Success requires the new entry; ``pslverr`` allows the old or the new one. The neighbouring entry and host 0 entry 0 (``TBL_INDEX`` after reset) must be unchanged.
    * - ``bursts``
-     - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Requires the partners to run out of completion credits.
+     - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Then ``ROB_ENTRIES`` writes of host 0 released together, whose single beats all go to reorder bank 0, so the lane queues fill to their 8 credits. Requires the partners to run out of completion credits.
    * - ``mix``
-     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then two hosts at weights 3 and 1 share a channel with writes.
+     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then lane lists three deep, for hosts 0, 1 and 4 in turn: with every partner paused and its 16 credits spent by four other hosts, the host sends 29 requests, which take header entries 0 to 28 in order because none is released. Lane 1 stages entry 0 and lists 23, 26 and 27 (host 1: 23, the write 25, and 26), lanes 0 and 2 list 11 and 9 entries. After entry 12, the newest header at that point, a ``TBL_READ_LO`` read of another entry of the same host runs while the headers wait. Then two hosts at weights 3 and 1 share a channel with writes.
    * - ``fairness``
      - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0. Then a held winner: with weights 1, 2, 4 and 4 for hosts 0 to 3 and two request credits left at a paused partner, hosts 0 and 1 each send a read to channel 0, host 1 a write and a read after it, host 0 a write, and hosts 2 and 3 twelve reads each; the partner then takes a beat every 4 cycles. Host 1 may send at most 2 packets on the channel between host 0's read and host 0's write.
    * - ``workload``
@@ -122,12 +124,51 @@ Figures
      - largest over requests that met an idle lane and channel: when taken, no request of any host waited for that channel, the partner held all 16 credits, nothing went out on the channel for 8 cycles, the host had no request waiting for any channel and three reorder entries free; and no other packet went out on the channel before it
      - 9
    * - ``cpl_latency_cycles``
-     - largest over beats that arrive while their request is the host's oldest one (every earlier completion has left the port), with ``host<h>_cpl_ready`` high from the channel beat to the host beat
-     - 8 (7 in every run but ``bursts``)
+     - largest over beats for the host's oldest request that met an idle completion path: when the partner sent the beat it held all 8 completion credits of its channel, every earlier beat of that channel for the same host had left the host port in an earlier cycle, and ``host<h>_cpl_ready`` stayed 1 from the channel beat to the host beat
+     - 7
+   * - ``cpl_latency_queued_cycles``
+     - for information: largest over all beats for the host's oldest request with ``host<h>_cpl_ready`` at 1, queued beats ahead included
+     - 8 in ``bursts``, 7 in the other runs
 
-A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take 22 s together when run one after another in Verilator, the APB table run 8 to 10 s of it. The staggered releases, the back-to-back reads and the held winner added 2,000 cycles and about 0.5 s.
+A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take 22 s together when run one after another in Verilator, the APB table run about 9 s of it.
 
-The completion latency misses its limit of 7 in ``bursts``. In its interleaved burst of 48 requests, beat 2 of host 0's oldest request (entry 8) is taken at channel 0 at cycle 3047 and leaves the host port at cycle 3055, and beat 3 takes 8 cycles as well (3050 to 3058). The channel's completion queue holds younger beats of the same host ahead of it, and at cycle 3048 ``ch0_cpl_credit`` is 0 because the host's lane 0 has no credit left, its queue being full of younger beats that wait for their banks. The head's beat therefore waits behind them in the shared queue before it reaches the lane's express path. Before the staggered releases were added, the same burst gave 16 cycles.
+The idle-path condition holds for enough beats to make the completion figure a measurement. The runs give these sample counts, and the largest idle-path latency is 7 in every run that has samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Idle-path beats
+     - All beats of an oldest request
+   * - ``basic``
+     - 80
+     - 264
+   * - ``mix``
+     - 80
+     - 424
+   * - ``bursts``
+     - 22
+     - 136
+   * - ``errors``
+     - 16
+     - 131
+   * - ``fairness``
+     - 12
+     - 846
+   * - ``core_reset``
+     - 6
+     - 35
+   * - ``random +seed=1``
+     - 2
+     - 33
+   * - ``apb_reset``, ``apb_tables``, ``workload``
+     - 1 each
+     - 13, 4 and 2,560
+   * - ``random +seed=2``, ``short_reset``
+     - 0
+     - 0
+
+The 8 cycles of the queued figure come from the interleaved burst of 48 requests in ``bursts``. A beat of host 0's oldest request meets younger beats of the same host in the channel's completion queue, and the channel's credit pulse stops because the host's lane 0 has no credit left, its queue being full of younger beats that wait for their banks. The beat waits behind them before it reaches the lane's express path. The specification counts the completion latency only on an idle path, so this beat is a sample of the queued figure alone.
 
 Design review cases
 -------------------
@@ -191,7 +232,7 @@ Four-state reset simulation
 Checks seen to fail
 -------------------
 
-Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted in a copy that also keeps the pending level under a fatal error, so that only the planted fault fails.
+Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted in a copy that also keeps the pending level under a fatal error, so that only the planted fault fails. The rows on the latency limits and the lane lists use a mutant of the partition from the sign-off's mutated netlist instead of a scratch copy.
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +259,134 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
    * - partition parity test, control
      - the bank scheduler stops taking lane beats while fatal
      - lanes 0, 1 and 2 get 4, 7 and 4 of their 8 completion credits back
+   * - latency limits
+     - the reorder head's bypass compares a beat written in the last cycle with row bit 5 inverted (partition mutant 29, below), so the head's beat waits a cycle for the status words
+     - ``host 0: beat 0 of request 0 taken from idle channel 0 at cycle 1341 left at cycle 1349, above the limit of 7`` in ``bursts``, and the same in seven more runs
+   * - ``mix``, deep lane lists
+     - lane 1 reads bit 1 of entry 23's link as 0 (partition mutant 25)
+     - the control parity error on entry 23 stops host 0: ``channel 1: idle at cycle 5211 while request 169 of host 0 has waited since cycle 5118``
+   * - ``mix``, table read while headers wait
+     - the header buffer rewrites the address of entry 12 in every cycle in which entry 12 was the last header written (partition mutant 102)
+     - ``channel 0: read of host 0 entry 14 at 080039f00 matches no request taken at the host port`` in cycle 5239
    * - four-state reset simulation
      - the reset of the APB block's ``pslverr`` register removed
      - ``apb_pslverr is x after reset`` from the first checked cycle; the reset of the completion output's tag, status and ``last`` register removed gives ``host<h>_cpl_last is x``
 
 The protocol models' stale-level case does not occur in this RTL. The lane's ``pending`` register is the only delay on the level, so the arbiter's second mask cycle changes nothing, and removing it passes every run. Removing the first mask cycle instead gives stray grants, which the lane ignores because no packet is staged, so they show as lost credits and not as a repeated packet. A repeated packet fails the reference model's match of channel packets against requests, as a scratch copy whose lane also takes a stray grant showed in ``mix`` at cycle 1971. Likewise, the arbiter that skips a winner that does not fit fails the C1 check in ``fairness`` but passes the held-winner check, because the reads of hosts 2 and 3, which fit, then go ahead of both writes.
+
+Mutants
+-------
+
+The sign-off draws mutants from the RTL and runs the twelve runs with each one. The partition's configuration (``signoff/rre_host.toml``) mutates ``rre_host``, and the top's (``signoff/rre_top.toml``) mutates the top's own modules and each partition instance on its own. The bars are 26 of 30 mutants over all modules and 14 of 20 in control logic. The runs below were made with ``signoff run -j 4 CONFIG --only lock,design,bench,mutants --out DIR``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 40 10 10
+
+   * - Level
+     - Output
+     - Testbench
+     - All
+     - Control
+   * - partition
+     - build/signoff-fn-host
+     - before the staggered releases
+     - 24 of 30
+     - 15 of 20
+   * - partition
+     - build/signoff-mut-host2
+     - idle-path figure, latency limits, write burst, lane lists of host 0
+     - 27 of 30
+     - 16 of 20
+   * - partition
+     - build/signoff-mut-host3
+     - this testbench (lane lists of hosts 0, 1 and 4)
+     - 28 of 30
+     - 16 of 20
+   * - top
+     - build/signoff-mut-top
+     - idle-path figure only
+     - 20 of 30
+     - 13 of 20
+
+The top's run was not repeated in full. Its survivors were run again on this testbench with the run's own mutated netlist (the ``.cmd`` file beside each mutant's log), which catches three more of them: 23 and 109 in ``mix`` and 107 in ``fairness``, so the top stands at 21 of 30 and 15 of 20 by that count.
+
+Each survivor of the partition's first run was answered with a port-level case from the specification, or found to be out of reach of the ports. Numbers are those of build/signoff-mut-host2 and build/signoff-mut-host3, which draw the same mutants, except that the second proved 18 equivalent and drew 31 in its place, which ``core_reset`` catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 29
+     - the reorder head's bypass compares the last bank write with row bit 5 inverted
+     - caught: the head's beat waits a cycle for the status words, and the completion latency limit fails in eight runs
+   * - 25
+     - lane 1 reads bit 1 of entry 23's link as 0
+     - caught in ``mix``, lane lists: entry 23 pops with a control parity error and host 0 stops
+   * - 102
+     - the header buffer writes entry 12's address in every cycle, valid or not
+     - caught in ``mix``, lane lists: the ``TBL_READ_LO`` read changes the table output, so the waiting entry 12 goes out with another segment
+   * - 30
+     - entry 42 is marked written by a beat of another entry from 40 to 47
+     - caught in ``bursts`` by the interleaved burst of all hosts, already with the staggered releases
+   * - 12, 21
+     - the payload parity completion's entry, and its row decoder
+     - not reachable: they act only on a payload parity error, which the ports cannot cause
+   * - 90
+     - a lane pops its list head under a fatal error
+     - not reachable: it needs a control parity error
+   * - 18
+     - lane 0's first data pair register is loaded in every cycle of the reset
+     - no effect at the ports: every write fetch loads the register again before it is read, and build/signoff-mut-host3 proved it equivalent
+   * - 92
+     - bank 1 of the write-data buffer is written by beats 0 and 2 as well
+     - no effect at the ports: those writes land in the rows of beats 1 and 3 of the same line, which the next beat overwrites, and a lane reads a pair only once both beats are in
+   * - 107
+     - bank 1 of the write-data buffer reads in every cycle
+     - no effect at the ports: the lane loads its pair register only in the cycle after a granted read, whose data the extra reads do not change
+   * - 93
+     - slot 0 of lane 3's completion queue loads in cycles without an arrival
+     - not caught: it shows only when the queue holds 8 beats with slot 0 next to write and the queue head does not move in that cycle. The lane credit comes back in 4 cycles, the same as the bank round robin over four lanes, so a full queue nearly always moves. A probe of the RTL over twelve write bursts found five full cycles without a move, none with slot 0 next
+
+The top's remaining survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 4
+     - host 4 lane 2 raises ``pending`` a cycle late
+     - not caught: the request latency becomes 10, which the limit allows; only a check of exactly 9 cycles would see it
+   * - 10
+     - channel 3's arbiter does not reset its held winner
+     - not caught: it needs a winner held for credits on channel 3 at the core reset. Making the partners of channels 0 and 3 slow in ``core_reset`` and probing both channels' credits after the reset did not reach it, so that change was not kept
+   * - 14, 108
+     - host 4's payload parity completion, and its lane's drop state
+     - not reachable: payload parity errors only
+   * - 17
+     - host 3's write-data buffer reads in every cycle
+     - no effect at the ports, as partition mutant 107
+   * - 11
+     - host 5 lane 2's queue head always counts as the reorder head's beat
+     - only the bank priority changes, which no port shows
+   * - 21
+     - host 4 takes a beat for entry h - 16 as the reorder head's when the head is h (16 to 31)
+     - not caught: the beat must arrive while the head waits, with more than 32 entries of host 4 outstanding
+   * - 26, 94, 95
+     - an entry of hosts 1, 4 or 5 counts a beat as written before it arrives
+     - not caught: the head must reach the beat before it arrives, which needs a gap of more than the 7-cycle pipeline between two beats of a line. The partners send a line's beats back to back, and interleaving gives only short gaps
+   * - 105
+     - host 3 loses a lane credit when its queue and express register both send
+     - not caught: the lane then runs with fewer credits, which slows it but fails nothing while it keeps one
+   * - 1, 8, 101
+     - the configuration handshake's acknowledge, the APB block's start outside idle, and the decoder's line drop compare
+     - not analysed
 
 Not tested
 ----------

@@ -206,9 +206,10 @@ module rre_mem_model
     cpl_beat <= r.next_beat[1:0];
     cpl_status <= r.status[r.next_beat];
     cpl_last <= (r.next_beat == r.beats - 1);
-    cpl_available--;
     channel_cpl_beats[CHANNEL]++;
-    model.channel_beat(int'(r.host), int'(r.entry), int'(r.next_beat), r.next_beat == r.beats - 1, cycle + 1);
+    model.channel_beat(int'(r.host), CHANNEL, int'(r.entry), int'(r.next_beat), r.next_beat == r.beats - 1,
+                       cpl_available == CH_CPL_CREDITS, cycle + 1);
+    cpl_available--;
     r.next_beat++;
     if (r.next_beat == r.beats)
       responses.delete(pick);

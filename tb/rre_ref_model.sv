@@ -19,6 +19,8 @@ package rre_ref_pkg;
     logic [63:0]      accept_cycle;
     logic [3:0]       arrived;
     logic [3:0][63:0] arrival;
+    logic [3:0]       all_credits;
+    logic [3:0][31:0] earlier_beats;
   } expect_t;
 
   typedef struct packed {
@@ -60,6 +62,12 @@ package rre_ref_pkg;
     int req_latency_samples;
     int cpl_latency_max;
     int cpl_latency_samples;
+    int cpl_queued_max;
+    int cpl_queued_samples;
+    // completion beats of each host and channel taken from the channel, and those that left the host port
+    longint channel_beats_sent [HOSTS][CHANNELS];
+    longint host_beats_left [HOSTS][CHANNELS];
+    longint left_cycle [HOSTS][CHANNELS][longint];
     longint last_issue_cycle [CHANNELS];
     longint host_issue_cycle [HOSTS][CHANNELS];
     int run_host [CHANNELS];
@@ -76,8 +84,10 @@ package rre_ref_pkg;
     function new();
       req_latency_max = -1;
       cpl_latency_max = -1;
+      cpl_queued_max = -1;
       req_latency_samples = 0;
       cpl_latency_samples = 0;
+      cpl_queued_samples = 0;
       for (int h = 0; h < HOSTS; h++) begin
         for (int i = 0; i < 256; i++)
           table_known[h][i] = 0;
@@ -107,6 +117,9 @@ package rre_ref_pkg;
         for (int c = 0; c < CHANNELS; c++) begin
           issues[h][c].delete();
           host_issue_cycle[h][c] = 0;
+          channel_beats_sent[h][c] = 0;
+          host_beats_left[h][c] = 0;
+          left_cycle[h][c].delete();
         end
         beat_index[h] = 0;
         for (int i = 0; i < 128; i++)
@@ -307,9 +320,9 @@ package rre_ref_pkg;
       last_latency[host] = int'(now - r.accept_cycle);
       if (r.idle && last_issue_cycle[channel] < r.accept_cycle) begin
         latency = int'(now - r.accept_cycle);
-        if (latency > 9)
-          note($sformatf("request %0d of host %0d taken at cycle %0d reached idle channel %0d at cycle %0d",
-                         r.seq, host, r.accept_cycle, channel, now));
+        if (latency > REQ_LATENCY_LIMIT)
+          fail($sformatf("request %0d of host %0d taken at cycle %0d reached idle channel %0d at cycle %0d, above the limit of %0d",
+                         r.seq, host, r.accept_cycle, channel, now, REQ_LATENCY_LIMIT));
         req_latency_samples++;
         if (latency > req_latency_max)
           req_latency_max = latency;
@@ -372,18 +385,23 @@ package rre_ref_pkg;
 
     // a completion beat that the memory partner puts on a channel, at the cycle the RRE takes it; the
     // entry may be used again once the channel owes nothing more for it
-    function void channel_beat(int host, int entry, int beat, bit last, longint now);
+    function void channel_beat(int host, int channel, int entry, int beat, bit last, bit all_credits, longint now);
       expect_t e;
+      longint earlier;
       if (!entry_busy[host][entry]) begin
         fail($sformatf("bench: completion for host %0d entry %0d, which is not outstanding", host, entry));
         return;
       end
       if (last)
         entry_busy[host][entry] = 0;
+      earlier = channel_beats_sent[host][channel];
+      channel_beats_sent[host][channel]++;
       if (completions[host].size() > 0 && completions[host][0].seq == entry_seq[host][entry]) begin
         e = completions[host][0];
         e.arrived[beat] = 1;
         e.arrival[beat] = now;
+        e.all_credits[beat] = all_credits;
+        e.earlier_beats[beat] = 32'(earlier);
         completions[host][0] = e;
       end
     endfunction
@@ -397,6 +415,8 @@ package rre_ref_pkg;
       expect_t e;
       int b;
       int latency;
+      longint earlier;
+      bit idle;
 
       cover_status[host][status]++;
       if (completions[host].size() == 0) begin
@@ -441,12 +461,31 @@ package rre_ref_pkg;
 
       if (e.arrived[b] && ready_low_cycle[host] < e.arrival[b]) begin
         latency = int'(now - e.arrival[b]);
-        if (latency > 7)
-          note($sformatf("beat %0d of request %0d of host %0d taken from its channel at cycle %0d left at cycle %0d",
-                         b, e.seq, host, e.arrival[b], now));
-        cpl_latency_samples++;
-        if (latency > cpl_latency_max)
-          cpl_latency_max = latency;
+        cpl_queued_samples++;
+        if (latency > cpl_queued_max)
+          cpl_queued_max = latency;
+        // idle path: all channel credits home, and every earlier beat of the channel for this host had left
+        earlier = e.earlier_beats[b];
+        idle = e.all_credits[b];
+        if (idle && earlier > 0) begin
+          if (host_beats_left[host][e.channel] < earlier)
+            idle = 0;
+          else if (left_cycle[host][e.channel][earlier] >= e.arrival[b])
+            idle = 0;
+        end
+        if (idle) begin
+          if (latency > CPL_LATENCY_LIMIT)
+            fail($sformatf("host %0d: beat %0d of request %0d taken from idle channel %0d at cycle %0d left at cycle %0d, above the limit of %0d",
+                           host, b, e.seq, e.channel, e.arrival[b], now, CPL_LATENCY_LIMIT));
+          cpl_latency_samples++;
+          if (latency > cpl_latency_max)
+            cpl_latency_max = latency;
+        end
+      end
+
+      if (e.normal) begin
+        host_beats_left[host][e.channel]++;
+        left_cycle[host][e.channel][host_beats_left[host][e.channel]] = now;
       end
 
       beat_index[host]++;

@@ -61,8 +61,10 @@ package rre_runs_pkg;
         $display("FIGURE req_latency_cycles %0d", model.req_latency_max);
       if (model.cpl_latency_samples > 0)
         $display("FIGURE cpl_latency_cycles %0d", model.cpl_latency_max);
-      note($sformatf("%0d request and %0d completion latency samples, %0d cycles", model.req_latency_samples,
-                     model.cpl_latency_samples, cycle));
+      if (model.cpl_queued_samples > 0)
+        $display("FIGURE cpl_latency_queued_cycles %0d", model.cpl_queued_max);
+      note($sformatf("%0d request, %0d completion (idle path) and %0d completion (any path) latency samples, %0d cycles",
+                     model.req_latency_samples, model.cpl_latency_samples, model.cpl_queued_samples, cycle));
       finishing = 1;
       if (errors == 0) begin
         $display("BENCH PASS");
@@ -953,6 +955,11 @@ package rre_runs_pkg;
       burst(8'h08, ROB_ENTRIES, 0, 0);
       set_weights(32'h4444_4444);
       burst(8'hFF, 8, 6, 1);
+      set_weights(32'h1111_1111);
+
+      // write completions released on all four channels at once all go to bank 0, so every lane
+      // queue of host 0 fills to its 8 credits
+      burst(8'h01, ROB_ENTRIES, 1, 0);
 
       stalls = 0;
       for (int c = 0; c < CHANNELS; c++)
@@ -1044,6 +1051,10 @@ package rre_runs_pkg;
         end
       end
 
+      deep_lists(0, 0);
+      deep_lists(1, 1);
+      deep_lists(4, 0);
+
       // host 2 at weight 3 and host 6 at weight 1 share channel 1 with writes
       set_weights(32'h1111_1311);
       model.clear_runs();
@@ -1053,6 +1064,42 @@ package rre_runs_pkg;
       end
       wait_quiet(4000, "weighted writes");
       note($sformatf("weighted writes: longest run of host 2 on channel 1 is %0d packets", model.longest_run[1][2]));
+    endtask
+
+    // Lane lists three deep. Every partner is stopped and other hosts spend its 16 credits, so no
+    // header entry of the host is released and its headers take entries 0, 1, 2 and so on. Lane 1
+    // stages entry 0 and queues 23, 26 and 27, so the link of 23 has bit 1 set, or with the other
+    // order 23, 25 (a write) and 26. A table read after entry 12, the newest header then, must leave
+    // the waiting headers as they were written.
+    static task deep_lists(input int host, input bit other_order);
+      int lanes [$];
+      program_standard(IDX_SECOND, 8'(1 << host));
+      for (int c = 0; c < CHANNELS; c++) begin
+        take_pause[c] = 1;
+        for (int k = 0; k < CH_REQ_CREDITS; k++)
+          rre_stimulus::send((host + c + 1) % HOSTS, 0, IDX_PRIVATE, 4 * random_range(768, 1023) + c);
+      end
+      wait_cycles(150);
+      lanes = '{1};
+      repeat (12) lanes.push_back(0);
+      repeat (10) lanes.push_back(2);
+      if (other_order)
+        lanes = {lanes, 1, 3, 1, 1, 3, 3};
+      else
+        lanes = {lanes, 1, 3, 3, 1, 1, 3};
+      foreach (lanes[i]) begin
+        rre_stimulus::send(host, other_order && i == 25, IDX_PRIVATE, 4 * random_range(768, 1023) + lanes[i]);
+        if (i == 12) begin
+          wait_cycles(40);
+          check_entry(host, IDX_SECOND);
+        end
+      end
+      wait_cycles(80);
+      if (!hosts_sent_all())
+        fail($sformatf("deep lists: host %0d requests not taken with every partner stopped", host));
+      for (int c = 0; c < CHANNELS; c++)
+        take_pause[c] = 0;
+      wait_quiet(2000, "deep lane lists");
     endtask
 
     static task test_fairness();

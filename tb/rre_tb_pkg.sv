@@ -6,6 +6,8 @@ package rre_tb_pkg;
   localparam int CH_REQ_CREDITS = 16;
   localparam int CH_CPL_CREDITS = 8;
   localparam int CORE_RESET_STRETCH = 64;
+  localparam int REQ_LATENCY_LIMIT = 10;
+  localparam int CPL_LATENCY_LIMIT = 7;
 
   // register map
   localparam logic [11:0] REG_STATUS = 12'h000;
