@@ -166,8 +166,7 @@ module rre_host_hdrbuf
     end
   end
 
-  // free list; the next entry is chosen both ways and the accept picks one at the end
-  // first set bit of four, where only the low three need looking at
+  // lowest free entry, as eight groups of four; only the low three bits of a group need looking at
   function automatic logic [1:0] first_of_four(input logic [2:0] bits);
     first_of_four = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
   endfunction
@@ -190,6 +189,7 @@ module rre_host_hdrbuf
     lowest = {group, group_first[group]};
   endfunction
 
+  // free list; the next entry is chosen both ways and the accept picks one at the end
   assign free_after_release = free_entries | released;
   assign free_after_alloc = free_after_release & ~(HDR_ENTRIES'(1) << alloc_entry);
 

@@ -216,12 +216,12 @@ module rre_host_lane
     end
   end
 
-  // one-hot select of the beat that the output register loads next; none for a read, whose data is 0
+  // one-hot select of the beat that the output register loads next; it stays 0 for a read, whose data is 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_select <= '0;
-    end else if (enter_ready) begin
-      beat_select <= {3'b000, state == FETCH};
+    end else if (state == FETCH && pair_arriving[1]) begin
+      beat_select <= 4'b0001;
     end else if (load_first || sending) begin
       beat_select <= {beat_select[2:0], 1'b0};
     end
