@@ -345,7 +345,7 @@ Ordering and collisions
 Errors
 ------
 
-The header buffer keeps two parity bits per entry, one over the payload (channel address, op and tag) and one over the control fields (reorder index and link pointer), and checks them when the entry is read. The buffer is shared by the lanes as in the reference paper (Design and Implementation of Dynamic Reliable Virtual Channel for Network-on-Chip, Section 4).
+The header buffer keeps two parity bits per entry, one over the payload (channel address and op; the tag stays in the reorder buffer from the request's acceptance) and one over the control fields (reorder index and link pointer), and checks them when the entry is read. The buffer is shared by the lanes as in the reference paper (Design and Implementation of Dynamic Reliable Virtual Channel for Network-on-Chip, Section 4).
 
 A payload parity error completes the request with status 2 through its reorder index, which is trusted because its own parity is good, and sends nothing to the channel. The other requests go on.
 

@@ -56,3 +56,18 @@ output_ns = [0.0, 5.5]
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# a channel address names a 64-byte line, so its six low bits are 0 by definition
+[[allow]]
+what = "constant_output"
+names = ["lane0_req_addr[0]", "lane0_req_addr[1]", "lane0_req_addr[2]", "lane0_req_addr[3]", "lane0_req_addr[4]", "lane0_req_addr[5]",
+         "lane1_req_addr[0]", "lane1_req_addr[1]", "lane1_req_addr[2]", "lane1_req_addr[3]", "lane1_req_addr[4]", "lane1_req_addr[5]",
+         "lane2_req_addr[0]", "lane2_req_addr[1]", "lane2_req_addr[2]", "lane2_req_addr[3]", "lane2_req_addr[4]", "lane2_req_addr[5]",
+         "lane3_req_addr[0]", "lane3_req_addr[1]", "lane3_req_addr[2]", "lane3_req_addr[3]", "lane3_req_addr[4]", "lane3_req_addr[5]"]
+reason = "the channel request link carries a byte address whose line offset is 0; the bits stay in the link for the memory partner"
+
+# the reorder buffer counts a completion's beats from its op and beat index
+[[allow]]
+what = "unread_input"
+names = ["lane0_cpl_last", "lane1_cpl_last", "lane2_cpl_last", "lane3_cpl_last"]
+reason = "completion beats are placed by their beat index and an entry completes when the beats its op needs have arrived, so the last flag that the channel link carries is not needed inside the partition"
