@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan. Each worked concrete cases through it and reported only faults that it could show with a failing case. A second review of the plan added the cases C1 to C4. The table keeps each finding, the fix taken into the plan and the specification, and the test or run that covers it. The runs named ``bench:NAME`` are runs of the top-level testbench (doc/verification.rst).
+The plan was reviewed before design work by reviews that had only the requirements and the plan. Each worked concrete cases through it and reported only faults that it could show with a failing case. A second review of the plan added the cases C1 to C4, each of which held for the plan and is fixed in the specification and the RTL. The table keeps each finding, the fix taken into the plan and the specification, and the test or run that covers it. The runs named ``bench:NAME`` are runs of the top-level testbench (doc/verification.rst).
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - Four lanes start read completions for one host in the same cycle. With one write per bank per cycle the lanes fall into a stagger, a lane queue grows past its depth and read data is dropped, so the host hangs on an entry that never completes.
      - high
      - 8-beat completion queue per lane, a bank scheduler that writes any queued beat whose bank is free with the reorder head first, and a per-lane completion credit from partition to top, so a conflict stalls the channel instead of dropping a beat.
-     - ``bench:bursts``; the pipeline model (doc/models.rst)
+     - ``bench:bursts`` (staggered releases to the reorder head); the pipeline model with the lane credit removed fails (doc/models.rst)
    * - R2
      - The packet-ready level carried no length, so the arbiter could not tell a one-beat read from a four-beat write, and either overlapped beats and overdrew credits or capped writes at one line per ten cycles.
      - medium
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - One parity bit over a whole header entry also covered the reorder index and link. A flipped index bit completed the wrong entry with an error, and a flipped link lost or repeated lane entries.
      - high
      - Separate payload and control parity. A payload error completes through the trusted index; a control error sets the host's fatal status and stops the partition's host port until core reset.
-     - partition parity test (tests/, error injection inside the header buffer)
+     - tests/host_parity.sh (payload and control parity flipped inside the header buffer)
    * - R5
      - Software programs 2,048 table entries while the core is in reset; the plan held one table write in the APB domain, so transfers were overwritten or stalled without bound.
      - high
@@ -46,17 +46,17 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - ``ROB_ENTRIES`` above 64 does not fit the eight 64 x 64 macros; at 80 the 6-bit row aliases entry 64 onto entry 0.
      - medium
      - The 104-macro count caps this build at 64; elaboration fails outside 48 to 64.
-     - elaboration check with an out-of-range value (tests/)
+     - tests/rob_entries.sh (48 to 64 elaborate, 47, 65, 80 and 96 are refused)
    * - R8
      - The spine carried about 2,112 crossbar wires across its worst cut against about 1,419 derated horizontal tracks.
      - high
      - Three-level request tree that first pairs the two partitions of a column, so at most one request and one completion bus per channel cross a cut (about 1,560 wires); the spine grows to about 70 um.
-     - global route of the top with placed partition abstracts (runs/)
+     - global route of the top with placed partition abstracts, run top-5 (runs/top_first_placement.rst): 2,890 wires on the worst cut against 4,362 tracks
    * - R9
      - A 138 x 95 um partition at 52% leaves too little area per cell for about 6,400 scan flops.
      - medium
      - Partitions grow in width; the outline follows from the first synthesis at 52% utilization.
-     - first synthesis of ``rre_host`` and the floorplan check (runs/)
+     - first synthesis of ``rre_host`` and the floorplan check, runs host-5 to host-7 (runs/host_outline.rst)
    * - C1
      - Reads starve a write when channel credits are scarce: every returned credit lets a one-beat read through, and the four-beat write never sees four credits.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - A fatal parity error in one partition stops its completion side; its lane queue fills, the beat at the head of the channel's shared completion queue waits for ever, and every host on that channel stops.
      - high
      - A failed partition stops only its host port and new packet-ready levels; it finishes granted packets and keeps taking lane completion beats, discarding them and returning their credits.
-     - partition parity test (tests/); the message model
+     - tests/host_parity.sh (a fatal partition keeps taking lane beats and returning credits); the message model
    * - C3
      - A core reset of 8 cycles falls between two ``apb_clk`` edges. The core forgets a table write it had acknowledged, sees the request still high after reset and performs it again with the cleared index, so entry 0 receives entry 5's mapping.
      - high
