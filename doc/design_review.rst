@@ -77,3 +77,28 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - medium
      - Each sender preloads the published buffer depth at the end of core reset (16 request credits, 8 completion credits), and credit pulses are returned only for beats consumed after reset.
      - ``bench:core_reset`` and ``bench:mix`` (beats never exceed preload plus returned credits; a write is granted after reset)
+   * - P1
+     - With the plan's arbiter, a lane cannot restage a read in the two cycles after its grant, so with reads alone every host lost its turn after one packet and the weights had no effect.
+     - medium
+     - Interleaved weighted round robin: each host takes up to its weight of packets in a round, in turns, so the weights share the channel for reads as well.
+     - arbiter unit runs (weights 1 to 8 on reads gave grants in proportion up to the lane's own rate); ``bench:fairness``
+   * - P2
+     - A beat for the reorder head could wait in a lane queue behind a younger beat that a bank conflict held, and reach the host after 8 or 9 cycles.
+     - medium
+     - A per-lane express register takes a beat for the reorder head past the queue, and the scheduler writes it first.
+     - ``bench:bursts`` (staggered releases); the completion latency check in every run
+   * - P3
+     - The message model found that a winner held for credits restarted its host's turn count, so a host of weight 2 took three packets in a row.
+     - low
+     - A held winner keeps its count; the interleaved rounds count a grant when the winner is chosen.
+     - ``bench:fairness`` (held winner in a weighted round); the message model
+   * - P4
+     - A lane dropped its pending packet when the host's fatal error was set, although the top may already hold it as the channel's winner.
+     - medium
+     - A packet pending at the error stays pending until granted and is sent; no new packet is raised.
+     - tests/host_parity.sh (control parity with a packet pending)
+   * - P5
+     - A beat for the reorder head that met younger beats of its host in the channel's completion queue reached the host port after 8 cycles, because the lane's credits were spent.
+     - low
+     - None in the design, since a queue must wait; the specification counts the completion latency on an idle path, as it counts the request latency on an idle lane and channel.
+     - the testbench's latency figures (``cpl_latency_cycles`` 7, ``cpl_latency_queued_cycles`` 8 in ``bench:bursts``)
