@@ -233,3 +233,12 @@ router's, in tracks, for routed ones.
      - 0
      - 164,134
      - :doc:`top_routing`
+   * - top-11, 12 ps of hold and slew repair on extracted wires
+     - GDS
+     - -92.3
+     - -430.4
+     - +17.9
+     - 67
+     - 0
+     - 164,284
+     - :doc:`top_routing`

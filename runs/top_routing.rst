@@ -75,6 +75,11 @@ on more, or on any edge without a track. The detailed router finished them with 
      - 0
      - -92.3 / -430.4
      - +13.7 (FF), +19.5 (SS)
+   * - top-11, 12 ps of hold and slew repair on extracted wires
+     - 67 (none without a track)
+     - 0
+     - -92.3 / -430.4
+     - +17.9 (FF), +34.5 (SS)
 
 In top-9 the hold repair had run on the global routes only, and the extracted wires left the
 channel completion inputs short of hold at FF:
@@ -112,11 +117,28 @@ up to 13 stages, with the late derate. The partition's view asks for 206 to 215 
 that a host port leaves for the top's wire and the partition together. The top's own paths and the
 channel ports meet timing.
 
+Sign-off
+--------
+
+``signoff run signoff/rre_top.toml --only slack,electrical`` on top-10 (18 minutes, four jobs)
+read the setup miss within 9 ps of the flow, and found a hold miss under 1 ps and two slews just
+over the limit, which the flow had not seen:
+
+::
+
+    fail setup/func/SS: -0.08391 ns (at least 0), host5_cpl_ready to u_host5/host_cpl_ready; 7 of 30552 endpoints miss, by 0.2605 ns in all
+    fail hold/func/FF: -0.000855 ns (at least 0), ch2_cpl_data[37] to gen_channel[2].u_cpl_tree.in_cpl[37]$_DFF_P_/D; 1 of 30547 endpoints miss, by 0.000855 ns in all
+    fail slew/func/SS: 2 pins over; worst rebuffer3922/A 0.3255 ns (at most 0.32), rebuffer3954/A 0.3234 ns (at most 0.32)
+
+Sign-off times the input ports against the clock pin of one register at the mean arrival, and its
+hold at that port was 7 ps worse than the flow's, which had kept 6 ps. The repair on extracted
+wires now keeps 12 ps of hold and mends slew and capacitance first (top-11, with 164,284 um2 of
+cells). Sign-off has not read top-11.
+
 Not checked
 -----------
 
-No sign-off run has read the routed top. The wires are extracted with the kit's rules file, and
-the partitions are timed on their SS and FF views, whose memories rest on typical-only models, so
-the figures are estimates. The repair at the global route inserted 6,262 hold buffers for 95
+The wires are extracted with the kit's rules file, and the partitions are timed on their SS and FF
+views, whose memories rest on typical-only models, so the figures are estimates. The repair at the global route inserted 6,262 hold buffers for 95
 endpoints, which was not examined. The routed top was not checked for DRC beyond the router's own
 checker, nor for LVS.

@@ -69,15 +69,19 @@ set drc [report_file route_drc.rpt]
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
 write_db ${stem}_detailed.odb
 
-# hold again on extracted wires, where the channel inputs missed by up to 8 ps, and the changed nets
-# routed again
+# slew and hold again on extracted wires, where the channel inputs missed hold by up to 8 ps, and
+# the changed nets routed again
+# Sign-off times the ports against the clock pin of one register at the mean arrival, and read
+# their hold up to 7 ps worse than this timer, so this repair keeps 12 ps in hand.
+set routed_hold_margin 12
 set rules [file join [setting PLATFORM_DIR] rcx_patterns.rules]
 extract_parasitics -ext_model_file $rules
 write_spef ${stem}_detailed.spef
 read_spef ${stem}_detailed.spef
 report_corner_timing detailed_route_timing_before_repair.txt
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_design {*}[tool_options repair_design]
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
