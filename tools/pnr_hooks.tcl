@@ -11,3 +11,14 @@ set ::tool_settings(top) {
     set_signoff_parts -noise_cures 0
     set_opt_config -keep_port_buffers 1
 }
+
+# setup and hold repair on extracted routed wires, which reroutes the nets it changes
+proc repair_on_extracted_wires {hold_margin rules bottom top} {
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules -exact] \
+        -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
+
+# opens, shorts and dangling pieces of the routed signal nets
+proc wiring_faults {} {
+    check_wiring
+}
