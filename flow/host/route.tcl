@@ -66,8 +66,7 @@ write_db ${stem}_detailed.odb
 # Hold and setup again on extracted wires, with the hold margin of the tree stage. The repair
 # extracts every net exactly, as the final extraction does, so that both read the same wires.
 set rules [file join [setting PLATFORM_DIR] rcx_patterns.rules]
-repair_routed_timing -hold_margin 6 -extract_args [list -ext_model_file $rules -exact] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top]
+repair_on_extracted_wires 6 $rules M2 $top
 
 # Decap cells added after routing can break the spacing to the wires, so the router runs once more
 # after the fill and mends what it broke. The rows hold cells of all three thresholds, and each
@@ -91,7 +90,7 @@ puts "route: $markers router violations left"
 # ASAP7 has no antenna rules, so the check must find nothing
 set antennas [check_antennas -report_file [report_file antennas.txt]]
 if {$antennas} { error "$antennas antenna violations, see [report_file antennas.txt]" }
-puts "route: [check_wiring] wiring faults"
+puts "route: [wiring_faults] wiring faults"
 report_wire_length -summary -detailed_route > [report_file route_wires.txt]
 
 # results; the database and the DEF are written before extraction, which drops the router's patches
