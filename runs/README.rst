@@ -139,6 +139,15 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 10,639
      - :doc:`host_routing`, :doc:`host_clock_tree`
+   * - host-14, clean rebuild of the final RTL (32,673 cells), column-top strips 2 um wider
+     - GDS
+     - +45.2
+     - 0
+     - +10.7
+     - 0
+     - 1
+     - 10,645
+     - :doc:`host_rebuild`
 
 Top
 ---

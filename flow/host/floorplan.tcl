@@ -147,14 +147,17 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Nets between the channels on either side of a column turn round its top, where global routing
 # overflowed on M2 and M4 with the rows above filled as densely as any. A soft blockage over a
-# strip of 3 um above each column, a keep-out wider on each side, keeps the global placer out and
-# leaves them room. It is soft because the taps and row ends there are fixed.
+# strip of 3 um above each column keeps the global placer out and leaves them room. It reaches
+# 2 um past the keep-out on each side, since on the RTL of 32,673 cells the channel beside a pin
+# edge still filled up to the column's top corner and overflowed there by one track. It is soft
+# because the taps and row ends there are fixed.
 set column_top_strip 3.0
+set column_top_overhang 2.0
 foreach column $columns {
     set top [lindex $column end]
     set box [$top getBBox]
-    set x_low [expr {max(0.0, [microns [$box xMin]] - $halo_x)}]
-    set x_high [expr {min($width, [microns [$box xMax]] + $halo_x)}]
+    set x_low [expr {max(0.0, [microns [$box xMin]] - $halo_x - $column_top_overhang)}]
+    set x_high [expr {min($width, [microns [$box xMax]] + $halo_x + $column_top_overhang)}]
     set y_low [microns [$box yMax]]
     create_blockage -region [list $x_low $y_low $x_high [expr {$y_low + $column_top_strip}]] -soft
 }
