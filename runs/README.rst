@@ -251,3 +251,10 @@ router's, in tracks, for routed ones.
      - 0
      - 164,284
      - :doc:`top_routing`
+
+Checks on these runs
+--------------------
+
+- :doc:`host_equivalence`: the placed partition of host-6 proved equal to its RTL, and the proof failing on a netlist with one gate changed.
+- :doc:`host_signoff_first`: the first whole sign-off run, on host-13.
+- :doc:`host_rebuild`: the clean rebuild of host-14 on the final RTL.
