@@ -171,7 +171,7 @@ The specification and a reference model come before the RTL. Two small Murphi mo
 Size
 ----
 
-The first synthesis at the slow corner (run host-5 and its successors in runs/) gave the figures below, against the plan's 22,000 cells for a partition and 16,000 for the top. The lane completion queues (four lanes of 8 beats of 137 bits), the lane stages (a header and four 128-bit beats each) and the request and completion trees of the top hold most of the flops, and each is required by the function, so the planned sizes are corrected instead.
+Synthesis at the slow corner of the final RTL (runs host-14 and top-5) gave the figures below, against the plan's 22,000 cells for a partition and 16,000 for the top. The lane completion queues (four lanes of 8 beats of 137 bits), the lane stages (a header and four 128-bit beats each) and the request and completion trees of the top hold most of the flops, and each is required by the function, so the planned sizes are corrected instead.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ The first synthesis at the slow corner (run host-5 and its successors in runs/) 
      - Cell area (um2)
    * - ``rre_host``
      - 22,000
-     - 32,501
+     - 32,673
      - 11,561
      - 5,563 and 3,511 of macros
    * - ``rre_top`` (own logic)
@@ -193,7 +193,7 @@ The first synthesis at the slow corner (run host-5 and its successors in runs/) 
      - 4,761
    * - block
      - 192,000
-     - 287,870
+     - 289,246
      - about 104,500
      -
 
