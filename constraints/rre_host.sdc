@@ -34,12 +34,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# host ports keep the top's 400 ps, because the top wires them straight to its own ports
+# The top wires the host ports straight to its own, whose budget is 400 ps. The partition takes
+# 600 ps, so that the top keeps 200 ps for the unbuffered wire over the partitions from the die
+# edge to the pin and for the skew between its registers and the partition's.
 set host_inputs [get_ports {host_req_valid host_req_data[*] host_req_tag[*] host_req_last host_cpl_ready}]
 set host_outputs [get_ports {host_req_ready host_cpl_valid host_cpl_data[*] host_cpl_tag[*] host_cpl_status[*] host_cpl_last}]
-set_input_delay {*}$outside -max 400 $host_inputs
+set_input_delay {*}$outside -max 600 $host_inputs
 set_input_delay {*}$outside -min 0 $host_inputs
-set_output_delay {*}$outside -max 400 $host_outputs
+set_output_delay {*}$outside -max 600 $host_outputs
 set_output_delay {*}$outside -min 0 $host_outputs
 
 # The other ports face a register of the top across the spine. The top keeps 55% of the period

@@ -28,17 +28,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into chains after the first global placement"
 
-# port budgets, from the top's: host ports keep the top's 400 ps, and the spine ports give the top
-# 55% of the period for the register, wire and logic on its side
+# port budgets, from the top's: host ports take 600 ps, the top's 400 and 200 for its wire to the
+# pin, and the spine ports give the top 55% of the period for the register, wire and logic on its side
 [[timing.port]]
 name = "host_req_*"
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "host_cpl_*"
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"
