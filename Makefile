@@ -85,6 +85,7 @@ $(eval $(call layout_stage,host,route,$(BUILD)/host/cts.odb,$(HOST_SDC) flow/hos
 
 HOST_PLACED_DEF := $(BUILD)/host/place.def
 $(HOST_PLACED_DEF): $(BUILD)/host/place.odb
+	@test -f $@
 
 .PHONY: early-host check-floorplan-host picture-host check-withdrawn-host
 
@@ -102,6 +103,7 @@ check-withdrawn-host: $(HOST_PLACED_DEF)
 HOST_FINAL_DEF := $(BUILD)/host/final.def
 HOST_GDS := $(BUILD)/host/final.gds
 $(HOST_FINAL_DEF): $(BUILD)/host/route.odb
+	@test -f $@
 
 $(HOST_GDS): $(HOST_FINAL_DEF) flow/merge_gds.py
 	$(call logged,$(PYTHON_EXE) flow/merge_gds.py --def $(HOST_FINAL_DEF) --top rre_host \

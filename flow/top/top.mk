@@ -41,6 +41,7 @@ TOP_FINAL_DEF := $(BUILD)/top/final.def
 TOP_GDS := $(BUILD)/top/final.gds
 TOP_HOST_GDS ?= $(BUILD)/host/final.gds
 $(TOP_FINAL_DEF): $(BUILD)/top/route.odb
+	@test -f $@
 
 $(TOP_GDS): $(TOP_FINAL_DEF) flow/merge_gds.py
 	$(call logged,$(PYTHON_EXE) flow/merge_gds.py --def $(TOP_FINAL_DEF) --top rre_top \
@@ -53,7 +54,9 @@ gds-top: $(TOP_GDS)
 TOP_PLACED_DEF := $(BUILD)/top/place.def
 TOP_ROUTED_DEF := $(BUILD)/top/groute.def
 $(TOP_PLACED_DEF): $(BUILD)/top/place.odb
+	@test -f $@
 $(TOP_ROUTED_DEF): $(BUILD)/top/groute.odb
+	@test -f $@
 
 .PHONY: early-top picture-top power-sources-top ir-top check-floorplan-top
 
