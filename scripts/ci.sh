@@ -18,10 +18,10 @@ step() {
     fi
 }
 
-# testbench, coverage of the bench's runs by mutants, on both levels
+# testbench, its line, branch and toggle coverage and its mutants, on both levels
 function_checks() {
-    step host-function signoff run -j 4 signoff/rre_host.toml --only lock,design,bench,mutants --out build/ci/host-function
-    step top-function signoff run -j 4 signoff/rre_top.toml --only lock,design,bench,mutants --out build/ci/top-function
+    step host-function signoff run -j 4 signoff/rre_host.toml --only lock,design,bench,coverage,mutants --out build/ci/host-function
+    step top-function signoff run -j 4 signoff/rre_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
 }
 
 # the project's own tests
