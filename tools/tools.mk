@@ -18,7 +18,7 @@ PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) 
 
 # simulation
 SIM := poppy
-SIM_RUN = $(SIM) sim
+SIM_RUN = $(SIM) sim --threads 4 --build-threads 4
 
 # equivalence
 EQUIV := eqcheck
