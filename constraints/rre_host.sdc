@@ -44,11 +44,15 @@ set_input_delay {*}$outside -min 0 $host_inputs
 set_output_delay {*}$outside -max 600 $host_outputs
 set_output_delay {*}$outside -min 0 $host_outputs
 
-# The other ports face a register of the top across the spine. The top keeps 55% of the period
+# The completion ready decides the output buffer's next state, and the top's wire to it over the
+# partitions left the top 61 ps short at 600 ps after routing, so it gets 680 ps.
+set_input_delay {*}$outside -max 680 [get_ports host_cpl_ready]
+
+# The other ports face a register of the top across the spine. The top keeps 60% of the period
 # for that register's clock to output or setup, the spine wire and its repeaters, the column mux
 # or decode and the skew between the two levels' trees, and the partition keeps the rest less the
 # uncertainty.
-set spine [expr {0.55 * $period}]
+set spine [expr {0.6 * $period}]
 
 # lanes
 set lane_inputs [get_ports {lane*_req_grant lane*_cpl_valid lane*_cpl_data[*] lane*_cpl_entry[*] lane*_cpl_beat[*] lane*_cpl_status[*] lane*_cpl_last}]

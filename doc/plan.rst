@@ -239,7 +239,7 @@ The top's clock tree is balanced to the partitions' internal insertion delay, wh
 Port budgets
 ------------
 
-The top's host ports connect straight to the partitions, and the top's budget at them is 400 ps. A partition's host ports take 600 ps, so that the top keeps 200 ps for the wire from the die edge to the partition pin and for the skew between the top's registers, from whose mean arrival the budget counts, and the partition's. That wire runs up to 188 um over the south row and the spine, where no repeater can stand, and took 135 ps at SS in run top-10. With 400 ps at the partition, the top missed setup by 84 ps on ``host_cpl_ready`` while the partition kept 125 ps of its own slack on that path. Its lane, configuration and reset ports face a top register across the spine. The top keeps 55% of the period (550 ps in ``func``, 5.5 ns in ``shift``) for that register's clock-to-output or setup, the spine wire and its repeaters, the column mux or decode and the skew between the two levels' trees, and the partition gets the other 45%.
+The top's host ports connect straight to the partitions, and the top's budget at them is 400 ps. A partition's host ports take 600 ps, so that the top keeps 200 ps for the wire from the die edge to the partition pin and for the skew between the top's registers, from whose mean arrival the budget counts, and the partition's. That wire runs up to 188 um over the south row and the spine, where no repeater can stand, and took 135 ps at SS in run top-10. With 400 ps at the partition, the top missed setup by 84 ps on ``host_cpl_ready`` while the partition kept 125 ps of its own slack on that path. ``host_cpl_ready`` takes 680 ps, because it decides the next state of the output buffer inside the partition and the top still missed by 61 ps on it at 600 ps (run top-12). The partition's lane, configuration and reset ports face a top register across the spine. The top keeps 60% of the period (600 ps in ``func``, 6 ns in ``shift``) for that register's clock-to-output or setup, the spine wire and its repeaters, the column mux or decode and the skew between the two levels' trees, and the partition gets the other 40%. The completion broadcast from a channel's tree to the partition at the far end of the die runs about 700 um with some 18 repeaters, which left the top 18 ps short after routing with 55% (run top-12).
 
 Scan
 ----

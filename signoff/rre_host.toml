@@ -29,7 +29,7 @@ stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into chains after the first global placement"
 
 # port budgets, from the top's: host ports take 600 ps, the top's 400 and 200 for its wire to the
-# pin, and the spine ports give the top 55% of the period for the register, wire and logic on its side
+# pin, and the spine ports give the top 60% of the period for the register, wire and logic on its side
 [[timing.port]]
 name = "host_req_*"
 input_ns = [0.0, 0.6]
@@ -43,14 +43,14 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.5]
-output_ns = [0.0, 5.5]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 # power over the sustained workload's measuring window
 [power]
