@@ -148,6 +148,24 @@ area is the cell and memory area of ``report_design_area``.
      - 1
      - 10,645
      - :doc:`host_rebuild`
+   * - host-15, host ports at 600 ps
+     - GDS
+     - +33.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - not recorded
+     - :doc:`port_budgets`
+   * - host-16, completion ready at 680 ps, spine ports at 40%
+     - GDS
+     - +28.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 10,705
+     - :doc:`port_budgets`
 
 Top
 ---
@@ -251,6 +269,24 @@ router's, in tracks, for routed ones.
      - 0
      - 164,284
      - :doc:`top_routing`
+   * - top-12, on the views of host-15
+     - GDS
+     - -60.7
+     - -134.7
+     - +15.0
+     - 75
+     - 0
+     - 164,064
+     - :doc:`port_budgets`
+   * - top-13, on the views of host-16
+     - GDS
+     - +28.9
+     - 0
+     - +17.6
+     - 70
+     - 0
+     - 164,132
+     - :doc:`port_budgets`
 
 Checks on these runs
 --------------------
