@@ -17,8 +17,19 @@ equiv-host: $(BUILD)/host/place.v
 early-top-synth: $(TOP_NETLIST)
 	signoff run -j $(THREADS) signoff/rre_top.toml --early $(TOP_NETLIST) --out $(BUILD)/top/early-synth
 
+# the specification's targets that sign-off does not measure, on the final layouts of both levels
+check-targets:
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		HOST_ABSTRACT_LEF=$(HOST_ABSTRACT_LEF) python3 scripts/check_targets.py
+
+.PHONY: check-targets
+
 # the checks of every landing
 test:
 	scripts/ci.sh
 
-.PHONY: early-top-synth test
+# the whole sign-off of both levels from what is committed, and the project's own checks
+signoff:
+	scripts/signoff.sh
+
+.PHONY: early-top-synth test signoff

@@ -5,18 +5,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.result
 
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        echo "pass $name ($((SECONDS - start)) s)" | tee "build/ci/$name.result"
-    else
-        echo "FAIL $name ($((SECONDS - start)) s)" | tee "build/ci/$name.result"
-        tail -25 "build/ci/$name.log"
-    fi
-}
+step_logs=build/ci
+source scripts/steps.sh
 
 # testbench, its line, branch and toggle coverage and its mutants, on both levels
 function_checks() {
@@ -49,7 +39,4 @@ flow_checks > build/ci/flow.out 2>&1
 wait $function_pid
 cat build/ci/own.out build/ci/flow.out build/ci/function.out
 
-passed=$(cat build/ci/*.result | grep -c "^pass")
-failed=$(cat build/ci/*.result | grep -c "^FAIL")
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
