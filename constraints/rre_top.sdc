@@ -42,6 +42,13 @@ if {[llength $typical_only]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Flat timing reads the partitions' registers with the top's, which would move the mean that the
+# port budgets count from. It names the top register nearest the mean of the top's own registers,
+# the reference that the top's flow and sign-off take.
+if {[info exists ::port_reference_pin]} {
+    set outside [list -clock clk -reference_pin $::port_reference_pin]
+}
+
 # host ports, wired straight to the partitions
 set host_inputs [get_ports {host*_req_valid host*_req_data[*] host*_req_tag[*] host*_req_last host*_cpl_ready}]
 set host_outputs [get_ports {host*_req_ready host*_cpl_valid host*_cpl_data[*] host*_cpl_tag[*] host*_cpl_status[*] host*_cpl_last}]

@@ -24,6 +24,14 @@ check-targets:
 
 .PHONY: check-targets
 
+# timing across the hierarchy, from the final netlists and wires of the top and the partition
+FLAT_RUN ?= final
+flat-timing: THREADS = 4
+flat-timing:
+	FLAT_OUT=$(BUILD)/flat_timing FLAT_RUN=$(FLAT_RUN) $(PNR_RUN) scripts/flat_timing.tcl
+
+.PHONY: flat-timing
+
 # the checks of every landing
 test:
 	scripts/ci.sh

@@ -40,8 +40,11 @@ if {![info exists ::env(FLAT_MODE)]} {
     foreach line $lines { puts $channel $line }
     close $channel
     puts [join $lines \n]
-    if {[llength $failed]} { error "flat timing fails in [join $failed {, }], see [file join $out summary.txt]" }
-    return
+    if {[llength $failed]} {
+        puts "flat timing fails in [join $failed {, }], see [file join $out summary.txt]"
+        exit 1
+    }
+    exit 0
 }
 
 set mode [setting FLAT_MODE]
@@ -149,8 +152,8 @@ set host_outputs [get_pins -filter {direction == output} u_host*/*]
 # clock arrival
 # The SDC counts port budgets from the mean clk arrival over every register it sees. Read flat,
 # that takes in the partitions' registers, while the top's own flow and sign-off, which see each
-# partition as one macro, take the top's registers alone. The report gives both means, so that a
-# port path can be set against either.
+# partition as one macro, take the top's registers alone. The constraints are read again with the
+# top register nearest the mean of the top's own as the reference, and the report gives both means.
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -171,8 +174,23 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 set channel [open [file join $session clock.txt] w]
 puts $channel [format "mean clk arrival at %d top registers: %.1f ps" [llength $top_clock_pins] [mean_arrival $top_clock_pins]]
 puts $channel [format "mean clk arrival at %d partition registers: %.1f ps" [llength $host_clock_pins] [mean_arrival $host_clock_pins]]
-puts $channel [format "mean clk arrival at all of them, the port reference: %.1f ps" [mean_arrival [concat $top_clock_pins $host_clock_pins]]]
+puts $channel [format "mean clk arrival at all of them: %.1f ps" [mean_arrival [concat $top_clock_pins $host_clock_pins]]]
+set top_mean [mean_arrival $top_clock_pins]
+set reference ""
+set gap Inf
+foreach pin $top_clock_pins {
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    if {abs($arrival - $top_mean) < $gap} {
+        set gap [expr {abs($arrival - $top_mean)}]
+        set reference $pin
+    }
+}
+if {$reference eq ""} { error "no top register on clk to count the port budgets from" }
+set ::port_reference_pin $reference
+puts $channel [format "port reference: %s, %.1f ps from the top's mean" [get_full_name $reference] $gap]
 close $channel
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # paths
 set checks [dict get {ss {max min} ff min} $corner]
