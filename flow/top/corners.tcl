@@ -68,3 +68,14 @@ proc report_corner_timing {name} {
     puts [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $name \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
+
+# The rows hold cells of all three thresholds, and each needs fillers of its own.
+proc place_fillers {} {
+    set fillers {}
+    foreach vt {L R SL} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend fillers ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+}

@@ -7,7 +7,6 @@ set_dont_use [setting DONT_USE]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stem [file rootname [setting STAGE_OUT]]
-set final [file join [file dirname [setting STAGE_OUT]] final]
 
 # global route
 # A tenth of M2 and M3 and a twentieth of M4 and M5 are kept for the detailed router's pin access,
@@ -87,15 +86,8 @@ global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
 
 # Decap cells added after routing can break the spacing to the wires, so the router runs once more
-# after the fill and mends what it broke. The rows hold cells of all three thresholds, and each
-# needs fillers of its own.
-set fillers {}
-foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
+# after the fill and mends what it broke.
+place_fillers
 global_connect
 check_placement -verbose
 check_supplies
@@ -111,15 +103,12 @@ if {$antennas} {
 }
 report_wire_length -summary -detailed_route > [report_file route_wires.txt]
 
-# results; the database and the DEF are written before extraction, which drops the router's patches
+# the database is written before extraction, which drops the router's patches
 close_stage
-write_def ${final}.def
-write_verilog ${final}.v
-write_sdc ${final}.sdc
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $rules
-write_spef ${final}.spef
-read_spef ${final}.spef
+write_spef ${stem}.spef
+read_spef ${stem}.spef
 report_clock_tree route_clock.txt
 report_corner_timing route_timing.txt

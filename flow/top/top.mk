@@ -34,13 +34,14 @@ TOP_CORNER_ENV := $(TOP_ENV) HOST_LIB_SS=$(TOP_HOST_LIB_SS) HOST_LIB_FF=$(TOP_HO
 TOP_CORNER_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_HOST_LIB_SS) $(TOP_HOST_LIB_FF)
 $(eval $(call layout_stage,top,cts,$(BUILD)/top/place.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
 $(eval $(call layout_stage,top,route,$(BUILD)/top/cts.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
+$(eval $(call layout_stage,top,eco,$(BUILD)/top/route.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
 
 # GDS of the routed top with the routed partition's own GDS, which the partition flow writes; it is
 # read as it stands, so that a top build never starts the partition's flow
 TOP_FINAL_DEF := $(BUILD)/top/final.def
 TOP_GDS := $(BUILD)/top/final.gds
 TOP_HOST_GDS ?= $(BUILD)/host/final.gds
-$(TOP_FINAL_DEF): $(BUILD)/top/route.odb
+$(TOP_FINAL_DEF): $(BUILD)/top/eco.odb
 	@test -f $@
 
 $(TOP_GDS): $(TOP_FINAL_DEF) flow/merge_gds.py

@@ -1,0 +1,60 @@
+source flow/top/stage.tcl
+source flow/top/corners.tcl
+
+open_corner_stage
+read_built_constraints
+set_dont_use [setting DONT_USE]
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set final [file join [file dirname [setting STAGE_OUT]] final]
+set top [lindex [split [setting ROUTING_LAYERS] -] 1]
+set rules [file join [setting PLATFORM_DIR] rcx_patterns.rules]
+set drc [report_file eco_drc.rpt]
+
+# scan_en tree
+# Case analysis holds scan_en in both modes, so no repair of the earlier stages saw the slew on its
+# buffer tree, which sign-off read up to 60 ps over the limit at 52 pins on run top-13. Its limits
+# are repaired on extracted wires with the case lifted, the mode's value is set again, and the
+# changed nets are routed again around the wires that stay.
+extract_parasitics -ext_model_file $rules
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file eco_limits_before.txt]
+remove_fillers
+global_route -start_incremental
+repair_design {*}[tool_options repair_design]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
+
+place_fillers
+global_connect
+check_placement -verbose
+check_supplies
+check_slvt_share
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
+set channel [open $drc]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+puts "eco: $markers router violations left"
+
+set antennas [check_antennas -report_file [report_file eco_antennas.txt]]
+if {$antennas} {
+    error "$antennas antenna violations, see [report_file eco_antennas.txt]"
+}
+
+# results; the database and the DEF are written before extraction, which drops the router's patches
+close_stage
+write_def ${final}.def
+write_verilog ${final}.v
+write_sdc ${final}.sdc
+
+# timing and limits on extracted wires, with scan_en free for the limits
+extract_parasitics -ext_model_file $rules
+write_spef ${final}.spef
+read_spef ${final}.spef
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file eco_limits.txt]
+set_case_analysis 0 [get_ports scan_en]
+report_clock_tree eco_clock.txt
+report_corner_timing eco_timing.txt
