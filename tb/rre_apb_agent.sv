@@ -41,12 +41,18 @@ module rre_apb_agent
     pwdata <= command.write ? command.wdata : random32();
     waits = 0;
     phase = SETUP;
+    if ((command.write && command.addr == REG_TBL_DATA_HI) || (!command.write && command.addr == REG_TBL_READ_LO))
+      table_access_busy = 1;
   endfunction
 
   function automatic void finish(logic [31:0] rdata, logic error, logic cut);
     apb_results.push_back({rdata, error, cut, 32'(waits)});
     apb_served++;
     phase = IDLE;
+    if (table_access_busy) begin
+      table_access_busy = 0;
+      table_access_end = cycle;
+    end
     psel <= 1'b0;
     penable <= 1'b0;
     pwrite <= 1'b0;

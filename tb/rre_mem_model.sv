@@ -54,6 +54,7 @@ module rre_mem_model
   int fewest_credits [8] = '{default: 0};
   int cpl_available = CH_CPL_CREDITS;
   int take_wait = 0;
+  int gap_wait = 0;
 
   function automatic void execute(packet_t packet);
     response_t r;
@@ -175,8 +176,12 @@ module rre_mem_model
     cpl_data <= random_beat();
     due_count = 0;
     foreach (responses[i])
-      if (responses[i].due <= cycle && due_count < 4)
+      if (responses[i].due <= cycle && !hold_entry[responses[i].host][responses[i].entry] && due_count < 4)
         due_count++;
+    if (gap_wait > 0) begin
+      gap_wait--;
+      return;
+    end
     if (due_count == 0 || hold_cpl[CHANNEL])
       return;
     if (cpl_available == 0) begin
@@ -186,7 +191,7 @@ module rre_mem_model
 
     pick = -1;
     foreach (responses[i]) begin
-      if (responses[i].due <= cycle) begin
+      if (responses[i].due <= cycle && !hold_entry[responses[i].host][responses[i].entry]) begin
         if (pick < 0)
           pick = i;
         else if (interleave_cpl[CHANNEL] && chance(40)) begin
@@ -210,6 +215,7 @@ module rre_mem_model
     model.channel_beat(int'(r.host), CHANNEL, int'(r.entry), int'(r.next_beat), r.next_beat == r.beats - 1,
                        cpl_available == CH_CPL_CREDITS, cycle + 1);
     cpl_available--;
+    gap_wait = cpl_gap[CHANNEL];
     r.next_beat++;
     if (r.next_beat == r.beats)
       responses.delete(pick);
@@ -235,6 +241,7 @@ module rre_mem_model
       fewest_credits = '{default: 0};
       cpl_available = CH_CPL_CREDITS;
       take_wait = 0;
+      gap_wait = 0;
     end else begin
       receive();
       if (req_credit)

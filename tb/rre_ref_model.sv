@@ -30,6 +30,7 @@ package rre_ref_pkg;
     line_t       data;
     logic [63:0] accept_cycle;
     logic        idle;
+    logic        exact;
     logic        either;
     logic        entered;
   } issue_t;
@@ -53,6 +54,7 @@ package rre_ref_pkg;
     issue_t issues [HOSTS][CHANNELS][$];
     int beat_index [HOSTS];
     int unsigned next_seq [HOSTS];
+    int unsigned taken_since_reset [HOSTS];
     bit entry_busy [HOSTS][128];
     int unsigned entry_seq [HOSTS][128];
 
@@ -122,6 +124,7 @@ package rre_ref_pkg;
           left_cycle[h][c].delete();
         end
         beat_index[h] = 0;
+        taken_since_reset[h] = 0;
         for (int i = 0; i < 128; i++)
           entry_busy[h][i] = 0;
         ready_low_cycle[h] = cycle;
@@ -197,6 +200,7 @@ package rre_ref_pkg;
       e = '0;
       e.seq = next_seq[host];
       next_seq[host]++;
+      taken_since_reset[host]++;
       e.tag = packet.tag;
       e.write = packet.write;
       e.accept_cycle = now;
@@ -234,6 +238,7 @@ package rre_ref_pkg;
       r.accept_cycle = now;
       r.either = e.either;
       r.idle = channel_idle(channel, now) && host_idle(host);
+      r.exact = !table_access_busy && table_access_end + 16 < now;
       r.entered = host_room(host, channel);
       issues[host][channel].push_back(r);
 
@@ -323,6 +328,9 @@ package rre_ref_pkg;
         if (latency > REQ_LATENCY_LIMIT)
           fail($sformatf("request %0d of host %0d taken at cycle %0d reached idle channel %0d at cycle %0d, above the limit of %0d",
                          r.seq, host, r.accept_cycle, channel, now, REQ_LATENCY_LIMIT));
+        else if (latency != REQ_LATENCY_DESIGN && r.exact)
+          fail($sformatf("request %0d of host %0d taken at cycle %0d reached idle channel %0d after %0d cycles, the design's path has %0d",
+                         r.seq, host, r.accept_cycle, channel, latency, REQ_LATENCY_DESIGN));
         req_latency_samples++;
         if (latency > req_latency_max)
           req_latency_max = latency;
@@ -496,6 +504,11 @@ package rre_ref_pkg;
         if (!e.write)
           line_done[host].push_back(now);
       end
+    endfunction
+
+    // every request takes the next reorder entry in turn
+    function int next_entry(int host);
+      return int'(taken_since_reset[host] % ROB_ENTRIES);
     endfunction
 
     function int outstanding(int host);

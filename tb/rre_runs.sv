@@ -458,6 +458,36 @@ package rre_runs_pkg;
       end
     endtask
 
+    // Every host lists 28 writes behind a read on lanes 1 and 2 while the partners are stopped, so
+    // a lane takes each write after its line has ended and after later lines have ended too. All
+    // are good but the last, or all malformed but the last.
+    static task framing_backlog(input bit malformed_last);
+      int lane;
+      bit malformed;
+      for (int c = 0; c < CHANNELS; c++)
+        take_pause[c] = 1;
+      for (int h = 0; h < HOSTS; h++) begin
+        rre_stimulus::send(h, 0, IDX_PRIVATE, 4 * random_range(0, 255) + 1);
+        rre_stimulus::send(h, 0, IDX_PRIVATE, 4 * random_range(0, 255) + 2);
+        for (int k = 0; k < 28; k++) begin
+          lane = 1 + k % 2;
+          malformed = (k == 27) == malformed_last;
+          if (malformed)
+            rre_stimulus::send_framed(h, 1, IDX_PRIVATE, 4 * (256 + k) + lane, 5'b00001);
+          else
+            rre_stimulus::send(h, 1, IDX_PRIVATE, 4 * (256 + k) + lane);
+        end
+      end
+      for (int i = 0; i < 2000 && !hosts_sent_all(); i++)
+        tick();
+      if (!hosts_sent_all())
+        fail("framing backlog: requests not taken with every partner stopped");
+      wait_cycles(20);
+      for (int c = 0; c < CHANNELS; c++)
+        take_pause[c] = 0;
+      wait_quiet(4000, "framing backlog");
+    endtask
+
     static task test_errors();
       int line;
       longint refused_before;
@@ -501,6 +531,8 @@ package rre_runs_pkg;
         rre_stimulus::send(7, 0, IDX_PRIVATE, 100 + c);
       end
       wait_quiet(2000, "host 7 enabled");
+      framing_backlog(1);
+      framing_backlog(0);
 
       // host 2 disabled and enabled again under a stream of reads
       refused_before = cover_status[2][STATUS_ACCESS];
@@ -930,9 +962,59 @@ package rre_runs_pkg;
       wait_quiet(400, "lines released on every channel");
     endtask
 
+    // Every host's reorder head waits for its own completion, which the partner holds back while
+    // the entries around it complete on all four channels. The held beats then come four cycles
+    // apart. A beat or status taken into the wrong row shows as stale data, or as a lost beat.
+    static task held_head(input int older, input int younger, input int shift);
+      int head [HOSTS];
+      int waiting;
+      for (int c = 0; c < CHANNELS; c++)
+        interleave_cpl[c] = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        head[h] = (model.next_entry(h) + older) % ROB_ENTRIES;
+        hold_entry[h][head[h]] = 1;
+        for (int k = 0; k <= older + younger; k++)
+          rre_stimulus::send(h, 0, IDX_PRIVATE, 4 * random_range(0, 1023) + (k + h + shift) % CHANNELS);
+      end
+      if (verbose)
+        note($sformatf("reorder head %0d of host 0 held", head[0]));
+      for (int i = 0; i < 4000; i++) begin
+        tick();
+        waiting = 0;
+        for (int h = 0; h < HOSTS; h++)
+          for (int c = 0; c < CHANNELS; c++)
+            waiting += model.unissued(h, c);
+        for (int c = 0; c < CHANNELS; c++)
+          waiting += partner_pending[c];
+        if (hosts_sent_all() && waiting == HOSTS)
+          break;
+      end
+      wait_cycles(24);
+      for (int c = 0; c < CHANNELS; c++)
+        cpl_gap[c] = 4;
+      for (int h = 0; h < HOSTS; h++)
+        hold_entry[h][head[h]] = 0;
+      wait_quiet(4000, "held reorder head");
+      for (int c = 0; c < CHANNELS; c++)
+        cpl_gap[c] = 0;
+    endtask
+
+    // reads on rotating channels until every host's next request takes reorder entry target
+    static task advance_heads(input int target);
+      int count;
+      for (int h = 0; h < HOSTS; h++) begin
+        count = (target - model.next_entry(h) + ROB_ENTRIES) % ROB_ENTRIES;
+        for (int k = 0; k < count; k++)
+          rre_stimulus::send(h, 0, IDX_PRIVATE, 4 * random_range(0, 1023) + k % CHANNELS);
+      end
+      wait_quiet(4000, "reorder entries advanced");
+    endtask
+
     static task test_bursts();
       longint stalls;
-      watchdog_cycles = 40000;
+      int deep_heads [4];
+      watchdog_cycles = 80000;
+      deep_heads = '{21, 42, 10, 5};
       start_up();
       program_standard(IDX_PRIVATE, 8'hFF);
       set_enable(8'hFF);
@@ -960,6 +1042,20 @@ package rre_runs_pkg;
       // write completions released on all four channels at once all go to bank 0, so every lane
       // queue of host 0 fills to its 8 credits
       burst(8'h01, ROB_ENTRIES, 1, 0);
+
+      // The held head is the third of eleven requests, so over 48 steps it takes every reorder
+      // entry, with the entry eight rows on written while it waits.
+      for (int step = 0; step < ROB_ENTRIES; step++)
+        held_head(2, 8, step);
+
+      // Full reorder buffers behind heads 21, 42, 10 and 5, so that a beat for the head with any
+      // one row bit inverted arrives while it waits, on each lane in turn.
+      foreach (deep_heads[i]) begin
+        for (int shift = 0; shift < CHANNELS; shift++) begin
+          advance_heads(deep_heads[i]);
+          held_head(0, ROB_ENTRIES - 1, shift);
+        end
+      end
 
       stalls = 0;
       for (int c = 0; c < CHANNELS; c++)

@@ -7,6 +7,7 @@ package rre_tb_pkg;
   localparam int CH_CPL_CREDITS = 8;
   localparam int CORE_RESET_STRETCH = 64;
   localparam int REQ_LATENCY_LIMIT = 10;
+  localparam int REQ_LATENCY_DESIGN = 9;
   localparam int CPL_LATENCY_LIMIT = 7;
 
   // register map
@@ -97,6 +98,9 @@ package rre_tb_pkg;
   apb_result_t apb_results [$];
   int apb_posted = 0;
   int apb_served = 0;
+  // a table access in the core delays a lookup, so requests near one are not held to the exact latency
+  bit table_access_busy = 0;
+  longint table_access_end = 0;
 
   // memory partner controls
   int round_trip [CHANNELS] = '{default: 0};
@@ -105,6 +109,8 @@ package rre_tb_pkg;
   bit take_pause [CHANNELS] = '{default: 0};
   bit hold_cpl [CHANNELS] = '{default: 0};
   bit interleave_cpl [CHANNELS] = '{default: 0};
+  int cpl_gap [CHANNELS] = '{default: 0};
+  bit hold_entry [HOSTS][128] = '{default: '{default: 0}};
 
   // memory partner state
   int req_credits [CHANNELS] = '{default: 0};
