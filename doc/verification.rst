@@ -64,14 +64,14 @@ Checks at the ports
    * - end of run
      - nothing outstanding, nothing left unsent, every partner idle with its 16 request and 8 completion credits back
    * - latency
-     - a request that met an idle lane and channel reaches the channel port within 10 cycles, and a completion beat that met an idle completion path leaves the host port within 7 cycles, the specification's limits (both as defined under Figures)
+     - a request that met an idle lane and channel reaches the channel port within 10 cycles, and a completion beat that met an idle completion path leaves the host port within 7 cycles, the specification's limits (both as defined under Figures); such a request must take exactly the 9 cycles of the specification's request path, unless an APB transfer that writes or reads a table (``TBL_DATA_HI``, ``TBL_READ_LO``) was in progress less than 16 cycles before it was taken, since a table access delays a lookup by one cycle
 
 The bench treats an access refused during a core reset as answered at once when it takes no more wait cycles than a read of ``STATUS``, the APB block's own register. The design answers both after one wait cycle.
 
 Memory partner
 --------------
 
-The partner leaves reset with ``rst_n``, drops everything it holds and preloads the design's 16 request credits and its own 8 completion credits. It takes beats from its buffer at a programmed rate (every cycle, one every N cycles, random stalls, or paused) and returns one credit pulse for each beat taken, never for a beat received before the reset. It executes a packet when it takes the packet's last beat, in arrival order, and answers after the programmed round trip, counted from that cycle to the cycle the design takes the first completion beat. It sends one beat per cycle while it holds a completion credit, in order or interleaving the beats of up to four due requests. Completions can be held and released on all four channels in the same cycle. Accesses to pool segment 0xEE fail: every write answers with a non-zero status and is not stored, and a read fails on beat ``address[9:8]`` with data 0.
+The partner leaves reset with ``rst_n``, drops everything it holds and preloads the design's 16 request credits and its own 8 completion credits. It takes beats from its buffer at a programmed rate (every cycle, one every N cycles, random stalls, or paused) and returns one credit pulse for each beat taken, never for a beat received before the reset. It executes a packet when it takes the packet's last beat, in arrival order, and answers after the programmed round trip, counted from that cycle to the cycle the design takes the first completion beat. It sends one beat per cycle while it holds a completion credit, in order or interleaving the beats of up to four due requests, or with a programmed number of idle cycles after each beat. Completions can be held and released on all four channels in the same cycle, and the completion of one reorder entry of a host can be held back while the channel goes on with later ones, which the specification allows because beats of different requests may interleave. Accesses to pool segment 0xEE fail: every write answers with a non-zero status and is not stored, and a read fails on beat ``address[9:8]`` with data 0.
 
 Runs
 ----
@@ -87,7 +87,7 @@ Runs
    * - ``random +seed=1``, ``random +seed=2``
      - Random traffic from all hosts with random weights changed halfway, random ``cpl_ready``, idle request cycles, random round trips (4 to 96), random partner stalls and interleaved completions. One host also sends access faults and broken framing. Seed 2 is write-heavy with ``cpl_ready`` mostly low. Requires good completions and completion stalls on every host.
    * - ``errors``
-     - Access errors (invalid entry, read and write permission, no permission), broken framing of four kinds, memory errors on reads and writes, all between good requests, and a disabled host. Then the host enabled, a host disabled and enabled under a stream of reads, and requests right after the table write that changes their entry (new mapping, entry made invalid, made read-only).
+     - Access errors (invalid entry, read and write permission, no permission), broken framing of four kinds, memory errors on reads and writes, all between good requests, and a disabled host. Then the host enabled, and writes listed behind a stopped partner: with every partner paused, each host sends a read on lanes 1 and 2 and then 28 writes alternating between them, so that the lanes take most writes after their lines and later lines have ended. In the first pass the last write is malformed and the others good, in the second the last is good and the others malformed. Then a host disabled and enabled under a stream of reads, and requests right after the table write that changes their entry (new mapping, entry made invalid, made read-only).
    * - ``core_reset``
      - Core reset alone in mid-traffic, cutting a host write after its header and two data beats, with channel 0 holding unconsumed beats. Requests wait at two host ports from the first cycle after ``rst_n`` rises and complete with status 1. APB during the reset: ``STATUS`` reads 1, core registers refuse at once. Then register reset values, table contents kept, the host re-enabled and its read completing, a write on channel 0 sent within 16 cycles of being taken, and traffic on every host.
    * - ``apb_reset``
@@ -97,7 +97,7 @@ Runs
    * - ``short_reset``
      - An 8-cycle core reset placed 0 to 47 ns (plus a fraction) into a ``TBL_DATA_HI`` write, six times. Success requires the new entry; ``pslverr`` allows the old or the new one. The neighbouring entry and host 0 entry 0 (``TBL_INDEX`` after reset) must be unchanged.
    * - ``bursts``
-     - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Then ``ROB_ENTRIES`` writes of host 0 released together, whose single beats all go to reorder bank 0, so the lane queues fill to their 8 credits. Requires the partners to run out of completion credits.
+     - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Then ``ROB_ENTRIES`` writes of host 0 released together, whose single beats all go to reorder bank 0, so the lane queues fill to their 8 credits. Then held reorder heads on all hosts at once: each host sends 11 reads spread over the four channels, the partners hold back the third one's completion until the other ten have completed, and then send its beats four cycles apart. In 48 steps the held request takes every reorder entry, so each entry waits as the head while the entry eight rows on is written. Last, full reorder buffers: each host's next request is brought to entry 21, 42, 10 and 5 in turn, and that head is held while the 47 requests after it complete, four times for each head with the channels of the later requests rotated by one. Each head then sees a beat of every entry whose row differs from its own in one bit arrive on every lane. Requires the partners to run out of completion credits.
    * - ``mix``
      - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then lane lists three deep, for hosts 0, 1 and 4 in turn: with every partner paused and its 16 credits spent by four other hosts, the host sends 29 requests, which take header entries 0 to 28 in order because none is released. Lane 1 stages entry 0 and lists 23, 26 and 27 (host 1: 23, the write 25, and 26), lanes 0 and 2 list 11 and 9 entries. After entry 12, the newest header at that point, a ``TBL_READ_LO`` read of another entry of the same host runs while the headers wait. Then two hosts at weights 3 and 1 share a channel with writes.
    * - ``fairness``
@@ -130,7 +130,7 @@ Figures
      - for information: largest over all beats for the host's oldest request with ``host<h>_cpl_ready`` at 1, queued beats ahead included
      - 8 in ``bursts``, 7 in the other runs
 
-A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take 22 s together when run one after another in Verilator, the APB table run about 9 s of it.
+A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take about 31 s together when run one after another in Verilator, the APB table run about 9 s and ``bursts`` about 6 s of it. In the simulator they take 36 s, building included.
 
 The idle-path condition holds for enough beats to make the completion figure a measurement. The runs give these sample counts, and the largest idle-path latency is 7 in every run that has samples:
 
@@ -140,30 +140,27 @@ The idle-path condition holds for enough beats to make the completion figure a m
    * - Run
      - Idle-path beats
      - All beats of an oldest request
+   * - ``bursts``
+     - 218
+     - 4,874
+   * - ``errors``
+     - 122
+     - 305
    * - ``basic``
      - 80
      - 264
    * - ``mix``
      - 80
      - 424
-   * - ``bursts``
-     - 22
-     - 136
-   * - ``errors``
-     - 16
-     - 131
    * - ``fairness``
      - 12
      - 846
    * - ``core_reset``
-     - 6
-     - 35
-   * - ``random +seed=1``
-     - 2
-     - 33
-   * - ``apb_reset``, ``apb_tables``, ``workload``
+     - 9
+     - 31
+   * - ``random +seed=1``, ``apb_reset``, ``apb_tables``, ``workload``
      - 1 each
-     - 13, 4 and 2,560
+     - 12, 11, 4 and 2,560
    * - ``random +seed=2``, ``short_reset``
      - 0
      - 0
@@ -232,7 +229,7 @@ Four-state reset simulation
 Checks seen to fail
 -------------------
 
-Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted in a copy that also keeps the pending level under a fatal error, so that only the planted fault fails. The rows on the latency limits and the lane lists use a mutant of the partition from the sign-off's mutated netlist instead of a scratch copy.
+Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted in a copy that also keeps the pending level under a fatal error, so that only the planted fault fails. The rows on the latency limits and the lane lists use a mutant of the partition from the sign-off's mutated netlist instead of a scratch copy, and the rows on the exact request latency, the held heads, the full reorder buffers and the listed writes use mutants of the top from build/tb-mut2/top.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +265,18 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
    * - ``mix``, table read while headers wait
      - the header buffer rewrites the address of entry 12 in every cycle in which entry 12 was the last header written (partition mutant 102)
      - ``channel 0: read of host 0 entry 14 at 080039f00 matches no request taken at the host port`` in cycle 5239
+   * - exact request latency
+     - host 4 lane 2 raises ``pending`` a cycle late (top mutant 4)
+     - ``request 4 of host 4 taken at cycle 3744 reached idle channel 2 after 10 cycles, the design's path has 9`` in ``basic``
+   * - ``bursts``, held heads
+     - entry 42 of host 4 counts one bank's writes of rows 2, 10, 18, 26 and 34 as its own (top mutant 94)
+     - ``host 4: request 186 (tag 9b) beat 3 data 119bb353..., expected 3a17f7b3...`` in cycle 7815
+   * - ``bursts``, full reorder buffers
+     - host 4 compares one lane's beats with the head's row bit 4 at 0 (top mutant 21)
+     - ``host 4: request 645 (tag 80) beat 0 data 9c64b7e0..., expected 30421c60...`` in cycle 15570
+   * - ``errors``, writes behind a stopped partner
+     - host 3's decoder compare of the ended line inverted (top mutant 101)
+     - ``channel 2: idle at cycle 4136 while request 51 of host 3 has waited since cycle 3661``
    * - four-state reset simulation
      - the reset of the APB block's ``pslverr`` register removed
      - ``apb_pslverr is x after reset`` from the first checked cycle; the reset of the completion output's tag, status and ``last`` register removed gives ``host<h>_cpl_last is x``
@@ -308,8 +317,18 @@ The sign-off draws mutants from the RTL and runs the twelve runs with each one. 
      - idle-path figure only
      - 20 of 30
      - 13 of 20
+   * - partition
+     - build/tb-mut2/host
+     - this testbench
+     - 27 of 30
+     - 16 of 20
+   * - top
+     - build/tb-mut2/top
+     - this testbench (exact request latency, held reorder heads, writes listed behind a stopped partner)
+     - 24 of 30
+     - 18 of 20
 
-The top's run was not repeated in full. Its survivors were run again on this testbench with the run's own mutated netlist (the ``.cmd`` file beside each mutant's log), which catches three more of them: 23 and 109 in ``mix`` and 107 in ``fairness``, so the top stands at 21 of 30 and 15 of 20 by that count.
+The top's second run draws the same mutants as the landing check before it, which caught 21 of 30 and 15 of 20. Its mutant check took 1,351 s with ``-j 4``, and the bench check 140 s, building included. The partition's run with this testbench draws the same mutants as build/signoff-mut-host3 and took 404 s. It catches one fewer because mutant 18, proved equivalent before, stayed undecided this time.
 
 Each survivor of the partition's first run was answered with a port-level case from the specification, or found to be out of reach of the ports. Numbers are those of build/signoff-mut-host2 and build/signoff-mut-host3, which draw the same mutants, except that the second proved 18 equivalent and drew 31 in its place, which ``core_reset`` catches.
 
@@ -351,7 +370,7 @@ Each survivor of the partition's first run was answered with a port-level case f
      - slot 0 of lane 3's completion queue loads in cycles without an arrival
      - not caught: it shows only when the queue holds 8 beats with slot 0 next to write and the queue head does not move in that cycle. The lane credit comes back in 4 cycles, the same as the bank round robin over four lanes, so a full queue nearly always moves. A probe of the RTL over twelve write bursts found five full cycles without a move, none with slot 0 next
 
-The top's remaining survivors:
+The top's survivors of the landing check, numbered as in build/tb-mut2/top:
 
 .. list-table::
    :header-rows: 1
@@ -362,31 +381,37 @@ The top's remaining survivors:
      - Outcome
    * - 4
      - host 4 lane 2 raises ``pending`` a cycle late
-     - not caught: the request latency becomes 10, which the limit allows; only a check of exactly 9 cycles would see it
+     - caught in ``basic``: a read of host 4 on the idle channel 2 takes 10 cycles where the request path has 9
+   * - 21
+     - host 4 takes a beat for entry h - 16 as the reorder head's when the head is h (16 to 31)
+     - caught in ``bursts``, full reorder buffers: with head 21 held, the beat of entry 5 is written into row 21, and the head leaves with entry 5's data
+   * - 26, 94, 95
+     - an entry of hosts 1, 4 or 5 counts a beat as written before it arrives
+     - caught in ``bursts``, held heads: the entry waits as the head, and once its first beat is in, the beat marked early leaves with the row's old data, because the held beats come four cycles apart
+   * - 101
+     - host 3's decoder marks every other header entry's line, and not its own, when a write ends
+     - caught in ``errors``: a good write listed behind the stopped partner finds its line marked by the malformed write that ended last and is never sent
+   * - 1
+     - the configuration block's acknowledge takes the ACK state's rule in IDLE too
+     - no effect at the ports: that rule clears the acknowledge while the request is low, and the acknowledge is already 0 in IDLE, because it is set only on entering ACK and cleared on leaving it
+   * - 8
+     - the APB block loads its holding registers whenever ``apb_psel`` is 1, outside IDLE too
+     - no effect at the ports for an APB3 master: the master keeps ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stable from the setup phase to the cycle that completes the transfer, and the block is back in IDLE after that cycle, so every extra load writes the values already held
    * - 10
      - channel 3's arbiter does not reset its held winner
-     - not caught: it needs a winner held for credits on channel 3 at the core reset. Making the partners of channels 0 and 3 slow in ``core_reset`` and probing both channels' credits after the reset did not reach it, so that change was not kept
-   * - 14, 108
-     - host 4's payload parity completion, and its lane's drop state
-     - not reachable: payload parity errors only
+     - no effect at the ports: the core reset loads 16 request credits in its first cycle, so the winner fits from the second and the hold clears, and the core reset lasts at least 64 cycles
    * - 17
      - host 3's write-data buffer reads in every cycle
      - no effect at the ports, as partition mutant 107
    * - 11
      - host 5 lane 2's queue head always counts as the reorder head's beat
-     - only the bank priority changes, which no port shows
-   * - 21
-     - host 4 takes a beat for entry h - 16 as the reorder head's when the head is h (16 to 31)
-     - not caught: the beat must arrive while the head waits, with more than 32 entries of host 4 outstanding
-   * - 26, 94, 95
-     - an entry of hosts 1, 4 or 5 counts a beat as written before it arrives
-     - not caught: the head must reach the beat before it arrives, which needs a gap of more than the 7-cycle pipeline between two beats of a line. The partners send a line's beats back to back, and interleaving gives only short gaps
+     - only the bank order of queued beats changes. A beat for the head on an idle completion path goes through the express register, which comes before every queued beat, so only the latency of queued beats changes, for which the specification gives no limit
+   * - 14, 108
+     - host 4's payload parity completion, and its lane's drop state
+     - not reachable: payload parity errors only
    * - 105
-     - host 3 loses a lane credit when its queue and express register both send
-     - not caught: the lane then runs with fewer credits, which slows it but fails nothing while it keeps one
-   * - 1, 8, 101
-     - the configuration handshake's acknowledge, the APB block's start outside idle, and the decoder's line drop compare
-     - not analysed
+     - host 3 loses a lane credit when its queue sends while a credit is still owed
+     - not caught: the lane runs on fewer credits, which slows it, and stops only after 8 such losses. On a scratch copy of the RTL that prints these cycles, the runs give 13 on host 0 lane 0 in ``bursts`` and 4 on host 2 lane 3 in ``errors``, and none on host 3
 
 Not tested
 ----------
