@@ -26,9 +26,10 @@ check-targets:
 
 # timing across the hierarchy, from the final netlists and wires of the top and the partition
 FLAT_RUN ?= final
+FLAT_OUT ?= $(BUILD)/flat_timing
 flat-timing: THREADS = 4
 flat-timing:
-	FLAT_OUT=$(BUILD)/flat_timing FLAT_RUN=$(FLAT_RUN) $(PNR_RUN) scripts/flat_timing.tcl
+	FLAT_OUT=$(FLAT_OUT) FLAT_RUN=$(FLAT_RUN) $(PNR_RUN) scripts/flat_timing.tcl
 
 .PHONY: flat-timing
 

@@ -136,19 +136,6 @@ set_propagated_clock [all_clocks]
 set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_64x64}]
 if {[llength $typical_only] != 2} { error "the memories' views are not loaded, so their derate is not set" }
 
-# endpoints and boundary pins
-set top_registers {}
-set host_registers {}
-foreach register [all_registers] {
-    if {[string match u_host* [get_full_name $register]]} {
-        lappend host_registers $register
-    } else {
-        lappend top_registers $register
-    }
-}
-set host_inputs [get_pins -filter {direction == input} u_host*/*]
-set host_outputs [get_pins -filter {direction == output} u_host*/*]
-
 # clock arrival
 # The SDC counts port budgets from the mean clk arrival over every register it sees. Read flat,
 # that takes in the partitions' registers, while the top's own flow and sign-off, which see each
@@ -191,6 +178,19 @@ puts $channel [format "port reference: %s, %.1f ps from the top's mean" [get_ful
 close $channel
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# endpoints and boundary pins
+set top_registers {}
+set host_registers {}
+foreach register [all_registers] {
+    if {[string match u_host* [get_full_name $register]]} {
+        lappend host_registers $register
+    } else {
+        lappend top_registers $register
+    }
+}
+set host_inputs [get_pins -filter {direction == input} u_host*/*]
+set host_outputs [get_pins -filter {direction == output} u_host*/*]
 
 # paths
 set checks [dict get {ss {max min} ff min} $corner]

@@ -1,0 +1,92 @@
+Flat timing across the hierarchy
+================================
+
+``make flat-timing`` reads the final netlists of the top (top-14) and the partition (host-16) flat,
+the top on its own parasitics and each of the eight partition instances on the partition's, with
+``read_spef -path``, and times ``constraints/rre_top.sdc`` in each mode, at SS for setup and hold
+and at FF for hold, one session each (4 minutes in all on 4 threads). Every loaded net has
+parasitics; 316 drivers without loads, mostly unused carry outputs, have none.
+
+Port reference
+--------------
+
+The first run, on top-12 with host-15, failed on port paths alone: setup by 4.7 ps at
+``scan_out[54]`` and hold by 12.7 ps at FF on 162 channel inputs. The constraints count port budgets
+from the mean clock arrival at the registers, and read flat that mean took in the partitions'
+92,592 registers, which are clocked earlier than the top's 12,040:
+
+::
+
+    mean clk arrival at 12040 top registers: 568.8 ps
+    mean clk arrival at 92592 partition registers: 521.5 ps
+    mean clk arrival at all of them: 526.9 ps
+
+The top's flow and sign-off see each partition as one macro and count from the top's registers
+alone. The top's constraints now take a named reference register, and the script names the top
+register nearest the top's mean (``u_cfg.rdata_q[8]``, 7.5 ps from it), so that flat timing judges
+the ports against the same reference as the top.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints
+   * - func, SS
+     - +33.6
+     - +30.5
+     - 0
+   * - func, FF
+     - not checked
+     - +11.1
+     - 0
+   * - shift, SS
+     - +714.3
+     - +30.5
+     - 0
+   * - shift, FF
+     - not checked
+     - +11.1
+     - 0
+
+.. list-table:: Worst slack by kind of path, functional mode (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - top register into a partition
+     - +62.8
+     - +183.6
+     - +79.6
+   * - partition out to a top register
+     - +87.7
+     - +80.5
+     - +29.2
+   * - top input port into a partition
+     - +33.6
+     - +110.8
+     - +38.5
+   * - partition out to a top output port
+     - +94.9
+     - +88.6
+     - +34.4
+   * - inside a partition
+     - +66.5
+     - +30.5
+     - +11.1
+
+Inside a partition the flat figures equal those of the partition timed alone on the same netlist
+and parasitics to 0.1 ps (hold at FF +11.1 ps on a scan input path, both ways).
+
+Not checked
+-----------
+
+Setup at FF. The memories rest on typical-only views with a 10% derate, so paths through them are
+estimates. The script was seen to fail on a missing SPEF, on a partition SPEF with 500 nets removed
+(4,000 loaded drivers without parasitics) and on the first run's reference.
