@@ -28,6 +28,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into chains after the first global placement"
 
+# Synthesis stores the reorder buffer's per-bank memory error bits and the two status registers
+# behind its read in another encoding, which the register comparison cannot pair. The placed
+# netlist is proved equal to the RTL at its outputs, with registers free, by make equiv-host.
+[[retimed]]
+registers = ["u_rob.u_status.memory_error*", "u_rob.kept_status*", "u_rob.beat_status*"]
+reason = "synthesis recodes the reorder buffer's completion status registers; the placed netlist is proved equal to the RTL with registers free"
+
 # port budgets, from the top's: host ports take 600 ps, the top's 400 and 200 for its wire to the
 # pin, and the spine ports give the top 60% of the period for the register, wire and logic on its side
 [[timing.port]]
