@@ -413,7 +413,29 @@ The top's survivors of the landing check, numbered as in build/tb-mut2/top:
      - host 3 loses a lane credit when its queue sends while a credit is still owed
      - not caught: the lane runs on fewer credits, which slows it, and stops only after 8 such losses. On a scratch copy of the RTL that prints these cycles, the runs give 13 on host 0 lane 0 in ``bursts`` and 4 on host 2 lane 3 in ``errors``, and none on host 3
 
+Checks of the layouts
+---------------------
+
+Three scripts of the project check what the sign-off command does not measure, on the final layouts of both levels. ``make signoff`` runs them after the sign-off command, and each was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Script
+     - Checks
+     - Seen failing on
+   * - ``make check-targets`` (``scripts/check_targets.py``)
+     - partition utilization at the floorplan within 0.5 points of 52% (placed and routed figures reported), every channel between neighbouring partitions at most 12 um, SLVT at most 25% of the logic cells of each level and of the block, the block's cell count against about 192,000 (reported, since no tolerance is given), exactly 104 macros, and no ``fakeregfile_128x64`` in any netlist, DEF, GDS or macro list
+     - a DEF with 40 rows removed, a partition moved 20 um, a netlist with gates swapped to SLVT, a cut netlist, a DEF with one register file removed or renamed to the withdrawn shape, a GDS with the withdrawn name, a missing GDS
+   * - ``tests/scan_shift.sh``
+     - shifts a walking one, a walking zero and 0011 through the 6 chains of the routed partition and the 56 chains of the routed top with its eight partitions, in the simulator with the kit's cell models, and checks each chain at its reported length and polarity (a chain of odd length inverts, since the scan flop has only QN)
+     - a broken link, two swapped scan inputs, an inverted scan output, a wrong chain length, a clock gate's test enable tied low
+   * - ``make flat-timing`` (``scripts/flat_timing.tcl``)
+     - times the top with its eight partitions flat, each on its own parasitics (``read_spef -path``), in each mode at SS for setup and hold and at FF for hold, one session each; fails on negative slack, a loaded net without parasitics or a missing input
+     - a missing SPEF, a partition SPEF with 500 nets removed, and the port reference taken from all registers
+
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised, and ``scan_en`` stays 0. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed.
