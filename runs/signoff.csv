@@ -1,0 +1,19 @@
+name,figure,value
+rre_host,bench_cpl_latency_cycles,7
+rre_host,bench_cpl_latency_queued_cycles,7
+rre_host,bench_line_interval_cycles,8
+rre_host,bench_req_latency_cycles,9
+rre_host,bench_workload_end_ns,3734
+rre_host,bench_workload_start_ns,2198
+rre_host,cell_area_um2,7113.89
+rre_host,core_area_um2,19087.4
+rre_host,die_area_um2,19271
+rre_host,excepted_endpoints,0
+rre_host,exceptions,1
+rre_host,hold_slack_ns,0.008441
+rre_host,period_ns,1
+rre_host,power_mw,99.6969
+rre_host,setup_slack_ns,0.03229
+rre_host,synth_cells,32646
+rre_host,timed_endpoints,50232
+rre_host,wire_length_um,387651
