@@ -294,3 +294,6 @@ Checks on these runs
 - :doc:`host_equivalence`: the placed partition of host-6 proved equal to its RTL, and the proof failing on a netlist with one gate changed.
 - :doc:`host_signoff_first`: the first whole sign-off run, on host-13.
 - :doc:`host_rebuild`: the clean rebuild of host-14 on the final RTL.
+- :doc:`port_budgets`: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
+- :doc:`host_signoff`: the whole sign-off run of host-16, recorded in runs/signoff.csv.
+- :doc:`flat_timing`: flat timing of top-14 with host-16 in both modes at SS and FF.
