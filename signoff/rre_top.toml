@@ -64,6 +64,22 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# The top's chain 54 ends on an APB register, which drives scan_out[54] straight. The port has no
+# function outside shift, where the tester drives clk and apb_clk in phase.
+[[crossing]]
+scheme = "other"
+from = ["u_apb.wdata_q"]
+to = ["scan_out[54]"]
+reason = "scan output of the chain that ends in the APB block; it carries no function outside shift"
+
+# The line offset bits of a lane's channel address are tied to 0 inside the partition, so its timing
+# view gives them no clock.
+[[crossing]]
+scheme = "static"
+from = ["u_host*.lane*_req_addr[0]", "u_host*.lane*_req_addr[1]", "u_host*.lane*_req_addr[2]",
+        "u_host*.lane*_req_addr[3]", "u_host*.lane*_req_addr[4]", "u_host*.lane*_req_addr[5]"]
+reason = "constant 0 from the partition: a channel address names a 64-byte line"
+
 # APB request into the core: synchronized, and the command registers are held until it is seen
 [[crossing]]
 scheme = "synchroniser"
