@@ -51,12 +51,12 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - The spine carried about 2,112 crossbar wires across its worst cut against about 1,419 derated horizontal tracks.
      - high
      - Three-level request tree that first pairs the two partitions of a column, so at most one request and one completion bus per channel cross a cut (about 1,560 wires); the spine grows to about 70 um.
-     - global route of the top with placed partition abstracts, run top-5 (runs/top_first_placement.rst): 2,890 wires on the worst cut against 4,362 tracks
+     - global route of the top with placed partition abstracts, run top-5 (runs/top_first_placement.rst): 2,890 wires on the worst cut against 4,362 tracks; the final top of run top-14 routed with no router violation (runs/port_budgets.rst)
    * - R9
      - A 138 x 95 um partition at 52% leaves too little area per cell for about 6,400 scan flops.
      - medium
      - Partitions grow in width; the outline follows from the first synthesis at 52% utilization.
-     - first synthesis of ``rre_host`` and the floorplan check, runs host-5 to host-7 (runs/host_outline.rst)
+     - first synthesis of ``rre_host`` and the floorplan check, runs host-5 to host-7 (runs/host_outline.rst); the final partition of run host-16 is 169.94 um wide at 51.99% utilization and routed clean (``make check-targets``, runs/host_signoff.rst)
    * - C1
      - Reads starve a write when channel credits are scarce: every returned credit lets a one-beat read through, and the four-beat write never sees four credits.
      - high
