@@ -206,7 +206,7 @@ The outline is a 3:1 rectangle with the expander's management controller in a no
 
 The partition's area A follows from 52% utilization of its cells, the scan flops' growth and its macros, which gives about 19,100 um2. Five partitions and four channels of 12 um set the width, W = 5 w + 48 + 2 m, and two rows, the spine and the margins set the height, H = 2 h + S + 2 m. With W = 3 H, w h = A, a spine S of 70 um and margins m of 5 um, the partition comes to about 170 by 113 um, and its height is fixed at 420 rows (113.4 um) while its width follows the utilization. The spine under the notch is then 0.6 H - h - m, about 65 um.
 
-.. list-table:: Outline (runs top-5 and host-11)
+.. list-table:: Outline at RTL freeze (runs host-16 and top-13)
    :header-rows: 1
 
    * - Item
@@ -216,9 +216,9 @@ The partition's area A follows from 52% utilization of its cells, the scan flops
    * - notch
      - 230.26 x 122.58 um, from (690.71, 184.41)
    * - partition
-     - 169.8 x 113.4 um
+     - 169.94 x 113.40 um
    * - channels between partitions
-     - 11.7 um
+     - 11.5 um
    * - spine
      - 69.9 um, 65 um under the notch
 
@@ -230,6 +230,8 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 2.0% in each partition, measured from its M6 power pins, and 1.0% in the top. The estimates take 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``. Each partition has M1 rails, M5 straps over its macro columns down to their M4 power pins, and M6 straps that are its power pins. Each register file draws about 2.4 mA, and at a 1.8 um M5 strap pitch over the macros its drop is about 1.2 mV, against 3.3 mV at the 5.4 um pitch over the logic. The top has M8 and M9 meshes fed from a modeled bump array, with via stacks to the partitions' M6 pins and to the spine's own rails.
+
+With each partition drawing the 99.7 mW that sign-off measured on the workload (run host-16), the flow's own static analysis of the placed top (``make ir-top TOP_HOST_POWER_MW=99.7``) gives 0.54% on VDD and 0.40% on VSS at the partitions' pins, so a partition's registers see at most 0.67% + 0.54% = 1.21% of the 3%. The top's own cells see up to 1.01% on VDD and 1.50% on VSS, all of it in the 10 um of the spine below the north row's pin edge, where the spine's M7 straps end 1.6 um short of the partitions. That is within the 3% of a rail but over the top's 1.0% share, and the grid at that edge has not yet been reworked.
 
 Clocking of the levels
 ----------------------
@@ -245,3 +247,8 @@ Scan
 ----
 
 Plain flops become the kit's scan flops after the floorplan and are stitched by location after a first global placement. Each partition has six chains (``scan_in`` and ``scan_out`` bits 6h+5 to 6h at the top) and the top's own logic eight (bits 55 to 48), each of at most 2,000 flops. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and the ICG test enable is tied to it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 73faaa3 (everything under ``rtl/`` as of that commit), once both levels had been routed on it and the top met timing on the partition's final budgets. The die outline that 52% partition utilization gives at the freeze is 920.97 by 306.99 um, with the notch 230.26 um wide and 122.58 um high at the north-east corner, and partitions of 169.94 by 113.40 um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with it in runs/.
