@@ -178,8 +178,19 @@ module rre_host_rob_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // A random power-up state is judged only once reset has acted, so the check waits for it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top sends a beat only with a credit, so a full queue never sees one
-  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(in_valid && head_valid && filled[SLOTS-1]));
+`endif
 
 endmodule
