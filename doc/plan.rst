@@ -252,3 +252,13 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 73faaa3 (everything under ``rtl/`` as of that commit), once both levels had been routed on it and the top met timing on the partition's final budgets. The die outline that 52% partition utilization gives at the freeze is 920.97 by 306.99 um, with the notch 230.26 um wide and 122.58 um high at the north-east corner, and partitions of 169.94 by 113.40 um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with it in runs/.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - f000964
+     - the lane queue's overflow assertion waits until the partition's reset has been seen; simulation only, the synthesized netlist is unchanged
+     - the top's gate-level sign-off failed every run at the first clock edge from random and all-ones starts (runs/top_signoff.rst)

@@ -287,6 +287,15 @@ router's, in tracks, for routed ones.
      - 0
      - 164,132
      - :doc:`port_budgets`
+   * - top-14, ECO stage on the routed database for the scan enable tree's slew
+     - GDS
+     - +28.9
+     - 0
+     - +17.6
+     - 70
+     - 0
+     - 164,133
+     - :doc:`port_budgets`, :doc:`top_signoff`
 
 Checks on these runs
 --------------------

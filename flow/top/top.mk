@@ -66,8 +66,8 @@ check-floorplan-top: $(TOP_PLACED_DEF)
 	$(TOP_ENV) DEF=$(TOP_PLACED_DEF) OUTLINE=$(BUILD)/top/reports/outline.tcl \
 		openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan_top.tcl
 
-# static drop of the placed top, with an estimated power for each partition
-TOP_HOST_POWER_MW ?= 55
+# static drop of the placed top, with the power that the partition's sign-off measured on the workload
+TOP_HOST_POWER_MW ?= 99.7
 ir-top: $(BUILD)/top/place.odb
 	$(call logged,$(TOP_ENV) STAGE_IN=$(BUILD)/top/place.odb REPORTS=$(BUILD)/top/reports \
 		HOST_POWER_MW=$(TOP_HOST_POWER_MW) SUPPLY_V=0.7 $(PNR_RUN) flow/top/ir.tcl,$(BUILD)/top/logs/ir.log)
