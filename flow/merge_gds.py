@@ -58,8 +58,12 @@ for cell in layout.each_cell():
     if cell.name in macros:
         cell.clear()
 
+# The partition's GDS holds the kit's cells too, and a second copy of a cell would be added to the
+# first shape by shape, so each read replaces a cell of the same name.
+gds_options = kdb.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in args.gds:
-    layout.read(path)
+    layout.read(path, gds_options)
 
 # library cells that the design does not use
 for index in [cell.cell_index() for cell in layout.top_cells() if cell.name != args.top]:
