@@ -46,8 +46,8 @@ verdict [expr {[setting SCAN_CHAINS] == 8 && [setting SCAN_FIRST_CHAIN] == 48}] 
 verdict [expr {[setting SCAN_CHAIN_LIMIT] <= 2000}] "chain limit [setting SCAN_CHAIN_LIMIT] is at most 2000"
 
 # outline and notch
-# The notch takes a quarter of the width and 40% of the height at the north-east corner, each
-# snapped to the placement grid (a site or a row).
+# The notch takes at least a quarter of the width and 40% of the height at the north-east corner,
+# each snapped outwards to the placement grid, so by less than a site or a row.
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
@@ -56,8 +56,12 @@ verdict [expr {abs($width - $outline(die_width)) < 0.001 && abs($height - $outli
     "die is the outline that the floorplan derived"
 set notch_x $outline(notch_x)
 set notch_y $outline(notch_y)
-verdict [expr {abs(($width - $notch_x) - 0.25 * $width) <= 0.054 && abs(($height - $notch_y) - 0.4 * $height) <= 0.27}] \
-    [format "notch %.3f x %.3f um is a quarter of the width and 40%% of the height" [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
+set notch_width [expr {$width - $notch_x}]
+set notch_height [expr {$height - $notch_y}]
+verdict [expr {$notch_width >= 0.25 * $width - 1e-6 && $notch_width < 0.25 * $width + 0.054}] \
+    [format "notch %.3f um wide, at least a quarter of the die's %.3f um" $notch_width $width]
+verdict [expr {$notch_height >= 0.4 * $height - 1e-6 && $notch_height < 0.4 * $height + 0.27}] \
+    [format "notch %.3f um high, at least 40%% of the die's %.3f um" $notch_height $height]
 set notch [list [dbu $notch_x] [dbu $notch_y] [$die xMax] [$die yMax]]
 
 set in_notch {}

@@ -37,9 +37,9 @@ set die_height [snap_up [expr {max($width_min / 3.0, 2 * ($host_height + $edge_y
 set die_width [format %.3f [expr {3.0 * $die_height}]]
 set edge_x [snap_down [expr {($die_width - 5 * $host_width - 4 * $channel_width) / 2.0}] $column_grid]
 
-# notch for the management controller
+# notch for the management controller, at least a quarter of the width and 40% of the height
 set notch_x [snap_down [expr {0.75 * $die_width}] $site_width]
-set notch_y [snap_up [expr {0.6 * $die_height}] $row_height]
+set notch_y [snap_down [expr {0.6 * $die_height}] $row_height]
 
 # partition rows, south in R0 and north in MX, pin edges facing the spine
 set south_y [snap_up $edge_y $row_height]
