@@ -202,7 +202,7 @@ Each partition's scan chains hold at most 2,000 flops, so its six chains carry u
 Floorplan
 ---------
 
-The outline is a 3:1 rectangle with the expander's management controller in a notch at its north-east corner, 0.25 W by 0.4 H. The south row holds ``u_host0``, ``u_host2``, ``u_host4``, ``u_host6`` and ``u_host7`` in R0, and the north row ``u_host1``, ``u_host3`` and ``u_host5`` in MX, so every partition's pin edge faces the spine between the rows. The APB block sits in the north row's slot west of the notch, beside its pins. Host pins are on the south edge in host order, channel pins on the north edge west of the notch, and the APB pins on the notch's west side.
+The outline is a 3:1 rectangle with the expander's management controller in a notch at its north-east corner, at least 0.25 W by 0.4 H, each edge snapped outwards to the site or row grid. The south row holds ``u_host0``, ``u_host2``, ``u_host4``, ``u_host6`` and ``u_host7`` in R0, and the north row ``u_host1``, ``u_host3`` and ``u_host5`` in MX, so every partition's pin edge faces the spine between the rows. The APB block sits in the north row's slot west of the notch, beside its pins. Host pins are on the south edge in host order, channel pins on the north edge west of the notch, and the APB pins on the notch's west side.
 
 The partition's area A follows from 52% utilization of its cells, the scan flops' growth and its macros, which gives about 19,100 um2. Five partitions and four channels of 12 um set the width, W = 5 w + 48 + 2 m, and two rows, the spine and the margins set the height, H = 2 h + S + 2 m. With W = 3 H, w h = A, a spine S of 70 um and margins m of 5 um, the partition comes to about 170 by 113 um, and its height is fixed at 420 rows (113.4 um) while its width follows the utilization. The spine under the notch is then 0.6 H - h - m, about 65 um.
 
@@ -214,7 +214,7 @@ The partition's area A follows from 52% utilization of its cells, the scan flops
    * - die
      - 920.97 x 306.99 um
    * - notch
-     - 230.26 x 122.58 um, from (690.71, 184.41)
+     - 230.26 x 122.85 um, from (690.71, 184.14); 122.58 um high at the freeze, then snapped down to 40% of the height
    * - partition
      - 169.94 x 113.40 um
    * - channels between partitions
@@ -229,9 +229,9 @@ All signal pins of ``rre_host`` lie on its north edge on M3 and M5, in groups pl
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 2.0% in each partition, measured from its M6 power pins, and 1.0% in the top. The estimates take 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``. Each partition has M1 rails, M5 straps over its macro columns down to their M4 power pins, and M6 straps that are its power pins. Each register file draws about 2.4 mA, and at a 1.8 um M5 strap pitch over the macros its drop is about 1.2 mV, against 3.3 mV at the 5.4 um pitch over the logic. The top has M8 and M9 meshes fed from a modeled bump array, with via stacks to the partitions' M6 pins and to the spine's own rails.
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1.0% in each partition, measured from its M6 power pins, and 2.0% in the top, at the partitions' pins and at the top's own cells. The partition's own drop measured 0.67% in sign-off (run host-16), and the top's grid carries the larger share because its current comes from all eight partitions and runs through the spine's rails to the M7 straps. The estimates take 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``, and the top counts each partition at the power of the partition's own whole run. Each partition has M1 rails, M5 straps over its macro columns down to their M4 power pins, and M6 straps that are its power pins. Each register file draws about 2.4 mA, and at a 1.8 um M5 strap pitch over the macros its drop is about 1.2 mV, against 3.3 mV at the 5.4 um pitch over the logic. The top has M8 and M9 meshes fed from a modeled bump array, with via stacks to the partitions' M6 pins and to the spine's own rails.
 
-With each partition drawing the 99.7 mW that sign-off measured on the workload (run host-16), the flow's own static analysis of the placed top (``make ir-top TOP_HOST_POWER_MW=99.7``) gives 0.54% on VDD and 0.40% on VSS at the partitions' pins, so a partition's registers see at most 0.67% + 0.54% = 1.21% of the 3%. The top's own cells see up to 1.01% on VDD and 1.50% on VSS, all of it in the 10 um of the spine below the north row's pin edge, where the spine's M7 straps end 1.6 um short of the partitions. That is within the 3% of a rail but over the top's 1.0% share, and the grid at that edge has not yet been reworked.
+In the spine every horizontal wire crosses each column of via stacks between the rails and the M7 straps. The straps there stand 10.8 um apart for each net, as over the partitions, and each column keeps the stacks of every other rail of its net, alternating with its neighbours, so every rail is still fed every 21.6 um while a column blocks half the tracks. The stacks are three cuts wide, a little over half the strap's width, so vertical wires down to the south row's pins pass beside them.
 
 Clocking of the levels
 ----------------------

@@ -10,12 +10,86 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: rails, M7 straps, and the M8 and M9 mesh over the whole die
 # The rails reach M7 by via stacks, with no M5 or M6 straps in between, so the spine's horizontal
-# layers are left to the crossbar wires.
+# layers are left to the crossbar wires. Every horizontal wire across the spine passes each column
+# of stacks, and a column with a stack on every rail of its net took a quarter of the horizontal
+# tracks in its gcells, which left the densest columns of the crossbar short. The straps therefore
+# stand twice as close as the rails need, and each column keeps the stacks of every other rail of
+# its net, in turn with its neighbours, so that every rail is still fed at the same pitch and each
+# column blocks half as many tracks. The stacks are three cuts wide, so that the vertical wires down
+# to the south row's pins also pass through the columns beside them.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $spine_strap_pitch \
     -spacing [expr {$spine_strap_pitch / 2.0 - $strap_width}] -offset $strap_offset
+
+# stacks from the rails to the M7 straps outside the partitions, every other rail of a net in each
+# column, alternating between neighbouring columns of the net
+proc thin_spine_stacks {} {
+    set block [ord::get_db_block]
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "rre_host"} {
+            lappend partitions [$inst getBBox]
+        }
+    }
+    set rail_pitch [ord::microns_to_dbu [expr {2 * $::row_height}]]
+    set rail_origin [ord::microns_to_dbu $::south_y]
+    set removed 0
+    set kept 0
+    foreach net_name {VDD VSS} {
+        set stacks [dict create]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set bottom [[$via getBottomLayer] getName]
+                if {$bottom ni {M2 M3 M4 M5 M6}} continue
+                lassign [$box getViaXY] x y
+                set inside 0
+                foreach bbox $partitions {
+                    if {$x >= [$bbox xMin] && $x <= [$bbox xMax] && $y >= [$bbox yMin] && $y <= [$bbox yMax]} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    dict lappend stacks $x [list $y $box]
+                }
+            }
+        }
+        set column 0
+        set gone [dict create]
+        foreach x [lsort -integer [dict keys $stacks]] {
+            foreach item [dict get $stacks $x] {
+                lassign $item y box
+                set rail [expr {int(round(double($y - $rail_origin) / $rail_pitch))}]
+                if {($rail + $column) % 2} {
+                    odb::dbSBox_destroy $box
+                    dict set gone "$x $y" 1
+                    incr removed
+                } else {
+                    incr kept
+                }
+            }
+            incr column
+        }
+
+        # the landing pads that the grid builder added beside the removed stacks
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getDX] > 1000 || [$box getDY] > 1000} continue
+                if {[dict exists $gone "[$box xCenter] [$box yCenter]"]} {
+                    odb::dbSBox_destroy $box
+                }
+            }
+        }
+    }
+    puts "spine stacks: kept $kept vias, removed $removed"
+}
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch \
     -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \
@@ -23,7 +97,7 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \
 
 # vias; the V6 and V8 arrays are spread to the deck's cut spacing
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 3
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -41,6 +115,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
+thin_spine_stacks
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -79,9 +79,8 @@ set pin_clearance 0.1
 # power grid
 # Bumps stand on a square grid, VDD and VSS in turn, each feeding the M9 straps of its net under its
 # pad. The M8 and M9 straps are 1.8 um wide, under the layers' 2 um limit, and 1.8 um apart, over the
-# deck's 1 um for wide metal. M7 straps cross each partition's M6 supply pins every 10.8 um per net.
-# In the spine they stand twice as far apart, because each one brings a column of via stacks down
-# to the rails that narrows every horizontal layer that the crossbar buses use.
+# deck's 1 um for wide metal. M7 straps cross each partition's M6 supply pins every 10.8 um per net,
+# and the spine's at the same pitch, each with the stacks of every other rail of its net.
 set bump_pitch 30.0
 set bump_size 15.0
 set mesh_width 1.8
@@ -89,7 +88,7 @@ set mesh_pitch 7.2
 set mesh_offset 2.0
 set strap_width 0.544
 set host_strap_pitch 10.8
-set spine_strap_pitch 21.6
+set spine_strap_pitch 10.8
 set strap_offset 2.0
 set strap_halo 1.6
 
