@@ -9,10 +9,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set stem [file rootname [setting STAGE_OUT]]
 
 # global route
-# A tenth of M2 and M3 and a twentieth of M4 and M5 are kept for the detailed router's pin access,
-# and nothing of M6 and M7, which hold no cell pins. With a quarter kept on every layer, the spine's
-# middle and the partitions' pin edges overflowed by 272 tracks.
-set route_adjustments {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.0 M7 0.0}
+# A tenth of M3 and a twentieth of M2 and M5 are kept for the detailed router's pin access, and
+# nothing of M4, M6 and M7. Every horizontal wire across the spine passes the via stacks of the M7
+# straps, which take a quarter of the horizontal tracks in their gcell column, and where the
+# crossbar is densest (x = 440 to 480 um and 620 to 640 um) a tenth kept on M2 and a twentieth on
+# M4 left those columns 1 or 2 tracks short.
+set route_adjustments {M2 0.05 M3 0.10 M4 0.0 M5 0.05 M6 0.0 M7 0.0}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -20,24 +22,27 @@ set congestion [report_file route_congestion.rpt]
 file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
 
-# The global route of the spine's middle, where the crossbar buses cross the via stacks of the M7
-# straps, ends a track over on about 50 gcell edges, each beside edges with room, which the detailed
-# router was seen to finish without violations. The stage goes on with such a rest and stops on a
-# larger one, which the congestion report lists edge by edge.
-set overflow_limit 100
+# The detailed route starts only from a global route without overflow; the congestion report lists
+# any overflow edge by edge, and the database is kept for reading it. The first route, which only
+# gives the repair its wires, is reported and not held to it.
+set overflow_limit 0
 proc check_overflow {file limit} {
-    if {![file exists $file]} return
+    if {![file exists $file]} {
+        puts "global route: no congestion report, so no gcell edge over capacity"
+        return
+    }
     set channel [open $file]
     set text [read $channel]
     close $channel
     set edges [regexp -all {violation type} $text]
     set short [regexp -all {capacity:0 } $text]
     puts "global route: $edges gcell edges over capacity, $short of them without a track"
-    if {$edges > $limit || $short} {
+    if {$limit >= 0 && ($edges > $limit || $short)} {
+        write_db [file rootname [setting STAGE_OUT]]_overflow.odb
         error "global route overflows on $edges gcell edges, see $file"
     }
 }
-check_overflow $congestion $overflow_limit
+check_overflow $congestion -1
 report_wire_length -summary -global_route > [report_file global_route_wires.txt]
 
 # repair on the routes, then route the changed nets again
@@ -46,7 +51,7 @@ report_corner_timing global_route_timing_before_repair.txt
 global_route -start_incremental
 repair_design {*}[tool_options repair_design]
 repair_timing -setup -skip_remap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -allow_congestion
 
@@ -80,7 +85,7 @@ read_spef ${stem}_detailed.spef
 report_corner_timing detailed_route_timing_before_repair.txt
 global_route -start_incremental
 repair_design {*}[tool_options repair_design]
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
