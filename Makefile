@@ -135,6 +135,9 @@ $(HOST_VIEWS)/rre_host_%.lib: $(HOST_VIEW_SDC)
 	$(call logged,$(HOST_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" VIEW_LIB=$@ \
 		$(PNR_RUN) flow/host/views.tcl,$(BUILD)/host/logs/views_$*.log)
 
+$(HOST_VIEWS)/rre_host_%.insertion: $(HOST_VIEWS)/rre_host_%.lib
+	@test -f $@
+
 $(HOST_VIEWS)/rre_host.lef: $(HOST_VIEW_SDC)
 	$(call logged,$(HOST_VIEW_ENV) VIEW_LIBS="$(SLOW_LIBS)" VIEW_LEF=$@ \
 		$(PNR_RUN) flow/host/views.tcl,$(BUILD)/host/logs/views_lef.log)
@@ -147,7 +150,8 @@ $(BUILD)/host/abstract/rre_host_ss.lib: $(HOST_VIEWS)/rre_host_SS.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-views-host: $(foreach corner,SS TT FF,$(HOST_VIEWS)/rre_host_$(corner).lib) $(HOST_VIEWS)/rre_host.lef \
+views-host: $(foreach corner,SS TT FF,$(HOST_VIEWS)/rre_host_$(corner).lib) $(HOST_VIEWS)/rre_host_SS.insertion \
+	$(HOST_VIEWS)/rre_host.lef \
 	$(BUILD)/host/abstract/rre_host.lef $(BUILD)/host/abstract/rre_host_ss.lib
 .PHONY: views-host
 

@@ -24,7 +24,13 @@ if {$spef ne "none"} {
 if {[setting VIEW_LIB none] ne "none"} {
     set corner [setting VIEW_CORNER]
     write_timing_model -library_name rre_host_$corner -cell_name rre_host [setting VIEW_LIB]
-    puts [format "views: %s, mean clock arrival at the registers %.1f ps" [setting VIEW_LIB] [mean_clock_arrival clk]]
+    set insertion [mean_clock_arrival clk]
+    puts [format "views: %s, mean clock arrival at the registers %.1f ps" [setting VIEW_LIB] $insertion]
+
+    # the top aligns its tree to this
+    set channel [open [file rootname [setting VIEW_LIB]].insertion w]
+    puts $channel [format %.1f $insertion]
+    close $channel
 }
 
 # abstract: pins as placed, every layer up to M6 blocked over the die

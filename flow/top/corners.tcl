@@ -11,8 +11,38 @@ proc read_corner_libraries {} {
 }
 
 # Hold is repaired to 6 ps beyond the constraints' 8 ps, because paths into the partitions time a
-# few picoseconds worse flat than on their timing views.
+# few picoseconds worse flat than on their timing views. Only ends that miss it are repaired; the
+# repair's own padding of ends that meet it had put about 11,000 buffers on the scan links and the
+# partitions' outputs.
 set hold_margin 6
+
+# mean clock insertion of the partition's registers at SS, from its timing view's session
+set channel [open [setting HOST_INSERTION_SS]]
+set host_mean_insertion [string trim [read $channel]]
+close $channel
+
+# delay buffers ahead of each partition's clock pin, one for each 15 ps by which its registers,
+# at the given mean insertion behind the pin, are clocked before the top's
+proc align_partition_clocks {insertion} {
+    set block [ord::get_db_block]
+    set top_mean [mean_clock_arrival clk ss]
+    foreach partition $::partitions {
+        set name [lindex $partition 0]
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set early [expr {$top_mean - $arrival - $insertion}]
+        set count [expr {max(0, int(round($early / 15.0)))}]
+        set box [[[$block findInst $name] findITerm clk] getBBox]
+        set x [ord::dbu_to_microns [$box xCenter]]
+        set y [ord::dbu_to_microns [$box yCenter]]
+        set y [expr {$y > $::north_y ? $y - 3.0 : $y + 3.0}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name/clk] -location [list $x $y] \
+                -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
+        }
+        puts [format "%s/clk at %.1f ps, registers %.1f ps before the top's at %.1f ps: %d delay buffers" \
+            $name $arrival $early $top_mean $count]
+    }
+}
 
 proc open_corner_stage {} {
     read_corner_libraries
@@ -29,6 +59,7 @@ proc read_built_constraints {} {
     read_sdc [setting DESIGN_SDC]
     source [file join [setting PLATFORM_DIR] setRC.tcl]
     set_wire_rc -clock -layer M5
+    set_signal_wire_rc
     set_propagated_clock [all_clocks]
 }
 

@@ -10,15 +10,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the kit's estimate of clock wires is 51 ohm/um, and the tree's trunks run on M5 at 19 ohm/um
 set_wire_rc -clock -layer M5
+set_signal_wire_rc
 
 # tree
-# The partitions' timing views give the insertion delay of their own trees, and the tree builder
-# balances each partition's clock pin against it, so that the partitions' registers are clocked
-# with the top's.
+# The partitions' pins at the far ends of the spine, 280 um west and 445 um east of the clock port,
+# set the tree's insertion delay, since the top's registers are balanced to the partitions' own
+# insertion behind them. Trunks of BUFx16f or BUFx24 and larger leaf clusters gave 30 to 70 ps more
+# insertion than BUFx12 throughout, whose intrinsic delay is smaller (runs/top_clock_tree.rst).
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 30 -apply_ndr root_only
 report_cts -out_file [report_file cts.txt]
 global_connect
+detailed_placement
+
+# partitions' clock pins
+# The builder balances a partition's pin against the longest clock path of its timing view, which
+# ends at the memories, so the partition's registers, at the view's mean insertion, were clocked
+# 20 to 45 ps before the top's. Each pin gets buffers for the difference at SS, so both sides of the
+# partitions' pins are clocked together.
+read_built_constraints
+estimate_parasitics -placement
+align_partition_clocks $host_mean_insertion
 detailed_placement
 
 # repair against the tree's own arrivals, hold at both corners
@@ -28,7 +40,7 @@ report_clock_tree cts_clock_before_repair.txt
 report_corner_timing cts_timing_before_repair.txt
 
 repair_timing -setup -skip_remap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 
 # Hold of the scan links, which the functional mode leaves untimed with scan_en held at 0, is
@@ -37,7 +49,7 @@ set ::SIGNOFF_MODE shift
 read_built_constraints
 estimate_parasitics -placement
 report_corner_timing cts_shift_timing_before_repair.txt
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 estimate_parasitics -placement
 report_corner_timing cts_shift_timing.txt

@@ -18,11 +18,21 @@ proc apply_tool_settings {} {
     }
 }
 
+# Estimates of signal wires before routing
+# The kit's estimate of 32 ohm/um is fitted to blocks of short wires on M2 and M3. The routed top's
+# wires average 23 ohm/um (top-14: a fifth of their length on each of M4 and M7, a sixth on M6), and
+# the spine's long wires lie on M4 to M7, so M4 and M5 stand for them; with the kit's figure the
+# placement's repair put in repeaters that the routed wires did not need.
+proc set_signal_wire_rc {} {
+    set_wire_rc -signal -layers {M4 M5}
+}
+
 proc open_top_stage {} {
     read_libraries
     read_host_library
     read_db [setting STAGE_IN]
     read_constraints
+    set_signal_wire_rc
     apply_tool_settings
     file mkdir [setting REPORTS]
 }

@@ -30,8 +30,11 @@ $(eval $(call layout_stage,top,groute,$(BUILD)/top/place.odb,$(TOP_SETTINGS),$(T
 # from the clock tree on, the partition's timing views of both corners
 TOP_HOST_LIB_SS ?= $(BUILD)/host/views/rre_host_SS.lib
 TOP_HOST_LIB_FF ?= $(BUILD)/host/views/rre_host_FF.lib
-TOP_CORNER_ENV := $(TOP_ENV) HOST_LIB_SS=$(TOP_HOST_LIB_SS) HOST_LIB_FF=$(TOP_HOST_LIB_FF)
-TOP_CORNER_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_HOST_LIB_SS) $(TOP_HOST_LIB_FF)
+TOP_HOST_INSERTION_SS ?= $(BUILD)/host/views/rre_host_SS.insertion
+TOP_CORNER_ENV := $(TOP_ENV) HOST_LIB_SS=$(TOP_HOST_LIB_SS) HOST_LIB_FF=$(TOP_HOST_LIB_FF) \
+	HOST_INSERTION_SS=$(TOP_HOST_INSERTION_SS)
+TOP_CORNER_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_HOST_LIB_SS) $(TOP_HOST_LIB_FF) \
+	$(TOP_HOST_INSERTION_SS)
 $(eval $(call layout_stage,top,cts,$(BUILD)/top/place.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
 $(eval $(call layout_stage,top,route,$(BUILD)/top/cts.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
 $(eval $(call layout_stage,top,eco,$(BUILD)/top/route.odb,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
