@@ -22,3 +22,6 @@ proc repair_on_extracted_wires {hold_margin rules bottom top} {
 proc wiring_faults {} {
     check_wiring
 }
+
+# hold repair mends the ends that miss the margin and pads no end that meets it
+set ::tool_options(repair_timing_hold) {-hold_missed_only}
