@@ -40,7 +40,7 @@ report_clock_tree cts_clock_before_repair.txt
 report_corner_timing cts_timing_before_repair.txt
 
 repair_timing -setup -skip_remap
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_timing_hold]
 detailed_placement
 
 # Hold of the scan links, which the functional mode leaves untimed with scan_en held at 0, is
@@ -49,7 +49,7 @@ set ::SIGNOFF_MODE shift
 read_built_constraints
 estimate_parasitics -placement
 report_corner_timing cts_shift_timing_before_repair.txt
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_timing_hold]
 detailed_placement
 estimate_parasitics -placement
 report_corner_timing cts_shift_timing.txt

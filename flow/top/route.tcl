@@ -51,7 +51,7 @@ report_corner_timing global_route_timing_before_repair.txt
 global_route -start_incremental
 repair_design {*}[tool_options repair_design]
 repair_timing -setup -skip_remap
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_timing_hold]
 detailed_placement
 global_route -end_incremental -allow_congestion
 
@@ -85,7 +85,7 @@ read_spef ${stem}_detailed.spef
 report_corner_timing detailed_route_timing_before_repair.txt
 global_route -start_incremental
 repair_design {*}[tool_options repair_design]
-repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $routed_hold_margin {*}[tool_options repair_timing_hold]
 detailed_placement
 global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc

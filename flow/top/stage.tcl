@@ -21,10 +21,10 @@ proc apply_tool_settings {} {
 # Estimates of signal wires before routing
 # The kit's estimate of 32 ohm/um is fitted to blocks of short wires on M2 and M3. The routed top's
 # wires average 23 ohm/um (top-14: a fifth of their length on each of M4 and M7, a sixth on M6), and
-# the spine's long wires lie on M4 to M7, so M4 and M5 stand for them; with the kit's figure the
+# the spine's long wires lie on M4 to M7, so M4 stands for them; with the kit's figure the
 # placement's repair put in repeaters that the routed wires did not need.
 proc set_signal_wire_rc {} {
-    set_wire_rc -signal -layers {M4 M5}
+    set_wire_rc -signal -layer M4
 }
 
 proc open_top_stage {} {
