@@ -37,7 +37,9 @@ global_placement -density $place_density -skip_io
 
 # scan chains
 # The flops on clk are cut into vertical strips of equal count, one chain each, west to east, and
-# each strip is walked up in bands of eight rows, turning at each band. The flops on apb_clk go
+# each strip is walked up in bands of eight rows, turning at each band, one clock gate's flops after
+# another. The tree reaches the completion entries' gates up to 50 ps apart at FF, and a chain that
+# went from one gate's flops to another's at every step took a hold buffer on about every link. The flops on apb_clk go
 # last, all in the chain whose strip holds their middle, so that only that chain changes clock,
 # once, from clk to apb_clk, whose short tree leaves that link with hold in hand. No chain may end
 # on a synchronizer's first stage, whose output must feed its second stage alone.
@@ -86,6 +88,39 @@ proc output_net {block iterm name} {
     return $net
 }
 
+# the clock gate whose output clocks a flop, or none
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+            return [[$candidate getInst] getName]
+        }
+    }
+    return ""
+}
+
+# a strip's flops behind each clock gate, and those without one, each walked in bands in turn,
+# the groups from west to east
+proc gate_order {flops band} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum 0.0
+        foreach flop $members {
+            set sum [expr {$sum + [lindex $flop 1]}]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $keyed] {
+        set order [concat $order [band_order [lindex $group 1] $band]]
+    }
+    return $order
+}
+
 # a strip walked up in bands, turning at each
 proc band_order {flops band} {
     set bands {}
@@ -113,8 +148,8 @@ foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     lassign [centre $inst] x y
     switch -- [clock_source [$inst findITerm CLK]] {
-        clk { lappend core_flops [list $inst $x $y] }
-        apb_clk { lappend apb_flops [list $inst $x $y] }
+        clk { lappend core_flops [list $inst $x $y [clock_gate [$inst findITerm CLK]]] }
+        apb_clk { lappend apb_flops [list $inst $x $y [clock_gate [$inst findITerm CLK]]] }
         default { error "flop [$inst getName] is clocked from neither clk nor apb_clk" }
     }
 }
@@ -141,10 +176,10 @@ set report [open [report_file scan_chains.txt] w]
 for {set index 0} {$index < $chains} {incr index} {
     set chain [expr {$first_chain + $index}]
     set strip [lrange $core_flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
-    set order [band_order $strip $band]
+    set order [gate_order $strip $band]
     set apb_count 0
     if {$index == $apb_chain} {
-        set order [concat $order [band_order $apb_flops $band]]
+        set order [concat $order [gate_order $apb_flops $band]]
         set apb_count [llength $apb_flops]
     }
     if {[regexp $synchronizer_first [[lindex $order end] getName]]} {
