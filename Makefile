@@ -159,3 +159,4 @@ picture-host: $(HOST_PLACED_DEF)
 # top rre_top
 -include flow/top/top.mk
 -include flow/checks.mk
+-include flow/handoff.mk
