@@ -115,7 +115,7 @@ if {![info exists ::env(VIEWS_SESSION)]} {
             set name ${model}_$corner
             set ::env(VIEWS_SESSION) $model
             set ::env(VIEWS_CORNER) $corner
-            file delete [file join $out $name.txt]
+            file delete [file join $out $name.txt] [file join $out ${name}_reference.txt]
             set start [clock seconds]
             set status [catch {exec [info nameofexecutable] -no_init -no_splash -threads [sta::thread_count] \
                 -exit [info script] >& [file join $out $name.log]}]
@@ -305,6 +305,43 @@ if {$kind eq "budgets"} {
         file rename -force $reference_file.part $reference_file
     }
     if {![file exists $reference_file]} { error "no clock arrival from the flat session at $corner" }
+
+    # clock arrival at the registers behind each group of ports, for the integration notes
+    if {$model eq "flat"} {
+        set channel [open [file join $out flat_${corner}_port_clocks.txt] w]
+        foreach {group patterns side} {
+            "host in" {host*_req_* host*_cpl_ready} input
+            "host out" {host*_req_ready host*_cpl_*} output
+            "channel in" {ch*_req_credit ch*_cpl_*} input
+            "channel out" {ch*_req_* ch*_cpl_credit} output
+            "APB in" {apb_p*} input
+            "APB out" {apb_p*} output
+            "scan in" {scan_in*} input
+            "scan out" {scan_out*} output} {
+            set ports [get_ports -filter "direction == $side" $patterns]
+            if {$side eq "input"} {
+                set pins [get_fanout -from $ports -endpoints_only -flat]
+            } else {
+                set pins [get_fanin -to $ports -startpoints_only -flat]
+            }
+            set early Inf
+            set late -Inf
+            set count 0
+            foreach pin $pins {
+                if {[string first / [get_full_name $pin]] < 0} continue
+                set clock_pin ""
+                foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+                    if {[get_name $candidate] eq "CLK"} { set clock_pin $candidate }
+                }
+                if {$clock_pin eq ""} continue
+                set early [expr {min($early, [get_property $clock_pin arrival_min_rise])}]
+                set late [expr {max($late, [get_property $clock_pin arrival_max_rise])}]
+                incr count
+            }
+            puts $channel [format "%-12s %6d %8.1f %8.1f" $group $count $early $late]
+        }
+        close $channel
+    }
     set channel [open $reference_file]
     foreach line [split [string trim [read $channel]] \n] {
         lassign $line clock early late
