@@ -108,3 +108,14 @@ check-top-views: $(VIEWS_LIB_SS) $(VIEWS_LIB_FF)
 		$(PNR_RUN) scripts/check_top_views.tcl
 
 .PHONY: check-top-views
+
+# outline, pin, supply and clock tables of the integration notes, from the top's final layout and
+# the last views check
+integration-tables: $(HANDOFF_TOP)/final.def $(HANDOFF_HOST_VIEWS)/rre_host.lef
+	@test -n "$(RUN)" -a -n "$(HOST_RUN)" || { echo "integration-tables: name the runs, such as RUN=top-15 HOST_RUN=host-17"; exit 1; }
+	python3 scripts/integration_tables.py --def $(HANDOFF_TOP)/final.def --host-lef $(HANDOFF_HOST_VIEWS)/rre_host.lef \
+		--sources signoff/rre_top.sources.toml --views-check $(VIEWS_OUT)/budgets \
+		--host-chains $(HANDOFF_HOST)/reports/scan_chains.txt --top-chains $(HANDOFF_TOP)/reports/scan_chains.txt \
+		--run $(RUN) --host-run $(HOST_RUN) --out doc/integration_layout.rst
+
+.PHONY: integration-tables

@@ -306,7 +306,8 @@ if {$kind eq "budgets"} {
     }
     if {![file exists $reference_file]} { error "no clock arrival from the flat session at $corner" }
 
-    # clock arrival at the registers behind each group of ports, for the integration notes
+    # clock arrival at the registers behind each group of ports, and the slowest transition at an
+    # output pin, for the integration notes
     if {$model eq "flat"} {
         set channel [open [file join $out flat_${corner}_port_clocks.txt] w]
         foreach {group patterns side} {
@@ -338,7 +339,13 @@ if {$kind eq "budgets"} {
                 set late [expr {max($late, [get_property $clock_pin arrival_max_rise])}]
                 incr count
             }
-            puts $channel [format "%-12s %6d %8.1f %8.1f" $group $count $early $late]
+            set transition "- -"
+            if {$side eq "output"} {
+                set worst [lindex [lsort -real -decreasing -index 0 [lmap port $ports {
+                    list [get_property $port slew_max] [get_full_name $port] }]] 0]
+                set transition [format "%.1f %s" {*}$worst]
+            }
+            puts $channel [format "%-12s %6d %8.1f %8.1f %s" $group $count $early $late $transition]
         }
         close $channel
     }

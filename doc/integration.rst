@@ -1,0 +1,244 @@
+Integration notes
+=================
+
+The remote request executor is handed over as one hard block, ``rre_top``, that holds eight hardened ``rre_host`` partitions (``u_host0`` to ``u_host7``), 104 memories and the top's own logic, routed on M1 to M7 with the supply mesh on M8 and M9. It is placed on the chip as a macro from its abstract and timing views, and can also be read flat from the netlists and parasitics of both levels. The ports, registers and protocols are specified in the interface specification. Every figure here names the run that made it. The tables that follow the layout are written by ``make integration-tables`` and change with each run.
+
+Hand-off files
+--------------
+
+``make handoff RUN=<top run> HOST_RUN=<partition run>`` collects the final files of both levels in ``build/handoff``. The manifest ``manifest.csv`` gives for each file its level, kind, corner or mode, the run that made it, the commit of the checkout (``git describe --always --dirty``), its size and its sha256. The inputs default to the build folders of both levels and can be named with ``HANDOFF_HOST``, ``HANDOFF_TOP`` and ``HANDOFF_HOST_VIEWS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rre_top.gds``
+     - layout of the block, with the eight partitions merged from the partition's own layout
+   * - ``rre_top.lef``
+     - abstract: pins as placed, every layer in use blocked outside the notch
+   * - ``rre_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing view of each corner, mode ``func``
+   * - ``rre_top.v``
+     - final netlist, scan chains, fill, decap and tap cells included; the partitions are instances of ``rre_host``
+   * - ``rre_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the top's own wires
+   * - ``rre_top_func.sdc``, ``rre_top_shift.sdc``
+     - constraints of each mode
+   * - ``rre_host.*``
+     - the same set for the partition, whose views the top was built on
+
+The kit has one set of extraction rules and no corner rules, so the parasitics of SS, TT and FF are one extraction and the three files of a level are equal, which the manifest states. The constraints of both levels are one file each (constraints/rre_top.sdc and constraints/rre_host.sdc) that selects the mode from ``SIGNOFF_MODE``. The hand-off gives each mode as the timer resolved it on the final database at SS: clocks, case analysis, derates and exceptions are written out, and the port budgets name the register that they count from with ``-reference_pin`` (see Port budgets). The timing views cover mode ``func`` only. Mode ``shift`` is timed on the netlists and parasitics.
+
+Outline
+-------
+
+The block is a 3:1 rectangle with a notch at its north-east corner, a quarter of the width and 40% of the height by the specification, in which the expander's management controller is placed. The notch holds no shape of the block on any layer. The abstract's ``SIZE`` is the bounding box, and its obstructions cover every layer that the block uses (implants, M1 to M9 and ``Pad``) over the die less the notch, so the controller overlaps the macro's box there and the chip's placement check must take the obstructions, not the box, as the block's extent. The block was built and checked in orientation R0 only.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+The partitions stand in two rows, five in the south row in R0 and three in the north row in MX, with their pin edges facing the spine between the rows. The APB block stands in the north row's slot west of the notch.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin partitions
+   :end-before: .. end partitions
+
+Pins
+----
+
+Host ports are on the south edge in host order, channel ports on the north edge west of the notch, and APB on the notch's west side. Each host's ports share the width of its partition's column, the lower host of a column taking the west half, and carry that partition's six scan chains. Clock, reset, scan enable and the top's own chains come up the south channel between columns 1 and 2. Within a group the ports are ordered as the partition pins that they reach, not by name, so the abstract is the reference for every pin's place. The completion ready of a north partition (``host1``, ``host3``, ``host5``) stands at the end of its host's span nearest that partition's pin.
+
+Pins on the south and north edges are M7 rectangles 0.032 um wide and 0.5 um deep on the M7 tracks. The APB pins alternate between M4 (0.024 um) and M6 (0.032 um) and are 0.5 um deep, 0.1 um clear of the notch.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+The wires from the spine to the host and channel pins cross a row of partitions, where the top has no cells, so they run unbuffered for up to about 190 um. The slowest output transitions at the pins are given under Clocks. The chip should take each output into a buffer close to the block's edge.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, nominally 0.7 V, and its pins are the M9 straps of its mesh. The mesh is M8 and M9 at 1.8 um wide, VDD and VSS in turn at 7.2 um per net, with M7 straps below it over the spine and over the partitions, whose M6 supply pins it reaches by via stacks. Straps that run under the notch end 1 um below it.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin supplies
+   :end-before: .. end supplies
+
+The static drop was analysed with bumps on a square grid of 30 um pitch, 15 um pads, VDD and VSS in turn, none over the notch. Each bump feeds every M9 strap of its net that runs under its pad, at the pad's centre. The feed points are in signoff/rre_top.sources.toml, and a chip that feeds the mesh at other points must repeat the analysis.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin bumps
+   :end-before: .. end bumps
+
+The specification's 3% of static drop per rail is shared between the levels, 1.0% inside a partition from its M6 pins and 2.0% in the top from the feed points. The partition's sign-off measured 0.67% (4.7 mV on VDD) at 99.7 mW on the sustained workload (run host-16). The top's drop is not measured by sign-off (see Open items). The flow's own analysis of the placed top with 99.7 mW a partition gives 0.54% on VDD and 0.40% on VSS at the partitions' pins and up to 1.50% on VSS at the top's own cells (run top-14, ``make ir-top``), and puts the whole block at about 823 mW. These power figures rest on the memories' estimated 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mode ``func``
+     - Mode ``shift``
+     - Reaches
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - the top's datapath and every partition
+   * - ``apb_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz, in phase with ``clk``
+     - the APB block and the APB side of the reset synchronizers
+
+Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV. The top's tree starts at the ``clk`` pin on the south edge and is balanced to the partitions' own insertion delay, which from the partition's ``clk`` pin to its registers is on average 171.9 ps at SS, 127.5 ps at TT and 102.6 ps at FF (run host-16). From the block's ``clk`` pin to the top's own registers it is on average 528.8 ps at SS, 405.8 ps at TT and 335.3 ps at FF with an ideal edge at the pin (run top-14). With the constraints' ``BUFx4_ASAP7_75t_R`` driving the pin the arrivals are later:
+
+.. include:: integration_layout.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+Registers that take or launch the block's ports are spread over the die, so their clock arrival spreads as well. The arrival at the registers behind each group of ports, read flat, is given below with the slowest transition at an output pin. The ``scan out`` group includes the APB register that ends chain 54.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin port clocks
+   :end-before: .. end port clocks
+
+Port budgets
+------------
+
+Every input and output delay counts from the clock arrival at one register of the top, the top register nearest the mean arrival of the top's own registers (the reference register above). The chip's registers at the block's ports must therefore be clocked about as late as that register, 540 to 612 ps after the edge at the ``clk`` pin at SS, for the budgets below to hold. The minimum delays are 0 from the same reference. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, ``func``
+     - Input and output delay, ``shift``
+   * - ``host<h>_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``ch<c>_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``apb_p*``
+     - ``apb_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``rst_n``
+     - ``clk``
+     - bounded to 1.0 ns into the first synchronizer stage, no hold check
+     - as ``func``
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - bounded to 1.0 ns into the first synchronizer stage, no hold check
+     - as ``func``
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+The host ports connect straight to the partitions, which register them. The partition gives each host port 600 ps (680 ps for ``host_cpl_ready``), which leaves the top 200 ps for the unbuffered wire over the south row and the spine. Every other data port is registered in the top.
+
+The worst slack at each group of ports, read flat from the final netlists and wires of both levels and on the top's timing views, is below. Flat, the host inputs' +33.6 ps at SS is the setup figure of ``make flat-timing``. The worst hold of the block, +30.5 ps at SS and +11.1 ps at FF, lies inside a partition and is not seen at the ports.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin port slack
+   :end-before: .. end port slack
+
+Timing views
+------------
+
+The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give.
+
+``make check-top-views`` times one wrapper of ``rre_top`` at SS and FF twice, once on the views and once flat, with the port budgets above, and compares the slack of every port. It fails when a port differs by more than 10 ps, and did so when the TT view was given as the FF view (gaps of up to 150 ps at 3,709 ports). On run top-14 every port is within 9.5 ps. On the views, setup reads up to 9.5 ps worse than flat and hold up to 7.3 ps better, the largest gaps at inputs, where a view gives each pin one lumped capacitance and the flat timing drives the port's wire. The chip should keep 8 ps of hold margin at the block's inputs when it times against the views.
+
+A wrapper that registers every port on both sides, with its registers clocked at the clock pins, is no test of the views. Its registers are clocked 430 to 630 ps (SS) before the block's registers behind the ports, so hold at the inputs fails by up to 330 ps at SS and 252 ps at FF, on the views and flat alike, and setup at the outputs fails by up to 47 ps on the views. Read flat below such a wrapper, the block's port wires also drop out (see Parasitics of the hierarchy), and the views and flat timing then differ by up to 108 ps at the outputs.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must be held for at least 8 cycles of its clock with the clock running, because each passes a two-flop synchronizer on its own clock and then acts as a synchronous reset. The core reset is held inside for a further 64 ``clk`` cycles after ``rst_n`` rises, so that the APB side always sees it, and reaches the partitions through one register in the top and one in each partition. The interface specification (section Resets) gives the outcome of each reset in full. The rules that the chip must follow are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - The host link partners and the memory partners of the four channels are reset by the same ``rst_n`` as the block.
+     - A packet in progress is abandoned by both sides, and the first beat after the reset is a header.
+   * - After the core reset a memory partner preloads 8 completion credits for its channel and returns a request credit only for a beat that it took after the reset.
+     - The block preloads 16 request credits per channel at the end of the core reset and keeps no credit across it.
+   * - A partner sees no transfer and no credit from the block until its core reset ends, at least 64 ``clk`` cycles after ``rst_n`` rises.
+     - ``host<h>_req_ready`` is 0 while the core is in reset, and no channel credit is returned then.
+   * - Software waits until ``STATUS.CORE_RESET`` reads 0, writes all 256 table entries of a host and then enables it.
+     - An APB access to a core register while the core is in reset completes at once with ``apb_pslverr``. Every host is disabled and every weight is 1 after a core reset, and the tables keep their contents but are undefined at power-up.
+   * - ``apb_rst_n`` may be asserted alone.
+     - The bus interface returns to idle with ``apb_pready`` at 0, and the core, its registers and the traffic go on.
+
+Scan
+----
+
+The block has 56 chains, six in each partition and eight in the top's own logic, each of at most 2,000 flops. ``scan_in[k]`` feeds the first flop of chain k and ``scan_out[k]`` is taken from its last flop. In mode ``shift`` ``scan_en`` is 1 and ``clk`` and ``apb_clk`` run in phase at 100 MHz, and the chains shift on the rising edge. Chain 54 takes the APB block's registers last and changes from ``clk`` to ``apb_clk`` once. Each scan flop drives the next one's scan input from its inverted output, so a chain of odd length gives its pattern inverted at ``scan_out``. The clock gates' test enable is tied to ``scan_en``, which must be 0 in functional mode.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+``tests/scan_shift.sh`` shifts a pattern through all 56 chains of the routed netlists (runs host-16 and top-14). Capture is not simulated.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances in each partition
+     - Count
+   * - ``fakeram_256x64``
+     - ``u_translate.u_table.u_macro``
+     - 8
+   * - ``fakeregfile_64x64``
+     - ``u_wbuf.g_bank[i].g_half[j].u_rf.u_macro`` (i and j 0 to 1), ``u_rob.g_bank[i].g_half[j].u_rf.u_macro`` (i 0 to 3, j 0 to 1)
+     - 96
+
+The kit has only a LEF and a typical Liberty view of each memory and no layout. Both GDS files hold each memory as an empty cell at its placed position, to be replaced by the memory release's layout at the chip's merge. Every figure at SS and FF of a path through a memory rests on its typical view with a 10% derate and is an estimate, and so are the partition's and the top's timing views at SS and FF and the power figures above.
+
+Parasitics of the hierarchy
+---------------------------
+
+Read flat, the block is the partition's netlist, then the top's, linked at ``rre_top`` or at the chip's top, with the cells of one corner and the memories' typical views. The top's parasitics are read for the block's instance, and the partition's once for each partition instance:
+
+::
+
+    read_verilog rre_host.v
+    read_verilog rre_top.v
+    link_design <chip top>
+    read_spef -path <block instance> rre_top_SS.spef
+    foreach host {0 1 2 3 4 5 6 7} {
+        read_spef -path <block instance>/u_host$host rre_host_SS.spef
+    }
+
+scripts/flat_timing.tcl does the same with ``rre_top`` as the top. Below a chip, each port net of the block is annotated only up to the block's pin, and a chip load on that net is timed as if it stood at the block's last cell, so the wire from that cell to the pin is lost (119 ps at SS with 10 fF on ``ch2_req_entry[2]``, run top-14). Port paths are therefore timed on the views or with the block as the top, and the chip's own parasitics must carry its side of each port net.
+
+Open items
+----------
+
+The block is not signed off. These items are open on runs top-14 and host-16 (signoff/pending and the project's README):
+
+- No whole sign-off run of either level has ended in SIGNOFF PASS, and ``make signoff`` has not been run end to end from a clean checkout.
+- The top's power and drop checks cannot run in sign-off, which stops on the locked power of the two memories that sit inside the partitions. The flow's estimate stands in for them (see Power).
+- The top's testbench catches 24 of 30 mutants against a bar of 26.
+- The block has 409,336 cells after layout against the 192,000 planned.
+- The notch is 39.93% of the die height on run top-14, against the specification's 40%, and is being changed.
+- The top's GDS holds every standard cell that the partition also uses twice over, because the merge adds the partition's copy of each cell to the kit's. The two copies lie exactly on each other.
