@@ -306,3 +306,4 @@ Checks on these runs
 - :doc:`port_budgets`: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
 - :doc:`host_signoff`: the whole sign-off run of host-16, recorded in runs/signoff.csv.
 - :doc:`flat_timing`: flat timing of top-14 with host-16 in both modes at SS and FF.
+- :doc:`top_views`: the top's timing views of top-14 against flat timing of the same wrapper at SS and FF.
