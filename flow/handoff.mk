@@ -10,6 +10,12 @@ HANDOFF_HOST_VIEWS ?= $(HOST_VIEWS)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
+ifneq ($(filter handoff integration-tables,$(MAKECMDGOALS)),)
+ifeq ($(and $(RUN),$(HOST_RUN)),)
+$(error name the runs that made the layouts, such as RUN=top-15 HOST_RUN=host-17)
+endif
+endif
+
 # side products of the last stage of each level
 $(BUILD)/host/final.v $(BUILD)/host/final.spef: $(BUILD)/host/route.odb
 	@test -f $@
@@ -87,7 +93,6 @@ HANDOFF_FILES := $(foreach level,rre_host rre_top,\
 
 # the manifest is written afresh each time, since it names the commit of the checkout
 handoff: $(HANDOFF_FILES)
-	@test -n "$(RUN)" -a -n "$(HOST_RUN)" || { echo "handoff: name the runs, such as RUN=top-15 HOST_RUN=host-17"; exit 1; }
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --commit "$$(git describe --always --dirty)" \
 		--run rre_host=$(HOST_RUN) --run rre_top=$(RUN) --out $(HANDOFF)/manifest.csv $(HANDOFF_FILES)
 
@@ -112,7 +117,6 @@ check-top-views: $(VIEWS_LIB_SS) $(VIEWS_LIB_FF)
 # outline, pin, supply and clock tables of the integration notes, from the top's final layout and
 # the last views check
 integration-tables: $(HANDOFF_TOP)/final.def $(HANDOFF_HOST_VIEWS)/rre_host.lef
-	@test -n "$(RUN)" -a -n "$(HOST_RUN)" || { echo "integration-tables: name the runs, such as RUN=top-15 HOST_RUN=host-17"; exit 1; }
 	python3 scripts/integration_tables.py --def $(HANDOFF_TOP)/final.def --host-lef $(HANDOFF_HOST_VIEWS)/rre_host.lef \
 		--sources signoff/rre_top.sources.toml --views-check $(VIEWS_OUT)/budgets \
 		--host-chains $(HANDOFF_HOST)/reports/scan_chains.txt --top-chains $(HANDOFF_TOP)/reports/scan_chains.txt \
