@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The remote request executor is handed over as one hard block, ``rre_top``, that holds eight hardened ``rre_host`` partitions (``u_host0`` to ``u_host7``), 104 memories and the top's own logic, routed on M1 to M7 with the supply mesh on M8 and M9. It is placed on the chip as a macro from its abstract and timing views, and can also be read flat from the netlists and parasitics of both levels. The ports, registers and protocols are specified in the interface specification. Every figure here names the run that made it. The tables that follow the layout are written by ``make integration-tables`` and change with each run.
+The remote request executor is handed over as one hard block, ``rre_top``, that holds eight hardened ``rre_host`` partitions (``u_host0`` to ``u_host7``), 104 memories and the top's own logic, routed on M1 to M7 with the supply mesh on M8 and M9. It is placed on the chip as a macro from its abstract and timing views, and can also be read flat from the netlists and parasitics of both levels. The ports, registers and protocols are specified in the interface specification. The tables that follow the layout are written by ``make integration-tables`` and change with each run.
 
 Hand-off files
 --------------
@@ -48,7 +48,7 @@ The partitions stand in two rows, five in the south row in R0 and three in the n
 Pins
 ----
 
-Host ports are on the south edge in host order, channel ports on the north edge west of the notch, and APB on the notch's west side. Each host's ports share the width of its partition's column, the lower host of a column taking the west half, and carry that partition's six scan chains. Clock, reset, scan enable and the top's own chains come up the south channel between columns 1 and 2. Within a group the ports are ordered as the partition pins that they reach, not by name, so the abstract is the reference for every pin's place. The completion ready of a north partition (``host1``, ``host3``, ``host5``) stands at the end of its host's span nearest that partition's pin.
+Host ports are on the south edge in host order, channel ports on the north edge west of the notch, and APB on the notch's west side. The two hosts of a shared column split its width, the lower-numbered host taking the west half, hosts 6 and 7 each take their own column's width, and each host's pins carry its partition's six scan chains. Clock, reset, scan enable and the top's own chains come up the south channel between columns 1 and 2. Within a group the ports are ordered as the partition pins that they reach, not by name, so the abstract is the reference for every pin's place. The completion ready of a north partition (``host1``, ``host3``, ``host5``) stands at the end of its host's span nearest that partition's pin.
 
 Pins on the south and north edges are M7 rectangles 0.032 um wide and 0.5 um deep on the M7 tracks. The APB pins alternate between M4 (0.024 um) and M6 (0.032 um) and are 0.5 um deep, 0.1 um clear of the notch.
 
@@ -61,13 +61,13 @@ The wires from the spine to the host and channel pins cross a row of partitions,
 Power
 -----
 
-The block has one supply, VDD and VSS, nominally 0.7 V, and its pins are the M9 straps of its mesh. The mesh is M8 and M9 at 1.8 um wide, VDD and VSS in turn at 7.2 um per net, with M7 straps below it over the spine and over the partitions, whose M6 supply pins it reaches by via stacks. Straps that run under the notch end 1 um below it.
+The block has one supply, VDD and VSS, nominally 0.7 V, and its pins are the M9 straps of its mesh. The mesh is M8 and M9 at 1.8 um wide, VDD and VSS in turn at 7.2 um per net, with M7 straps below it over the spine and over the partitions, whose M6 supply pins it reaches by via stacks. The straps in the notch's columns end 1 um south of it.
 
 .. include:: integration_layout.rst
    :start-after: .. begin supplies
    :end-before: .. end supplies
 
-The static drop was analysed with bumps on a square grid of 30 um pitch, 15 um pads, VDD and VSS in turn, none over the notch. Each bump feeds every M9 strap of its net that runs under its pad, at the pad's centre. The feed points are in signoff/rre_top.sources.toml, and a chip that feeds the mesh at other points must repeat the analysis.
+The grid was designed for bumps on a square grid of 30 um pitch with 15 um pads, VDD and VSS in turn, none over the notch. Sign-off reads one feed point wherever a bump's pad covers an M9 strap of its net, at the pad's centre (signoff/rre_top.sources.toml), and the flow's own drop analysis models the same bump grid. A chip that feeds the mesh at other points must repeat the analysis.
 
 .. include:: integration_layout.rst
    :start-after: .. begin bumps
@@ -109,7 +109,7 @@ Registers that take or launch the block's ports are spread over the die, so thei
 Port budgets
 ------------
 
-Every input and output delay counts from the clock arrival at one register of the top, the top register nearest the mean arrival of the top's own registers (the reference register above). The chip's registers at the block's ports must therefore be clocked about as late as that register, 540 to 612 ps after the edge at the ``clk`` pin at SS, for the budgets below to hold. The minimum delays are 0 from the same reference. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF.
+Every input and output delay counts from the clock arrival at one register of the top, the top register nearest the mean arrival of the top's own registers (the reference register above). The chip's registers at the block's ports must therefore be clocked about as late as that register (its early and late arrival are given under Clocks) for the budgets below to hold. The minimum delays are 0 from the same reference. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Every input and output delay counts from the clock arrival at one register of th
 
 The host ports connect straight to the partitions, which register them. The partition gives each host port 600 ps (680 ps for ``host_cpl_ready``), which leaves the top 200 ps for the unbuffered wire over the south row and the spine. Every other data port is registered in the top.
 
-The worst slack at each group of ports, read flat from the final netlists and wires of both levels and on the top's timing views, is below. Flat, the host inputs' +33.6 ps at SS is the setup figure of ``make flat-timing``. The worst hold of the block, +30.5 ps at SS and +11.1 ps at FF, lies inside a partition and is not seen at the ports.
+The worst slack at each group of ports, read flat from the final netlists and wires of both levels and on the top's timing views, is below. Flat, the host inputs' +33.6 ps at SS is the setup figure of ``make flat-timing`` on the same runs. The worst hold of the block there, +30.5 ps at SS and +11.1 ps at FF, lies inside a partition and is not seen at the ports.
 
 .. include:: integration_layout.rst
    :start-after: .. begin port slack
@@ -229,12 +229,12 @@ Read flat, the block is the partition's netlist, then the top's, linked at ``rre
         read_spef -path <block instance>/u_host$host rre_host_SS.spef
     }
 
-scripts/flat_timing.tcl does the same with ``rre_top`` as the top. Below a chip, each port net of the block is annotated only up to the block's pin, and a chip load on that net is timed as if it stood at the block's last cell, so the wire from that cell to the pin is lost (119 ps at SS with 10 fF on ``ch2_req_entry[2]``, run top-14). Port paths are therefore timed on the views or with the block as the top, and the chip's own parasitics must carry its side of each port net.
+scripts/flat_timing.tcl does the same with ``rre_top`` as the top. Below a chip, the project's timer annotates each port net of the block only up to the block's pin and times a chip load on that net as if it stood at the block's last cell, so the wire from that cell to the pin is lost (119 ps at SS with 10 fF on ``ch2_req_entry[2]``, run top-14). Port paths are therefore timed on the views or with the block as the top, and the chip's own parasitics must carry its side of each port net.
 
 Open items
 ----------
 
-The block is not signed off. These items are open on runs top-14 and host-16 (signoff/pending and the project's README):
+The block is not signed off. These items are open on runs top-14 and host-16, as signoff/pending and the README list them, with three found in the hand-off:
 
 - No whole sign-off run of either level has ended in SIGNOFF PASS, and ``make signoff`` has not been run end to end from a clean checkout.
 - The top's power and drop checks cannot run in sign-off, which stops on the locked power of the two memories that sit inside the partitions. The flow's estimate stands in for them (see Power).
@@ -242,3 +242,4 @@ The block is not signed off. These items are open on runs top-14 and host-16 (si
 - The block has 409,336 cells after layout against the 192,000 planned.
 - The notch is 39.93% of the die height on run top-14, against the specification's 40%, and is being changed.
 - The top's GDS holds every standard cell that the partition also uses twice over, because the merge adds the partition's copy of each cell to the kit's. The two copies lie exactly on each other.
+- Output transitions at the host and channel pins reach 357.6 ps at SS with 10 fF (``ch2_req_entry[2]``, run top-14), over the kit's 320 ps limit at a cell input. No limit of the constraints covers the pins themselves.
