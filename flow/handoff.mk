@@ -98,16 +98,17 @@ handoff: $(HANDOFF_FILES)
 
 .PHONY: handoff
 
-# the top's timing views against flat timing of one wrapper that registers every port
+# the top's timing views against flat timing of one wrapper, with the hand-off's port budgets
 VIEWS_OUT ?= $(BUILD)/check_top_views
 VIEWS_TOLERANCE_PS ?= 10.0
 VIEWS_LIB_SS ?= $(TOP_VIEWS)/rre_top_SS.lib
 VIEWS_LIB_FF ?= $(TOP_VIEWS)/rre_top_FF.lib
 VIEWS_WRAPPER ?= budgets
+VIEWS_SDC ?= $(HANDOFF)/rre_top_func.sdc
 check-top-views: THREADS = 4
-check-top-views: $(VIEWS_LIB_SS) $(VIEWS_LIB_FF)
+check-top-views: $(VIEWS_LIB_SS) $(VIEWS_LIB_FF) $(VIEWS_SDC)
 	VIEWS_OUT=$(VIEWS_OUT) VIEWS_WRAPPER=$(VIEWS_WRAPPER) VIEWS_RUN="$(RUN)" VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
-		VIEWS_LIB_SS=$(VIEWS_LIB_SS) VIEWS_LIB_FF=$(VIEWS_LIB_FF) \
+		VIEWS_LIB_SS=$(VIEWS_LIB_SS) VIEWS_LIB_FF=$(VIEWS_LIB_FF) VIEWS_SDC=$(VIEWS_SDC) \
 		VIEWS_TOP_NETLIST=$(HANDOFF_TOP)/final.v VIEWS_TOP_SPEF=$(HANDOFF_TOP)/final.spef \
 		VIEWS_HOST_NETLIST=$(HANDOFF_HOST)/final.v VIEWS_HOST_SPEF=$(HANDOFF_HOST)/final.spef \
 		$(PNR_RUN) scripts/check_top_views.tcl

@@ -8,15 +8,14 @@ set tolerance [setting VIEWS_TOLERANCE_PS 10.0]
 set wrapper [file join $out rre_top_wrapper.v]
 set port_list [file join $out ports.txt]
 
-# rre_top is timed twice at each corner inside one wrapper: as its timing view, and flat, with the
-# final netlists and wires of the top and of the eight partitions. Each session runs alone, since
-# with several corners loaded a clock's latency mixes them. Without VIEWS_SESSION this session
-# writes the wrapper, starts the four and compares their slacks port by port.
-#
-# The wrapper "budgets" passes every port straight through and gives it the top's port budgets,
-# counted from the clock arrival at the top register nearest the mean of the top's registers, which
-# the flat session measures; flat, rre_top is itself the top, so that its port wires are timed to
-# the ports. The wrapper "registered" puts a register on each port bit, clocked at the clock port.
+# The wrapper is timed flat and on the views, at SS and FF, each session alone, since with several
+# corners loaded a clock's latency mixes them. Without VIEWS_SESSION this session writes the
+# wrapper, starts the four and compares their slacks port by port.
+
+# The wrapper "budgets" passes every port through with the budgets of the hand-off constraints,
+# counted from the clock arrival that the flat session measures at their reference register, and
+# flat, rre_top is itself the top, so that its port wires reach the ports. The wrapper "registered"
+# puts a register on each port bit, clocked at the clock port.
 if {![info exists ::env(VIEWS_SESSION)]} {
     file mkdir $out
     set view_ss [setting VIEWS_LIB_SS]
@@ -25,7 +24,19 @@ if {![info exists ::env(VIEWS_SESSION)]} {
     set cells [get_lib_cells */rre_top]
     if {[llength $cells] != 1} { error "$view_ss holds no cell rre_top" }
 
-    # ports, each with its clock and its budget in ps; the resets are bounded inside the top alone
+    # budgets of the hand-off constraints, in ps after the reference register's clock
+    set budgets {}
+    set channel [open [setting VIEWS_SDC]]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_(?:input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*-reference_pin .*\[get_ports \{(\S+)\}\]$} \
+                $line -> delay clock bound name]} {
+            dict set budgets $name $bound [list $clock $delay]
+        }
+    }
+    close $channel
+    if {![dict size $budgets]} { error "no port delay counted from a reference register in [setting VIEWS_SDC]" }
+
+    # ports, each with its clock and its delays; the resets are bounded inside the top alone
     set ports {}
     foreach pin [get_lib_pins -of_objects $cells] {
         set name [get_name $pin]
@@ -33,15 +44,13 @@ if {![info exists ::env(VIEWS_SESSION)]} {
         set direction [get_property $pin direction]
         if {$direction ni {input output}} { error "port $name of rre_top is $direction" }
         set clock [expr {[string match apb_* $name] ? "apb_clk" : "clk"}]
-        switch -glob -- $name {
-            host* { set budget 400 }
-            ch* { set budget 500 }
-            scan_* { set budget 400 }
-            apb_rst_n - rst_n { set budget - }
-            apb_* { set budget 4500 }
-            default { error "port $name has no budget" }
+        set maximum -
+        set minimum -
+        if {[dict exists $budgets $name max] && [dict exists $budgets $name min]} {
+            lassign [dict get $budgets $name max] clock maximum
+            set minimum [lindex [dict get $budgets $name min] 1]
         }
-        lappend ports [list $name $direction $clock $budget]
+        lappend ports [list $name $direction $clock $maximum $minimum]
     }
     set ports [lsort -dictionary -index 0 $ports]
     proc wire_name {name} { return "w_[string map {[ _ ] {}} $name]" }
@@ -103,8 +112,8 @@ if {![info exists ::env(VIEWS_SESSION)]} {
 
     set channel [open $port_list w]
     foreach port $ports {
-        lassign $port name direction clock budget
-        puts $channel "$name $direction $clock $budget [wire_name $name]_reg"
+        lassign $port name direction clock maximum minimum
+        puts $channel "$name $direction $clock $maximum $minimum [wire_name $name]_reg"
     }
     close $channel
 
@@ -161,8 +170,8 @@ if {![info exists ::env(VIEWS_SESSION)]} {
         set flat [read_slacks [file join $out flat_$corner.txt]]
         set groups {}
         foreach port $ports {
-            lassign $port name direction clock budget
-            if {$kind eq "budgets" && $budget eq "-"} continue
+            lassign $port name direction clock maximum
+            if {$kind eq "budgets" && $maximum eq "-"} continue
             set group [group_of $name $direction]
             if {![dict exists $view $name] || ![dict exists $flat $name]} { error "no $side slack of $name at $corner" }
             set a [lindex [dict get $view $name] $column]
@@ -357,15 +366,15 @@ if {$kind eq "budgets"} {
     close $channel
 
     foreach line $lines {
-        lassign $line name direction clock budget
-        if {$budget eq "-"} continue
+        lassign $line name direction clock maximum minimum
+        if {$maximum eq "-"} continue
         lassign $reference($clock) early late
         if {$direction eq "input"} {
-            set_input_delay -clock $clock -max [expr {$late + $budget}] [get_ports $name]
-            set_input_delay -clock $clock -min $early [get_ports $name]
+            set_input_delay -clock $clock -max [expr {$late + $maximum}] [get_ports $name]
+            set_input_delay -clock $clock -min [expr {$early + $minimum}] [get_ports $name]
         } else {
-            set_output_delay -clock $clock -max [expr {$budget - $late}] [get_ports $name]
-            set_output_delay -clock $clock -min [expr {-$early}] [get_ports $name]
+            set_output_delay -clock $clock -max [expr {$maximum - $late}] [get_ports $name]
+            set_output_delay -clock $clock -min [expr {$minimum - $early}] [get_ports $name]
         }
     }
 }
@@ -380,7 +389,7 @@ proc slack {pin side} {
 set result [file join $out ${model}_$corner.txt]
 set channel [open $result.part w]
 foreach line $lines {
-    lassign $line name direction clock budget register
+    lassign $line name direction clock maximum minimum register
     if {$kind eq "budgets"} {
         set object [get_ports $name]
     } else {
