@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The remote request executor is handed over as one hard block, ``rre_top``, that holds eight hardened ``rre_host`` partitions (``u_host0`` to ``u_host7``), 104 memories and the top's own logic, routed on M1 to M7 with the supply mesh on M8 and M9. It is placed on the chip as a macro from its abstract and timing views, and can also be read flat from the netlists and parasitics of both levels. The ports, registers and protocols are specified in the interface specification. The tables that follow the layout are written by ``make integration-tables`` and change with each run.
+The remote request executor is handed over as one hard block, ``rre_top``, that holds eight hardened ``rre_host`` partitions (``u_host0`` to ``u_host7``), 104 memories and the top's own logic, routed on M1 to M7 with the supply mesh on M8 and M9. It is placed on the chip as a macro from its abstract and timing views, and can also be read flat from the netlists and parasitics of both levels. The ports, registers and protocols are specified in the interface specification. The tables that follow the layout are written from the final layouts and the last ``make check-top-views`` by ``make integration-tables``, and change with each run.
 
 Hand-off files
 --------------

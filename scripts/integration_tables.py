@@ -207,6 +207,8 @@ with open(f"{args.views_check}/summary.txt") as stream:
     check_run = re.search(r"# run (\S+), wrapper budgets, tolerance ([0-9.]+) ps", stream.readline())
 if not check_run:
     sys.exit(f"integration_tables: {args.views_check}/summary.txt is not from the budgets wrapper")
+if check_run.group(1) != args.run:
+    sys.exit(f"integration_tables: the last views check is of run {check_run.group(1)}, not {args.run}; run make check-top-views again")
 
 rows = []
 for corner in ("ss", "ff"):
