@@ -40,8 +40,9 @@ applies the derates and uncertainty once, as a chip does.
 Wrapper with the port budgets
 -----------------------------
 
-The check now passes every port straight through and gives it the top's budgets, counted from the
-clock arrival at the top register nearest the mean of the top's registers. The flat session, with
+The check now passes every port straight through and gives it the budgets of the hand-off
+constraints of mode ``func``, counted from the clock arrival at the top register nearest the mean
+of the top's registers. The flat session, with
 ``rre_top`` as the top, measures that arrival (``u_cfg.rdata_q[8]``, 540.3 ps early and 612.2 ps
 late at SS, mean 568.8 ps over 12,040 registers), and the view session uses the same numbers.
 
