@@ -95,6 +95,10 @@ The check failed when the TT view was given as the FF view, with gaps of up to 1
 ports. A view written with the ``set_driving_cell`` lines left in came out identical to the one
 without, so that mistake does not show in this tool version and was not a test of the check.
 
+The hand-off's own checks were seen to fail too: the manifest on a missing file and on a partition
+SPEF of one corner that differed from the others, and ``make integration-tables`` on a views check
+of another run.
+
 Not checked
 -----------
 
