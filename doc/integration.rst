@@ -158,7 +158,7 @@ The worst slack at each group of ports, read flat from the final netlists and wi
 Timing views
 ------------
 
-The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give. The area of a view is that of its cells and memories (94,201 um2 for ``rre_top``, run top-14, and 10,554 um2 for ``rre_host``, run host-16), not of its outline.
+The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view at SS with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give. The area of a view is that of its cells and memories (94,201 um2 for ``rre_top``, run top-14, and 10,554 um2 for ``rre_host``, run host-16), not of its outline.
 
 ``make check-top-views`` times one wrapper of ``rre_top`` at SS and FF twice, once on the views and once flat, with the port budgets above, and compares the slack of every port. It fails when a port differs by more than 10 ps, and did so when the TT view was given as the FF view (gaps of up to 150 ps at 3,709 ports). On run top-14 every port is within 9.5 ps. On the views, setup reads up to 9.5 ps worse than flat and hold up to 7.3 ps better, the largest gaps at inputs, where a view gives each pin one lumped capacitance and the flat timing drives the port's wire. The chip should keep 8 ps of hold margin at the block's inputs when it times against the views.
 
