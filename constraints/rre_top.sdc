@@ -26,6 +26,9 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# the receiving cells' limit at SS, which the outputs' wires to the pins otherwise exceeded (358 ps)
+set_max_transition 320 [all_outputs]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -49,28 +52,33 @@ if {[info exists ::port_reference_pin]} {
     set outside [list -clock clk -reference_pin $::port_reference_pin]
 }
 
+# The layout flow keeps some hold in hand at the ports by a minimum delay below 0, because flat
+# timing reads port paths against one named register, as sign-off does, and found them up to 11 ps
+# tighter than the flow did (top-17). Sign-off itself reads the ports at 0.
+set port_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+
 # host ports, wired straight to the partitions
 set host_inputs [get_ports {host*_req_valid host*_req_data[*] host*_req_tag[*] host*_req_last host*_cpl_ready}]
 set host_outputs [get_ports {host*_req_ready host*_cpl_valid host*_cpl_data[*] host*_cpl_tag[*] host*_cpl_status[*] host*_cpl_last}]
 set_input_delay {*}$outside -max 400 $host_inputs
-set_input_delay {*}$outside -min 0 $host_inputs
+set_input_delay {*}$outside -min $port_min $host_inputs
 set_output_delay {*}$outside -max 400 $host_outputs
-set_output_delay {*}$outside -min 0 $host_outputs
+set_output_delay {*}$outside -min $port_min $host_outputs
 
 # channel ports
 set channel_inputs [get_ports {ch*_req_credit ch*_cpl_valid ch*_cpl_last ch*_cpl_data[*] ch*_cpl_host[*] ch*_cpl_entry[*] ch*_cpl_beat[*] ch*_cpl_status[*]}]
 set channel_outputs [get_ports {ch*_req_valid ch*_req_op ch*_req_last ch*_req_data[*] ch*_req_addr[*] ch*_req_host[*] ch*_req_entry[*] ch*_cpl_credit}]
 set_input_delay {*}$outside -max 500 $channel_inputs
-set_input_delay {*}$outside -min 0 $channel_inputs
+set_input_delay {*}$outside -min $port_min $channel_inputs
 set_output_delay {*}$outside -max 500 $channel_outputs
-set_output_delay {*}$outside -min 0 $channel_outputs
+set_output_delay {*}$outside -min $port_min $channel_outputs
 
 # scan chains, the partitions' and the top's own, with 40% of the period outside
 set scan [expr {0.4 * $period}]
 set_input_delay {*}$outside -max $scan [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $port_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $port_min [get_ports {scan_out[*]}]
 
 # APB
 set apb_outside [at_mean_arrival apb_clk]

@@ -16,6 +16,9 @@ proc read_corner_libraries {} {
 # partitions' outputs.
 set hold_margin 6
 
+# further hold kept at the clk ports, where sign-off's reading was up to 11 ps tighter (top-17)
+set flow_port_hold_margin 10
+
 # mean clock insertion of the partition's registers at SS, from its timing view's session
 set channel [open [setting HOST_INSERTION_SS]]
 set host_mean_insertion [string trim [read $channel]]
@@ -56,6 +59,7 @@ proc open_corner_stage {} {
 # the clock wires are set again after it.
 proc read_built_constraints {} {
     set ::clock_tree_built 1
+    set ::port_hold_margin $::flow_port_hold_margin
     read_sdc [setting DESIGN_SDC]
     source [file join [setting PLATFORM_DIR] setRC.tcl]
     set_wire_rc -clock -layer M5

@@ -15,8 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # tracks in its gcells, which left the densest columns of the crossbar short. The straps therefore
 # stand twice as close as the rails need, and each column keeps the stacks of every other rail of
 # its net, in turn with its neighbours, so that every rail is still fed at the same pitch and each
-# column blocks half as many tracks. The stacks are three cuts wide, so that the vertical wires down
-# to the south row's pins also pass through the columns beside them.
+# column blocks half as many tracks. Where the crossbar is densest, each column keeps every fourth
+# rail's stack, and the rails there are fed every 43.2 um. The stacks are two cuts wide, so that
+# the vertical wires down to the south row's pins also pass through the columns beside them.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -35,6 +36,9 @@ proc thin_spine_stacks {} {
     }
     set rail_pitch [ord::microns_to_dbu [expr {2 * $::row_height}]]
     set rail_origin [ord::microns_to_dbu $::south_y]
+    lassign $::crossbar_window window_west window_east
+    set window_west [ord::microns_to_dbu $window_west]
+    set window_east [ord::microns_to_dbu $window_east]
     set removed 0
     set kept 0
     foreach net_name {VDD VSS} {
@@ -67,7 +71,11 @@ proc thin_spine_stacks {} {
             foreach item [dict get $stacks $x] {
                 lassign $item y box
                 set rail [expr {int(round(double($y - $rail_origin) / $rail_pitch))}]
-                if {($rail + $column) % 2} {
+                set period 2
+                if {$x >= $window_west && $x <= $window_east} {
+                    set period 4
+                }
+                if {($rail + $column) % $period} {
                     odb::dbSBox_destroy $box
                     dict set gone "$x $y" 1
                     incr removed
@@ -97,7 +105,7 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \
 
 # vias; the V6 and V8 arrays are spread to the deck's cut spacing
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 3
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

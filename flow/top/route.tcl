@@ -74,10 +74,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
 write_db ${stem}_detailed.odb
 
 # slew and hold again on extracted wires, where the channel inputs missed hold by up to 8 ps, and
-# the changed nets routed again
-# Sign-off times the ports against the clock pin of one register at the mean arrival, and read
-# their hold up to 7 ps worse than this timer, so this repair keeps 12 ps in hand.
-set routed_hold_margin 12
+# the changed nets routed again, with the ports' further margin from the constraints
+set routed_hold_margin $hold_margin
 set rules [file join [setting PLATFORM_DIR] rcx_patterns.rules]
 extract_parasitics -ext_model_file $rules
 write_spef ${stem}_detailed.spef

@@ -89,6 +89,9 @@ set mesh_offset 2.0
 set strap_width 0.544
 set host_strap_pitch 10.8
 set spine_strap_pitch 10.8
+# span of the spine where the crossbar's cut is densest (2,890 wires at x = 480 um in top-14, 66%
+# of the tracks), whose strap columns keep fewer stacks
+set crossbar_window {425.0 495.0}
 set strap_offset 2.0
 set strap_halo 1.6
 
