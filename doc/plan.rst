@@ -231,12 +231,42 @@ Power
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1.0% in each partition, measured from its M6 power pins, and 2.0% in the top, at the partitions' pins and at the top's own cells. The partition's own drop measured 0.67% in sign-off (run host-16), and the top's grid carries the larger share because its current comes from all eight partitions and runs through the spine's rails to the M7 straps. The estimates take 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``, and the top counts each partition at the power of the partition's own whole run. Each partition has M1 rails, M5 straps over its macro columns down to their M4 power pins, and M6 straps that are its power pins. Each register file draws about 2.4 mA, and at a 1.8 um M5 strap pitch over the macros its drop is about 1.2 mV, against 3.3 mV at the 5.4 um pitch over the logic. The top has M8 and M9 meshes fed from a modeled bump array, with via stacks to the partitions' M6 pins and to the spine's own rails.
 
-In the spine every horizontal wire crosses each column of via stacks between the rails and the M7 straps. The straps there stand 10.8 um apart for each net, as over the partitions, and each column keeps the stacks of every other rail of its net, alternating with its neighbours, so every rail is still fed every 21.6 um while a column blocks half the tracks. The stacks are three cuts wide, a little over half the strap's width, so vertical wires down to the south row's pins pass beside them.
+In the spine every horizontal wire crosses each column of via stacks between the rails and the M7 straps. The straps there stand 10.8 um apart for each net, as over the partitions, and each column keeps the stacks of every other rail of its net, alternating with its neighbours, so every rail is still fed every 21.6 um while a column blocks half the tracks. Between x = 425 and 495 um, where the crossbar's cut is densest, a column keeps every fourth rail's stack and the rails there are fed every 43.2 um. The stacks are two cuts wide, under half the strap's width, so vertical wires down to the south row's pins pass beside them.
 
 Clocking of the levels
 ----------------------
 
-The top's clock tree is balanced to the partitions' internal insertion delay, which the partition's timing view gives (174 to 217 ps at its clock pins in the placed runs), so that paths between top and partition registers see little skew. Inside a partition the SRAM clock pins are taken off the macro tree and put on the register tree.
+The clock enters on the south edge in the channel between the second and third columns and
+reaches the spine there. The top's tree is built by the tree builder from ``BUFx12`` cells over the
+top's registers, its 32 clock gates and the eight partition pins. Each partition pin is a sink
+whose own insertion comes from the partition's timing view, and the builder balances it against
+the view's longest clock path (221 to 266 ps at SS), which ends at the memories. The partition's
+registers sit at the view's mean insertion, 171.9 ps at SS, so after the tree each partition pin
+gets one ``BUFx4`` for each 15 ps by which its registers would be clocked before the top's. Paths
+between the top's and a partition's registers then see little skew.
+
+The partitions at the far ends of the spine set the insertion delay. ``u_host7``'s pin is 445 um
+from the clock port along the spine, which the tree's wires and stages cover at about 0.5 ps a
+micron at SS, so its registers are clocked about 575 ps after the port, and the top's registers,
+balanced to them, 580 to 640 ps after it in 12 to 16 stages. Without the partitions the same
+builder clocks the top's registers in 8 or 9 stages at about 400 ps (runs/top_hold_buffers.rst).
+
+Inside a partition the SRAM clock pins are taken off the macro tree and put on the register tree.
+The top's scan chains take one clock gate's flops after another, because the tree reaches the
+completion entries' gates up to 50 ps apart at FF.
+
+Repeaters
+---------
+
+A repeater stage of ``INVx4`` at SS (1.41 kOhm, 2.17 fF, 9.6 ps of its own) gives the least delay
+per length every 60 um on M2, 90 um on M4, 120 um on M6 and 130 um on M7, at 638, 475, 382 and 342
+ps/mm. The top's nets, rebuilt from the routed top-17 across its repair repeaters, need 8,223
+repeaters on the layers that the router gave them, and 6,747 if all their length were on M6 and
+M7. The router chooses layers by resistance, and M6, the only horizontal layer above M4, already
+carries 453 mm of the top's 2,536 mm, so no layer is forced. The flow estimates signal wires on M4
+before routing, near the routed top's average of 23 ohm/um; with the kit's 32 ohm/um the
+placement's repair had put in 27,041 repeaters (top-14), and now puts in 18,999 (top-17)
+(runs/top_repeaters.rst).
 
 Port budgets
 ------------

@@ -296,6 +296,51 @@ router's, in tracks, for routed ones.
      - 0
      - 164,133
      - :doc:`port_budgets`, :doc:`top_signoff`
+   * - top-15, notch snapped down, partitions' clocks aligned, hold repair of missing ends only
+     - global route, stopped
+     - -206.1 before repair
+     - -13,797
+     - -17.5
+     - 18 edges after repair
+     - not routed
+     - not recorded
+     - :doc:`top_spine_overflow`, :doc:`top_hold_buffers`
+   * - top-16, spine straps at 10.8 um with every other rail's stack
+     - global route, stopped
+     - -143.3 before repair
+     - -9,774
+     - -28.1
+     - 9 edges, vertical
+     - not routed
+     - not recorded
+     - :doc:`top_spine_overflow`
+   * - top-17, stacks three cuts wide
+     - GDS
+     - +59.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 163,187
+     - :doc:`top_spine_overflow`, :doc:`top_hold_buffers`, :doc:`top_repeaters`
+   * - top-18, scan chains by clock gate
+     - global route, stopped
+     - -102.9 before repair
+     - -5,023
+     - -33.5
+     - 2 edges after repair
+     - not routed
+     - not recorded
+     - :doc:`top_hold_buffers`
+   * - top-19, stacks two cuts wide
+     - global route, stopped
+     - -123.4 before repair
+     - -6,744
+     - -28.5
+     - 1 edge after repair
+     - not routed
+     - not recorded
+     - :doc:`top_spine_overflow`
 
 Checks on these runs
 --------------------
@@ -305,5 +350,8 @@ Checks on these runs
 - :doc:`host_rebuild`: the clean rebuild of host-14 on the final RTL.
 - :doc:`port_budgets`: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
 - :doc:`host_signoff`: the whole sign-off run of host-16, recorded in runs/signoff.csv.
-- :doc:`flat_timing`: flat timing of top-14 with host-16 in both modes at SS and FF.
+- :doc:`flat_timing`: flat timing of top-14 and of top-17 with host-16 in both modes at SS and FF.
+- :doc:`top_hold_buffers`: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay.
+- :doc:`top_repeaters`: the repeater count that the top's routed wires need, against what the flow inserts.
+- :doc:`top_spine_overflow`: the via stacks of the spine's straps and the global route's overflow.
 - :doc:`top_views`: the top's timing views of top-14 against flat timing of the same wrapper at SS and FF.

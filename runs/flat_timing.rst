@@ -84,6 +84,74 @@ Result
 Inside a partition the flat figures equal those of the partition timed alone on the same netlist
 and parasitics to 0.1 ps (hold at FF +11.1 ps on a scan input path, both ways).
 
+top-17 with host-16
+-------------------
+
+The same script on top-17 (partitions' clocks aligned to the top's, hold repair of missing ends
+only) with host-16, output build/flat_timing_top17, 4.8 minutes on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints
+   * - func, SS
+     - +53.5
+     - +1.5
+     - 0
+   * - func, FF
+     - not checked
+     - +0.6
+     - 0
+   * - shift, SS
+     - +701.2
+     - +1.5
+     - 0
+   * - shift, FF
+     - not checked
+     - +0.6
+     - 0
+
+.. list-table:: Worst slack by kind of path among the paths that the script reports (75 at SS, 35 at FF), functional mode (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - top register into a partition
+     - +75.4
+     - +105.3
+     - +55.8
+   * - partition out to a top register
+     - +77.9
+     - +70.9
+     - +25.1
+   * - top input port into a partition
+     - +87.4
+     - +55.5
+     - +17.7
+   * - top input port to a top register
+     - not among them
+     - +1.5
+     - +0.6
+   * - partition out to a top output port
+     - +53.5
+     - +143.2
+     - +67.2
+   * - inside a partition
+     - +66.5
+     - +30.5
+     - +11.1
+
+Setup gained 19.9 ps against top-14, and the paths between the levels lost hold margin but kept
+at least 25 ps at FF. The worst hold is now at the channel completion inputs
+(``ch1_cpl_data[114]`` into ``gen_channel[1].u_cpl_tree.in_cpl[114]``, +0.6 ps at FF), which
+the top's repair on extracted wires left at its 12 ps margin by the flow's own timing; read against
+the named reference register, as sign-off reads ports, these paths keep under a picosecond.
+
 Not checked
 -----------
 

@@ -1,0 +1,99 @@
+Global route overflow in the spine
+==================================
+
+Until top-14 the top's route stage accepted up to 100 overflowing gcell edges, and 50 to 70
+remained after the repair's reroute, each one or two tracks over. The detailed router finished
+them without violations, but a route that starts from overflow is not judged at global route.
+
+Cause
+-----
+
+The congestion report of top-14 put every overflowing edge in a few gcell columns of the spine,
+at x = 445, 478, 629 and 640 um, over the whole spine height. Each column is one M7 strap with a
+via stack down to every rail of its net:
+
+::
+
+    violation type: Horizontal congestion
+        comment: capacity:24 usage:26 congestion:2
+        bbox = (477.6600, 123.1200) - (478.2300, 123.6900) on Layer -
+
+Every horizontal wire across the spine passes each of these columns, and the stacks' landing pads
+on M3 to M6 left about three quarters of the horizontal tracks in a column's gcells (24 to 26
+against about 34 beside them). The crossing cut of the spine is densest between x = 440 and
+480 um (2,890 wires on M2, M4 and M6 against 4,362 tracks at x = 480 um in top-14), so those
+columns ran short first. With the adjustments lowered alone (a twentieth of M2 and nothing of M4
+kept for pin access), the global route of top-14's tree still ended 7 to 10 edges over, in the
+same columns.
+
+Fix
+---
+
+The spine's M7 straps stand 10.8 um apart for each net, as over the partitions, and each column
+keeps the stacks of every other rail of its net, alternating with its neighbours, so that every
+rail is still fed every 21.6 um (``thin_spine_stacks`` in flow/top/pdn.tcl removes 63,185 of
+126,370 vias, and ``check_power_grid`` finds every shape connected). With seven-cut stacks the
+horizontal overflow was gone, but vertical wires down to the south row's pins found 2 to 5
+tracks in a strap column and ended 9 edges over (top-16). The stacks are now three cuts wide, so
+those wires pass beside them. The route stage stops on any overflow in the route after repair,
+which the detailed route starts from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spine straps and stacks
+     - Adjustments M2 / M3 / M4 / M5
+     - Overflow, first route (edges)
+     - Overflow, after repair (edges)
+   * - top-14
+     - 21.6 um, every rail, 7 cuts
+     - 0.10 / 0.10 / 0.05 / 0.05
+     - 67
+     - 70 tracks, accepted
+   * - top-15
+     - 21.6 um, every rail, 7 cuts
+     - 0.05 / 0.10 / 0 / 0.05
+     - 0
+     - 18, in strap columns; stopped
+   * - top-16
+     - 10.8 um, every other rail, 7 cuts
+     - 0.05 / 0.10 / 0 / 0.05
+     - 6
+     - 9, all vertical, in strap columns; stopped
+   * - top-17
+     - 10.8 um, every other rail, 3 cuts
+     - 0.05 / 0.10 / 0 / 0.05
+     - 0
+     - 0
+
+   * - top-18, chains by clock gate
+     - 10.8 um, every other rail, 3 cuts
+     - 0.05 / 0.10 / 0 / 0.05
+     - 0
+     - 2, horizontal, in the strap column at x = 445 um; stopped
+   * - top-19
+     - 10.8 um, every other rail, 2 cuts
+     - 0.05 / 0.10 / 0 / 0.05
+     - 1
+     - 1, horizontal, at x = 446 um; stopped
+   * - top-20
+     - 10.8 um, every other rail, every fourth from x = 425 to 495 um, 2 cuts
+     - 0.05 / 0.10 / 0 / 0.05
+     - 0
+     - 0
+
+A trial on top-16's tree with the grid rebuilt and the same adjustments routed without overflow
+with two-cut and with three-cut stacks. top-17 then routed in detail with no router violation. With
+the chains ordered by clock gate (top-18) the placement changed, and the column at x = 445 um, in
+the middle of the crossbar's densest span, ended one or two tracks over again, with three-cut and
+with two-cut stacks; congestion rounds up to 300, or no track kept on M2, left the same edges. In
+that span (x = 425 to 495 um) each column now keeps every fourth rail's stack, and top-20 routed
+without overflow and with no router violation.
+
+Not checked
+-----------
+
+The effect of the thinner stacks on the drop at the top's own cells is measured by sign-off's IR
+check on the top's later runs (runs/top_signoff.rst), not by the flow. DRC of the new stacks comes
+from the top's sign-off run.
