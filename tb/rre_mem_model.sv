@@ -249,6 +249,7 @@ module rre_mem_model
       if ($isunknown(cpl_credit))
         fail($sformatf("channel %0d: completion credit is unknown", CHANNEL));
       if (cpl_credit === 1'b1) begin
+        model.timing.credit(CHANNEL, cycle);
         cpl_available++;
         if (cpl_available > CH_CPL_CREDITS)
           fail($sformatf("channel %0d: completion credit returned for a beat never sent", CHANNEL));

@@ -35,6 +35,266 @@ package rre_ref_pkg;
     logic        entered;
   } issue_t;
 
+  typedef struct packed {
+    logic [2:0] host;
+    logic [6:0] entry;
+    logic [1:0] beat;
+  } path_beat_t;
+
+  typedef struct packed {
+    logic [6:0] entry;
+    logic [2:0] beats;
+  } order_t;
+
+  // Completion path of one host, cycle by cycle. A lane that loses two beats in one cycle returns
+  // the second credit in the next cycle without a loss, and a bank that no express or reorder head
+  // beat takes goes to the lanes in turn, from the lane after the one it served last.
+  class rre_cpl_timing;
+
+    int host = -1;
+    longint done;
+    path_beat_t arrival [CHANNELS][longint];
+    path_beat_t channel_queue [CHANNELS][$];
+    int lane_credits [CHANNELS];
+    bit credit_out [CHANNELS];
+    int owed [CHANNELS];
+    bit to_lane_valid [CHANNELS];
+    path_beat_t to_lane [CHANNELS];
+    bit express_valid [CHANNELS];
+    path_beat_t express [CHANNELS];
+    path_beat_t lane_queue [CHANNELS][$];
+    int turn [HOSTS][4];
+    bit turn_known [HOSTS];
+    longint written_at [128][4];
+    order_t order [$];
+    int head_beat;
+    longint expect_host [$];
+    longint expect_credit [CHANNELS][$];
+    int beats_checked;
+    int credits_checked;
+
+    // every bank's turn is at lane 0 after a core reset, and only timed traffic moves it
+    function void reset_turns();
+      host = -1;
+      for (int h = 0; h < HOSTS; h++) begin
+        turn_known[h] = 1;
+        for (int b = 0; b < 4; b++)
+          turn[h][b] = 0;
+      end
+    endfunction
+
+    function void start(int which, longint now);
+      if (!turn_known[which])
+        fail($sformatf("bench: host %0d had completions since the core reset, so its bank turns are not known", which));
+      host = which;
+      done = now - 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        arrival[c].delete();
+        channel_queue[c].delete();
+        lane_credits[c] = 8;
+        credit_out[c] = 0;
+        owed[c] = 0;
+        to_lane_valid[c] = 0;
+        express_valid[c] = 0;
+        lane_queue[c].delete();
+        expect_credit[c].delete();
+      end
+      order.delete();
+      head_beat = 0;
+      expect_host.delete();
+      beats_checked = 0;
+      credits_checked = 0;
+    endfunction
+
+    function void stop(longint now);
+      advance(now - 1);
+      note($sformatf("host %0d: %0d completion beats and %0d completion credits at the cycles of the completion path",
+                     host, beats_checked, credits_checked));
+      if (expect_host.size() != 0)
+        fail($sformatf("host %0d: %0d completion beats that the completion path gives never left", host,
+                       expect_host.size()));
+      for (int c = 0; c < CHANNELS; c++)
+        if (expect_credit[c].size() != 0)
+          fail($sformatf("channel %0d: %0d completion credits that the completion path gives never came", c,
+                         expect_credit[c].size()));
+      host = -1;
+    endfunction
+
+    function void allocate(int entry, int beats);
+      order.push_back({7'(entry), 3'(beats)});
+      for (int b = 0; b < 4; b++)
+        written_at[entry][b] = -1;
+    endfunction
+
+    function void taken(int channel, int from_host, int entry, int beat, longint now);
+      if (from_host != host) begin
+        turn_known[from_host] = 0;
+        if (host >= 0)
+          fail($sformatf("bench: completion for host %0d on channel %0d while host %0d is timed", from_host, channel,
+                         host));
+        return;
+      end
+      arrival[channel][now] = {3'(from_host), 7'(entry), 2'(beat)};
+    endfunction
+
+    function void step(longint c);
+      path_beat_t head;
+      path_beat_t next_lane [CHANNELS];
+      bit next_lane_valid [CHANNELS];
+      bit bank_used [4];
+      bit popped [CHANNELS];
+      bit next_express_valid [CHANNELS];
+      int head_row;
+      int winner;
+      int l;
+
+      // channel completion queues and the top's lane credits
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        bit send;
+        send = 0;
+        next_lane_valid[ch] = 0;
+        next_lane[ch] = '0;
+        if (arrival[ch].exists(c)) begin
+          channel_queue[ch].push_back(arrival[ch][c]);
+          arrival[ch].delete(c);
+        end
+        if (channel_queue[ch].size() > 0) begin
+          head = channel_queue[ch][0];
+          if (lane_credits[ch] != 0) begin
+            send = 1;
+            void'(channel_queue[ch].pop_front());
+            next_lane[ch] = head;
+            next_lane_valid[ch] = 1;
+            expect_credit[ch].push_back(c + 2);
+          end
+        end
+        lane_credits[ch] = lane_credits[ch] - int'(send) + int'(credit_out[ch]);
+      end
+
+      // bank writes
+      head_row = (order.size() > 0) ? int'(order[0].entry) : -1;
+      for (int b = 0; b < 4; b++)
+        bank_used[b] = 0;
+      for (int lane = 0; lane < CHANNELS; lane++) begin
+        popped[lane] = 0;
+        if (express_valid[lane]) begin
+          bank_used[express[lane].beat] = 1;
+          written_at[express[lane].entry][express[lane].beat] = c;
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (bank_used[b])
+          continue;
+        winner = -1;
+        for (int lane = 0; lane < CHANNELS; lane++)
+          if (winner < 0 && lane_queue[lane].size() > 0 && int'(lane_queue[lane][0].beat) == b &&
+              int'(lane_queue[lane][0].entry) == head_row)
+            winner = lane;
+        for (int d = 0; d < CHANNELS; d++) begin
+          l = (turn[host][b] + d) % CHANNELS;
+          if (winner < 0 && lane_queue[l].size() > 0 && int'(lane_queue[l][0].beat) == b)
+            winner = l;
+        end
+        if (winner >= 0) begin
+          head = lane_queue[winner].pop_front();
+          written_at[head.entry][head.beat] = c;
+          popped[winner] = 1;
+          turn[host][b] = (winner + 1) % CHANNELS;
+        end
+      end
+
+      // lane credits back to the top
+      for (int lane = 0; lane < CHANNELS; lane++) begin
+        credit_out[lane] = popped[lane] || express_valid[lane] || owed[lane] != 0;
+        if (popped[lane] && express_valid[lane])
+          owed[lane]++;
+        else if (!popped[lane] && !express_valid[lane] && owed[lane] != 0)
+          owed[lane]--;
+      end
+
+      // arrivals at the lanes
+      for (int lane = 0; lane < CHANNELS; lane++) begin
+        next_express_valid[lane] = 0;
+        if (to_lane_valid[lane]) begin
+          if (int'(to_lane[lane].entry) == head_row) begin
+            next_express_valid[lane] = 1;
+            express[lane] = to_lane[lane];
+          end else begin
+            lane_queue[lane].push_back(to_lane[lane]);
+          end
+        end
+        express_valid[lane] = next_express_valid[lane];
+        to_lane_valid[lane] = next_lane_valid[lane];
+        to_lane[lane] = next_lane[lane];
+      end
+
+      // in-order issue
+      if (order.size() > 0) begin
+        if (written_at[order[0].entry][head_beat] >= 0 && written_at[order[0].entry][head_beat] < c) begin
+          expect_host.push_back(c + 4);
+          head_beat++;
+          if (head_beat == int'(order[0].beats)) begin
+            void'(order.pop_front());
+            head_beat = 0;
+          end
+        end
+      end
+    endfunction
+
+    function void advance(longint limit);
+      while (done < limit) begin
+        done++;
+        step(done);
+      end
+    endfunction
+
+    // every cycle: what the path gives before this cycle must have been seen
+    function void tick(longint now);
+      if (host < 0)
+        return;
+      advance(now - 1);
+      if (expect_host.size() > 0 && expect_host[0] < now) begin
+        fail($sformatf("host %0d: no completion beat at cycle %0d, where the completion path gives one", host,
+                       expect_host[0]));
+        void'(expect_host.pop_front());
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (expect_credit[c].size() > 0 && expect_credit[c][0] < now) begin
+          fail($sformatf("channel %0d: no completion credit at cycle %0d, where the completion path gives one", c,
+                         expect_credit[c][0]));
+          void'(expect_credit[c].pop_front());
+        end
+      end
+    endfunction
+
+    function void host_beat(int which, int seq, int beat, longint now);
+      if (which != host)
+        return;
+      advance(now - 1);
+      beats_checked++;
+      if (expect_host.size() == 0 || expect_host[0] != now) begin
+        fail($sformatf("host %0d: beat %0d of request %0d left at cycle %0d, the completion path gives %s", host, beat, seq,
+                       now, expect_host.size() == 0 ? "no beat yet" : $sformatf("cycle %0d", expect_host[0])));
+        return;
+      end
+      void'(expect_host.pop_front());
+    endfunction
+
+    function void credit(int channel, longint now);
+      if (host < 0)
+        return;
+      advance(now - 1);
+      if (expect_credit[channel].size() == 0 || expect_credit[channel][0] != now) begin
+        fail($sformatf("channel %0d: completion credit at cycle %0d, the completion path gives %s", channel, now,
+                       expect_credit[channel].size() == 0 ? "none" : $sformatf("cycle %0d", expect_credit[channel][0])));
+        return;
+      end
+      void'(expect_credit[channel].pop_front());
+      credits_checked++;
+    endfunction
+
+  endclass
+
   class rre_ref_model;
 
     // configuration as software set it
@@ -82,6 +342,7 @@ package rre_ref_pkg;
     int last_latency [HOSTS];
     // host and op of the latest packets of each channel, as 2 x host + op
     int channel_order [CHANNELS][$];
+    rre_cpl_timing timing;
 
     function new();
       req_latency_max = -1;
@@ -90,6 +351,7 @@ package rre_ref_pkg;
       req_latency_samples = 0;
       cpl_latency_samples = 0;
       cpl_queued_samples = 0;
+      timing = new();
       for (int h = 0; h < HOSTS; h++) begin
         for (int i = 0; i < 256; i++)
           table_known[h][i] = 0;
@@ -134,6 +396,8 @@ package rre_ref_pkg;
         run_host[c] = -1;
         run_length[c] = 0;
       end
+      if (timing != null)
+        timing.reset_turns();
       host_enable = 8'h00;
       enable_uncertain = 8'h00;
       weight = 32'h1111_1111;
@@ -196,10 +460,12 @@ package rre_ref_pkg;
       bit enabled;
       int index;
       int channel;
+      int row;
 
       e = '0;
       e.seq = next_seq[host];
       next_seq[host]++;
+      row = int'(taken_since_reset[host] % ROB_ENTRIES);
       taken_since_reset[host]++;
       e.tag = packet.tag;
       e.write = packet.write;
@@ -214,6 +480,9 @@ package rre_ref_pkg;
         fail($sformatf("bench: host %0d used table entry %0d before it was programmed", host, index));
       permitted = framing && enabled && entry[10] && (packet.write ? entry[9] : entry[8]);
       cover_op[host][channel][packet.write]++;
+
+      if (host == timing.host)
+        timing.allocate(row, permitted && !packet.write ? 4 : 1);
 
       if (!permitted) begin
         e.beats = 1;
@@ -402,6 +671,7 @@ package rre_ref_pkg;
       end
       if (last)
         entry_busy[host][entry] = 0;
+      timing.taken(channel, host, entry, beat, now);
       earlier = channel_beats_sent[host][channel];
       channel_beats_sent[host][channel]++;
       if (completions[host].size() > 0 && completions[host][0].seq == entry_seq[host][entry]) begin
@@ -433,6 +703,7 @@ package rre_ref_pkg;
       end
       e = completions[host][0];
       b = beat_index[host];
+      timing.host_beat(host, int'(e.seq), b, now);
 
       // a read that met an enable change may have been refused
       if (e.either && b == 0 && status == STATUS_ACCESS) begin

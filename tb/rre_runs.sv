@@ -907,6 +907,77 @@ package rre_runs_pkg;
       wait_quiet(4000, "completion burst");
     endtask
 
+    // requests of one host until each has reached its channel
+    static task issue_all(input int host);
+      for (int i = 0; i < 4000; i++) begin
+        tick();
+        if (hosts_sent_all() && model.unissued(host, 0) + model.unissued(host, 1) + model.unissued(host, 2) +
+            model.unissued(host, 3) == 0)
+          break;
+      end
+      wait_cycles(24);
+    endtask
+
+    // The reorder head, a read on channel 0, is held while 12 writes on each of channels 2 and 3
+    // complete. Their single beats all go to reorder bank 0, which lanes 2 and 3 share in turn, so
+    // the last beats of both channels wait in the channels' queues for lane credits.
+    static task shared_bank(input int host);
+      int head;
+      longint sent [CHANNELS];
+      head = model.next_entry(host);
+      hold_entry[host][head] = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        hold_cpl[c] = 1;
+        interleave_cpl[c] = 0;
+        sent[c] = channel_cpl_beats[c];
+      end
+      rre_stimulus::send(host, 0, IDX_PRIVATE, 4 * random_range(0, 1023));
+      for (int k = 0; k < 24; k++)
+        rre_stimulus::send(host, 1, IDX_PRIVATE, 4 * random_range(0, 1023) + 2 + k % 2);
+      issue_all(host);
+      for (int c = 0; c < CHANNELS; c++)
+        hold_cpl[c] = 0;
+      for (int i = 0; i < 400 && channel_cpl_beats[2] + channel_cpl_beats[3] < sent[2] + sent[3] + 24; i++)
+        tick();
+      wait_cycles(8);
+      hold_entry[host][head] = 0;
+      wait_quiet(1000, "reorder bank shared by two lanes");
+    endtask
+
+    // Reads to the given channels, the first of which is the reorder head and is held at its partner
+    // until the partner of the second has sent that read's first beat.
+    static task head_held_behind(input int host, input int channels [$]);
+      int head;
+      longint sent;
+      head = model.next_entry(host);
+      hold_entry[host][head] = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        hold_cpl[c] = 1;
+        interleave_cpl[c] = 0;
+      end
+      sent = channel_cpl_beats[channels[1]];
+      foreach (channels[i])
+        rre_stimulus::send(host, 0, IDX_PRIVATE, 4 * random_range(0, 1023) + channels[i]);
+      issue_all(host);
+      for (int c = 0; c < CHANNELS; c++)
+        hold_cpl[c] = 0;
+      for (int i = 0; i < 400 && channel_cpl_beats[channels[1]] == sent; i++)
+        tick();
+      hold_entry[host][head] = 0;
+      wait_quiet(1000, "reorder head held behind a later read");
+    endtask
+
+    // A later read on the head's lane 0 goes first and moves every bank's turn past lane 0. Then the
+    // head and the read after it go to channel 0 and a read to channel 1, so that lane 1 takes the
+    // banks first and lane 0 pops its queue while the head's beats pass through its express register.
+    // Write completions on all four lanes then fill the lane queues, so that the lanes run on their
+    // credits.
+    static task head_among_queued(input int host);
+      head_held_behind(host, {1, 0});
+      head_held_behind(host, {0, 0, 1, 0});
+      burst(8'(1 << host), ROB_ENTRIES, 1, 0);
+    endtask
+
     // One line per channel to host 0, the reorder head's first. The partners release the two
     // channels after the head's in one cycle and the other two a cycle later, or all four at once.
     // A write among the reads puts its single completion beat before a read's beats.
@@ -1061,6 +1132,21 @@ package rre_runs_pkg;
       for (int c = 0; c < CHANNELS; c++)
         stalls += cover_cpl_credit_stall[c];
       require(stalls > 0, "completion credit stalls at the memory partner");
+
+      // Exact completion cycles. The core reset puts every bank's turn at lane 0, where the model
+      // starts.
+      core_reset_begin();
+      wait_core_reset(1, 6);
+      between_edges();
+      core_reset_n = 1'b1;
+      wait_core_reset(0);
+      set_enable(8'hFF);
+      model.timing.start(5, cycle);
+      shared_bank(5);
+      model.timing.stop(cycle);
+      model.timing.start(3, cycle);
+      head_among_queued(3);
+      model.timing.stop(cycle);
     endtask
 
     static task test_mix();

@@ -64,6 +64,8 @@ module rre_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     -> clock_tick;
+    if (model != null)
+      model.timing.tick(cycle);
   end
 
   always @(posedge apb_clk)
