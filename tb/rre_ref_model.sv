@@ -64,7 +64,6 @@ package rre_ref_pkg;
     path_beat_t express [CHANNELS];
     path_beat_t lane_queue [CHANNELS][$];
     int turn [HOSTS][4];
-    bit turn_known [HOSTS];
     longint written_at [128][4];
     order_t order [$];
     int head_beat;
@@ -73,19 +72,16 @@ package rre_ref_pkg;
     int beats_checked;
     int credits_checked;
 
-    // every bank's turn is at lane 0 after a core reset, and only timed traffic moves it
+    // Every bank's turn is at lane 0 after a core reset. Untimed completions move it, and the next
+    // grant of the bank puts it where the model knows it again.
     function void reset_turns();
       host = -1;
-      for (int h = 0; h < HOSTS; h++) begin
-        turn_known[h] = 1;
+      for (int h = 0; h < HOSTS; h++)
         for (int b = 0; b < 4; b++)
           turn[h][b] = 0;
-      end
     endfunction
 
     function void start(int which, longint now);
-      if (!turn_known[which])
-        fail($sformatf("bench: host %0d had completions since the core reset, so its bank turns are not known", which));
       host = which;
       done = now - 1;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -128,7 +124,8 @@ package rre_ref_pkg;
 
     function void taken(int channel, int from_host, int entry, int beat, longint now);
       if (from_host != host) begin
-        turn_known[from_host] = 0;
+        for (int b = 0; b < 4; b++)
+          turn[from_host][b] = -1;
         if (host >= 0)
           fail($sformatf("bench: completion for host %0d on channel %0d while host %0d is timed", from_host, channel,
                          host));
@@ -146,6 +143,7 @@ package rre_ref_pkg;
       bit next_express_valid [CHANNELS];
       int head_row;
       int winner;
+      int asking;
       int l;
 
       // channel completion queues and the top's lane credits
@@ -186,12 +184,18 @@ package rre_ref_pkg;
         if (bank_used[b])
           continue;
         winner = -1;
-        for (int lane = 0; lane < CHANNELS; lane++)
-          if (winner < 0 && lane_queue[lane].size() > 0 && int'(lane_queue[lane][0].beat) == b &&
-              int'(lane_queue[lane][0].entry) == head_row)
-            winner = lane;
+        asking = 0;
+        for (int lane = 0; lane < CHANNELS; lane++) begin
+          if (lane_queue[lane].size() > 0 && int'(lane_queue[lane][0].beat) == b) begin
+            asking++;
+            if (winner < 0 && int'(lane_queue[lane][0].entry) == head_row)
+              winner = lane;
+          end
+        end
+        if (winner < 0 && asking > 1 && turn[host][b] < 0)
+          fail($sformatf("bench: lanes of host %0d meet at bank %0d before the model knows its turn", host, b));
         for (int d = 0; d < CHANNELS; d++) begin
-          l = (turn[host][b] + d) % CHANNELS;
+          l = ((turn[host][b] < 0 ? 0 : turn[host][b]) + d) % CHANNELS;
           if (winner < 0 && lane_queue[l].size() > 0 && int'(lane_queue[l][0].beat) == b)
             winner = l;
         end

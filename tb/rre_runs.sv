@@ -967,11 +967,10 @@ package rre_runs_pkg;
       wait_quiet(1000, "reorder head held behind a later read");
     endtask
 
-    // A later read on the head's lane 0 goes first and moves every bank's turn past lane 0. Then the
-    // head and the read after it go to channel 0 and a read to channel 1, so that lane 1 takes the
-    // banks first and lane 0 pops its queue while the head's beats pass through its express register.
-    // Write completions on all four lanes then fill the lane queues, so that the lanes run on their
-    // credits.
+    // The head and the read after it go to channel 0 and a read to channel 1. With every bank's turn
+    // at lane 1, lane 1 takes the banks first and lane 0 pops its queue while the head's beats pass
+    // through its express register. Write completions on all four lanes then fill the lane queues,
+    // so that the lanes run on their credits.
     static task head_among_queued(input int host);
       head_held_behind(host, {1, 0});
       head_held_behind(host, {0, 0, 1, 0});
@@ -1133,15 +1132,9 @@ package rre_runs_pkg;
         stalls += cover_cpl_credit_stall[c];
       require(stalls > 0, "completion credit stalls at the memory partner");
 
-      // Exact completion cycles. The core reset puts every bank's turn at lane 0, where the model
-      // starts.
-      core_reset_begin();
-      wait_core_reset(1, 6);
-      between_edges();
-      core_reset_n = 1'b1;
-      wait_core_reset(0);
-      set_enable(8'hFF);
+      // exact completion cycles, each host first with a read that puts every bank's turn at lane 1
       model.timing.start(5, cycle);
+      head_held_behind(5, {1, 0});
       shared_bank(5);
       model.timing.stop(cycle);
       model.timing.start(3, cycle);
