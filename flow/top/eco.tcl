@@ -18,14 +18,28 @@ set drc [report_file eco_drc.rpt]
 # changed nets are routed again around the wires that stay.
 extract_parasitics -ext_model_file $rules
 unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file eco_limits_before.txt]
+set limits [report_file eco_limits_before.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+set channel [open $limits]
+set violations [regexp -all {VIOLATED} [read $channel]]
+close $channel
+puts "eco: $violations limit violations on extracted wires with scan_en free"
+
+# Only a violation is repaired: with none, the repair still buffered nets that met their limits
+# narrowly, and in top-20 put two BUFx2 on a partition output's path, 69 ps over setup. Setup is
+# repaired after it on the same wires.
 remove_fillers
-global_route -start_incremental
-repair_design {*}[tool_options repair_design]
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -allow_congestion
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
+if {$violations} {
+    global_route -start_incremental
+    repair_design {*}[tool_options repair_design]
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -skip_remap
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 place_fillers
 global_connect
