@@ -66,6 +66,14 @@ and fails on a copy in which one segment of net ``_06198_`` was moved from M7 to
      - passed
    * - top-10 routed, one signal segment moved to M8
      - 1 failed, exit 1
+   * - top-17 placement, notch snapped down (122.85 um high)
+     - passed
+   * - top-17 placement with the outline's notch at its former 184.41 um (122.58 um high)
+     - 1 failed (notch height under 40%), exit 2 from make
+
+The notch rule first required the notch to be a quarter of the width and 40% of the height within
+a site or a row either way, and passed the notch of top-14, 0.22 um short of 40% of the height. It
+now requires at least those shares, each exceeded by less than a site or a row.
 
 Not checked
 -----------
