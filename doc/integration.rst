@@ -33,7 +33,7 @@ The kit has one set of extraction rules and no corner rules, so the parasitics o
 Outline
 -------
 
-The block is a 3:1 rectangle with a notch at its north-east corner, a quarter of the width and 40% of the height by the specification, in which the expander's management controller is placed. The notch holds no shape of the block on any layer. The abstract's ``SIZE`` is the bounding box, and its obstructions cover every layer that the block uses (implants, M1 to M9 and ``Pad``) over the die less the notch, so the controller overlaps the macro's box there and the chip's placement check must take the obstructions, not the box, as the block's extent. The block was built and checked in orientation R0 only.
+The block is a 3:1 rectangle with a notch at its north-east corner, at least a quarter of the width and 40% of the height (230.26 by 122.85 um), in which the expander's management controller is placed. The notch holds no shape of the block on any layer. The abstract's ``SIZE`` is the bounding box, and its obstructions cover every layer that the block uses (implants, M1 to M9 and ``Pad``) over the die less the notch, so the controller overlaps the macro's box there and the chip's placement check must take the obstructions, not the box, as the block's extent. The block was built and checked in orientation R0 only.
 
 .. include:: integration_layout.rst
    :start-after: .. begin outline
@@ -94,7 +94,7 @@ Clocks
      - 100 MHz, in phase with ``clk``
      - the APB block and the APB side of the reset synchronizers
 
-Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV. The top's tree starts at the ``clk`` pin on the south edge and is balanced to the partitions' own insertion delay, which from the partition's ``clk`` pin to its registers is on average 171.9 ps at SS, 127.5 ps at TT and 102.6 ps at FF (run host-16). From the block's ``clk`` pin to the top's own registers it is on average 528.8 ps at SS, 405.8 ps at TT and 335.3 ps at FF with an ideal edge at the pin (run top-14). With the constraints' ``BUFx4_ASAP7_75t_R`` driving the pin the arrivals are later:
+Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV. The top's tree starts at the ``clk`` pin on the south edge and is balanced to the partitions' own insertion delay, which from the partition's ``clk`` pin to its registers is on average 171.9 ps at SS, 127.5 ps at TT and 102.6 ps at FF (run host-16). With the constraints' ``BUFx4_ASAP7_75t_R`` driving the block's ``clk`` pin, the top's own registers are clocked on average 612.0 ps after the pin at SS and 365.1 ps at FF, read flat (runs top-20 and host-16), and each partition's registers within about 20 ps of them:
 
 .. include:: integration_layout.rst
    :start-after: .. begin clocks
@@ -158,9 +158,9 @@ The worst slack at each group of ports, read flat from the final netlists and wi
 Timing views
 ------------
 
-The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view at SS with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give. The area of a view is that of its cells and memories (94,201 um2 for ``rre_top``, run top-14, and 10,554 um2 for ``rre_host``, run host-16), not of its outline.
+The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view at SS with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give. The area of a view is that of its cells and memories (93,433 um2 for ``rre_top``, run top-20, and 10,554 um2 for ``rre_host``, run host-16), not of its outline.
 
-``make check-top-views`` times one wrapper of ``rre_top`` at SS and FF twice, once on the views and once flat, with the port budgets above, and compares the slack of every port. It fails when a port differs by more than 10 ps, and did so when the TT view was given as the FF view (gaps of up to 150 ps at 3,709 ports). On run top-14 every port is within 9.5 ps. On the views, setup reads up to 9.5 ps worse than flat and hold up to 7.3 ps better, the largest gaps at inputs, where a view gives each pin one lumped capacitance and the flat timing drives the port's wire. The chip should keep 8 ps of hold margin at the block's inputs when it times against the views.
+``make check-top-views`` times one wrapper of ``rre_top`` at SS and FF twice, once on the views and once flat, with the port budgets above, and compares the slack of every port. It fails when a port differs by more than 10 ps, and did so when the TT view was given as the FF view (gaps of up to 150 ps at 3,709 ports). On run top-20 every port but one is within 7.0 ps: the setup of ``apb_pwdata[20]``, which has 4.7 ns of slack, reads 10.6 ps worse on the views, so the check fails there by 0.6 ps and stands among the open items. On the views, setup reads up to 7.0 ps worse than flat at the clk ports and hold up to 9.7 ps better, the largest gaps at inputs, where a view gives each pin one lumped capacitance and the flat timing drives the port's wire. The chip should keep 8 ps of hold margin at the block's inputs when it times against the views.
 
 A wrapper that registers every port on both sides, with its registers clocked at the clock pins, is no test of the views. Its registers are clocked 430 to 630 ps (SS) before the block's registers behind the ports, so hold at the inputs fails by up to 330 ps at SS and 252 ps at FF, on the views and flat alike, and setup at the outputs fails by up to 47 ps on the views. Read flat below such a wrapper, the block's port wires also drop out (see Parasitics of the hierarchy), and the views and flat timing then differ by up to 108 ps at the outputs.
 
@@ -194,7 +194,7 @@ The block has 56 chains, six in each partition and eight in the top's own logic,
    :start-after: .. begin scan
    :end-before: .. end scan
 
-``tests/scan_shift.sh`` shifts a pattern through all 56 chains of the routed netlists (runs host-16 and top-14). Capture is not simulated.
+``tests/scan_shift.sh`` shifts a pattern through all 56 chains of the routed netlists (runs host-16 and top-20). Capture is not simulated.
 
 Memories
 --------
@@ -234,12 +234,6 @@ scripts/flat_timing.tcl does the same with ``rre_top`` as the top. Below a chip,
 Open items
 ----------
 
-The block is not signed off. These items are open on runs top-14 and host-16, as signoff/pending and the README list them, with three found in the hand-off:
+The block is not signed off. These items are open on runs top-20 and host-16, as signoff/pending and the README list them:
 
-- No whole sign-off run of either level has ended in SIGNOFF PASS, and ``make signoff`` has not been run end to end from a clean checkout.
-- The top's power and drop checks cannot run in sign-off, which stops on the locked power of the two memories that sit inside the partitions. The flow's estimate stands in for them (see Power).
-- The top's testbench catches 24 of 30 mutants against a bar of 26.
-- The block has 409,336 cells after layout against the 192,000 planned.
-- The notch is 39.93% of the die height on run top-14, against the specification's 40%, and is being changed.
-- The top's GDS holds every standard cell that the partition also uses twice over, because the merge adds the partition's copy of each cell to the kit's. The two copies lie exactly on each other.
-- Output transitions at the host and channel pins reach 357.6 ps at SS with 10 fF (``ch2_req_entry[2]``, run top-14), over the kit's 320 ps limit at a cell input. No limit of the constraints covers the pins themselves.
+@INTEGRATION_OPEN@

@@ -152,6 +152,42 @@ at least 25 ps at FF. The worst hold is now at the channel completion inputs
 the top's repair on extracted wires left at its 12 ps margin by the flow's own timing; read against
 the named reference register, as sign-off reads ports, these paths keep under a picosecond.
 
+top-20 with host-16
+-------------------
+
+top-20 adds the chains ordered by clock gate, the flow's further 10 ps of hold at the clk ports and
+the limit on output transitions (output build/flat_timing_top20, 8 minutes on 4 threads beside the
+top's sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints
+   * - func, SS
+     - +13.3
+     - +24.3
+     - 0
+   * - func, FF
+     - not checked
+     - +6.7
+     - 0
+   * - shift, SS
+     - +661.6
+     - +24.3
+     - 0
+   * - shift, FF
+     - not checked
+     - +6.7
+     - 0
+
+The worst setup is ``u_host5``'s completion tag out to ``host5_cpl_tag[4]`` on the south edge, 188 um
+from the north row, and the next is ``u_host7``'s lane 1 request into channel 1's arbiter (+19.9
+ps). The channel inputs now keep +24.3 ps of hold at SS, and the worst hold at FF (+6.7 ps) lies
+between request tree registers of two channels. Every loaded net has parasitics.
+
 Not checked
 -----------
 

@@ -99,6 +99,22 @@ The hand-off's own checks were seen to fail too: the manifest on a missing file 
 SPEF of one corner that differed from the others, and ``make integration-tables`` on a views check
 of another run.
 
+top-20
+------
+
+The same check on top-20 with host-16 (``make check-top-views RUN=top-20 HOST_RUN=host-16``, output
+build/check_top_views) fails at one port of 3,717:
+
+::
+
+    ss     setup  APB in           47    4685.5    4685.6    -10.6     1  apb_pwdata[20]
+    views check fails: 1 port slacks differ from flat by more than 10.0 ps
+
+``apb_pwdata[20]`` has 4.7 ns of setup slack in both readings, and its view reads 10.6 ps worse. All
+other ports are within 9.7 ps, the clk ports within 7.0 ps (setup -6.5 ps at the channel and host
+inputs, hold +6.1 ps at SS). The failure stands as a listed miss of the hand-off; the tolerance of
+the check was not changed.
+
 Not checked
 -----------
 
