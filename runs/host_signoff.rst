@@ -52,10 +52,44 @@ The routing and record checks failed only because signoff/pending still listed t
 host-14 and the missing record, which no longer fail; both rows are removed. The first whole-run
 failure of host-13, which read its rtl failure as a layout older than the RTL, had the same cause.
 
+Second whole run
+----------------
+
+``signoff run -j 4 --record signoff/rre_host.toml`` ran again on host-16, from a checkout at commit
+acbc237 with the listed registers, the cleared pending rows and the new locked limits (1.0% of
+drop in a partition, the outline's area as a goal), and ended in SIGNOFF PASS after 104 minutes
+beside the top's flow runs:
+
+::
+
+    SIGNOFF PASS rre_host: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - host-16, second whole run
+   * - setup, hold (worst corner and mode)
+     - +32.3 ps, +8.4 ps
+   * - static IR drop (VDD)
+     - 0.67% (4.7 mV), limit 1.0%
+   * - power on the workload
+     - 99.7 mW
+   * - die area
+     - 19,271 um2, goal at most 19,272 um2
+   * - mutants, all and control
+     - 90% and 80% (27 and 16 caught)
+   * - DRC windows
+     - 41 of 204
+
+The run wrote the same 18 figures to runs/signoff.csv as the first whole run. Its report stands
+under build/signoff-host17 for the top's levels check, which reads it with the same GDS and RTL.
+
 Not checked
 -----------
 
-No second whole run has been made with the listed registers and the pending rows removed, so the
-partition has no SIGNOFF PASS yet. Paths through the memories, power and IR drop rest on their
+The run used the testbench of commit acbc237; the testbench has gained an exact-cycle check of the
+completion path since, and the partition's bench and mutants with it are checked again in the
+closing run. Paths through the memories, power and IR drop rest on their
 typical-only views and the specification's per-macro power, so those figures are estimates. The
 deck ran on 41 of the die's 204 windows, as the sign-off command draws them.
