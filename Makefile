@@ -159,3 +159,9 @@ picture-host: $(HOST_PLACED_DEF)
 # top rre_top
 -include flow/top/top.mk
 -include flow/checks.mk
+
+# cells by unit after synthesis, and by class in the final layout, of both levels
+cell-report:
+	python3 scripts/cell_report.py --build $(BUILD) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(BUILD)/cell_report.txt
+
+.PHONY: cell-report
