@@ -3,15 +3,27 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-rm -f build/ci/*.result
+rm -f build/ci/*.result build/ci/*.out
 
 step_logs=build/ci
 source scripts/steps.sh
+echo "load $(cut -d ' ' -f 1-3 /proc/loadavg) on $(nproc) cores"
 
-# testbench, its line, branch and toggle coverage and its mutants, on both levels
-function_checks() {
-    step host-function signoff run -j 4 signoff/rre_host.toml --only lock,design,bench,coverage,mutants --out build/ci/host-function
-    step top-function signoff run -j 4 signoff/rre_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
+# Cores for each group, pinned so that runs repeat. The top's mutants take longest and scale with
+# their jobs; the partition's function checks and the flow end while the top's runs are still being
+# built, so the top takes more jobs than its share and uses them once the others are done.
+top_jobs=11
+host_jobs=4
+flow_threads=4
+flow_make="make THREADS=$flow_threads"
+
+# testbench, its line, branch and toggle coverage and its mutants, on each level
+top_function() {
+    step top-function signoff run -j $top_jobs signoff/rre_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
+}
+
+host_function() {
+    step host-function signoff run -j $host_jobs signoff/rre_host.toml --only lock,design,bench,coverage,mutants --out build/ci/host-function
 }
 
 # the project's own tests
@@ -21,22 +33,37 @@ own_tests() {
     step reset-xcheck tests/reset_xcheck.sh build/ci/reset_xcheck
 }
 
-# partition through placement, its equivalence with the RTL and its floorplan, then the
-# constraints of every level before routing
-flow_checks() {
-    step place-host make place-host
-    step equiv-host make equiv-host
-    step floorplan-host make check-floorplan-host
-    step withdrawn-host make check-withdrawn-host
-    step early-host make early-host
-    step early-top make early-top-synth
+# partition through placement, its constraints, equivalence with the RTL and floorplan
+host_flow() {
+    step place-host $flow_make place-host
+    step early-host $flow_make early-host
+    step equiv-host $flow_make equiv-host
+    step floorplan-host $flow_make check-floorplan-host
+    step withdrawn-host $flow_make check-withdrawn-host
 }
 
-function_checks > build/ci/function.out 2>&1 &
-function_pid=$!
-own_tests > build/ci/own.out 2>&1
-flow_checks > build/ci/flow.out 2>&1
-wait $function_pid
-cat build/ci/own.out build/ci/flow.out build/ci/function.out
+# the top's constraints on its synthesized netlist
+top_flow() {
+    step early-top $flow_make early-top-synth
+}
 
+# Both levels are synthesized in one make call first, so that the two flows after it never build
+# the platform or a netlist at the same time.
+flow_checks() {
+    step synthesis $flow_make -j 2 synth-host synth-top
+    host_flow > build/ci/host-flow.out 2>&1 &
+    top_flow > build/ci/top-flow.out 2>&1
+    wait
+}
+
+top_function > build/ci/top-function.out 2>&1 &
+host_function > build/ci/host-function.out 2>&1 &
+own_tests > build/ci/own.out 2>&1 &
+flow_checks > build/ci/flow.out 2>&1 &
+wait
+cat build/ci/own.out build/ci/flow.out build/ci/host-flow.out build/ci/top-flow.out build/ci/host-function.out build/ci/top-function.out
+
+echo "steps by start:"
+sort -t ' ' -k 9n build/ci/*.result | sed 's/^/  /'
+echo "load $(cut -d ' ' -f 1-3 /proc/loadavg) at the end"
 summary
