@@ -9,12 +9,13 @@ step_logs=build/ci
 source scripts/steps.sh
 echo "load $(cut -d ' ' -f 1-3 /proc/loadavg) on $(nproc) cores"
 
-# Cores for each group, pinned so that runs repeat. The top's mutants take longest and scale with
-# their jobs; the partition's function checks and the flow end while the top's runs are still being
-# built, so the top takes more jobs than its share and uses them once the others are done.
-top_jobs=11
+# Jobs and threads of each group, pinned so that runs repeat. The top's function checks take the
+# longest, and their mutants scale with the jobs, so the other groups run at a lower priority and
+# use the cores that the top leaves free while it builds its benches and proves its mutants.
+top_jobs=12
 host_jobs=4
 flow_threads=4
+lower_priority=10
 flow_make="make THREADS=$flow_threads"
 
 # testbench, its line, branch and toggle coverage and its mutants, on each level
@@ -56,12 +57,13 @@ flow_checks() {
     wait
 }
 
-top_function > build/ci/top-function.out 2>&1 &
-host_function > build/ci/host-function.out 2>&1 &
-own_tests > build/ci/own.out 2>&1 &
-flow_checks > build/ci/flow.out 2>&1 &
+top_function > build/ci/top_function.out 2>&1 &
+for group in own_tests flow_checks host_function; do
+    (renice -n $lower_priority -p $BASHPID > /dev/null; $group) > build/ci/$group.out 2>&1 &
+done
 wait
-cat build/ci/own.out build/ci/flow.out build/ci/host-flow.out build/ci/top-flow.out build/ci/host-function.out build/ci/top-function.out
+cat build/ci/own_tests.out build/ci/flow_checks.out build/ci/host-flow.out build/ci/top-flow.out \
+    build/ci/host_function.out build/ci/top_function.out
 
 echo "steps by start:"
 sort -t ' ' -k 9n build/ci/*.result | sed 's/^/  /'
