@@ -1,3 +1,6 @@
+# the flow scripts' install, where the environment does not name it (CI runs with an empty one)
+FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include flow/config.mk
 -include model/model.mk
