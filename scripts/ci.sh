@@ -13,9 +13,9 @@ echo "load $(cut -d ' ' -f 1-3 /proc/loadavg) on $(nproc) cores"
 # longest, and their mutants scale with the jobs, so the other groups run at a lower priority and
 # use the cores that the top leaves free while it builds its benches and proves its mutants.
 top_jobs=12
-host_jobs=4
+host_jobs=6
 flow_threads=4
-lower_priority=10
+lower_priority=5
 flow_make="make THREADS=$flow_threads"
 
 # testbench, its line, branch and toggle coverage and its mutants, on each level
