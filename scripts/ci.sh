@@ -52,8 +52,8 @@ top_flow() {
 # the platform or a netlist at the same time.
 flow_checks() {
     step synthesis $flow_make -j 2 synth-host synth-top
-    host_flow > build/ci/host-flow.out 2>&1 &
-    top_flow > build/ci/top-flow.out 2>&1
+    host_flow > build/ci/host_flow.out 2>&1 &
+    top_flow > build/ci/top_flow.out 2>&1
     wait
 }
 
@@ -62,8 +62,14 @@ for group in own_tests flow_checks host_function; do
     (renice -n $lower_priority -p $BASHPID > /dev/null; $group) > build/ci/$group.out 2>&1 &
 done
 wait
-cat build/ci/own_tests.out build/ci/flow_checks.out build/ci/host-flow.out build/ci/top-flow.out \
+cat build/ci/own_tests.out build/ci/flow_checks.out build/ci/host_flow.out build/ci/top_flow.out \
     build/ci/host_function.out build/ci/top_function.out
+
+# a step whose group ended before it wrote a result fails
+for name in top-function host-function rob-entries host-parity reset-xcheck synthesis place-host early-host \
+    equiv-host floorplan-host withdrawn-host early-top; do
+    [ -f build/ci/$name.result ] || echo "FAIL $name (no result)" | tee build/ci/$name.result
+done
 
 echo "steps by start:"
 sort -t ' ' -k 9n build/ci/*.result | sed 's/^/  /'
