@@ -243,7 +243,7 @@ def report(build, lefs, out):
         lines += [f"{'total':34} {sum(counts.values()):>9}", f"{'without decap and fill':34} {placed:>9}", ""]
         if unknown:
             lines.append(f"other: {', '.join(unknown[:10])}" + (f" and {len(unknown) - 10} more" if len(unknown) > 10 else ""))
-            failed.append(f"{len(unknown)} instances of {def_path} fall in no known class")
+            failed.append(f"instances of no known class in {def_path}: {len(unknown)}")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if out:
