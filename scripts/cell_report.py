@@ -17,7 +17,7 @@ FLOW_NAMES = [
     ("setup repair buffers", re.compile(r"^(rebuffer|split)\d+$")),
     ("setup repair gates", re.compile(r"^(remap|clone)\d+$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
-    ("clock tree", re.compile(r"^(clkbuf_\S+|clkload\d+|clk_memory_buffer\d+)$")),
+    ("clock tree", re.compile(r"^(clkbuf_\S+|clkload\d+|clk_memory_buffer\d+|\w+_clk_delay\d+)$")),
 ]
 CLASSES = ["logic", "macros"] + [name for name, _ in FLOW_NAMES] + ["taps and end caps", "ties", "decap", "fill", "other"]
 
