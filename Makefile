@@ -1,3 +1,6 @@
+# the flow scripts' install, where the environment does not name it (CI runs with an empty one)
+FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include flow/config.mk
 -include model/model.mk
@@ -164,3 +167,9 @@ picture-host: $(HOST_PLACED_DEF)
 -include flow/top/top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+
+# cells by unit after synthesis, and by class in the final layout, of both levels
+cell-report:
+	python3 scripts/cell_report.py --build $(BUILD) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(BUILD)/cell_report.txt
+
+.PHONY: cell-report
