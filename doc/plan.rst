@@ -265,7 +265,7 @@ repeaters on the layers that the router gave them, and 6,747 if all their length
 M7. The router chooses layers by resistance, and M6, the only horizontal layer above M4, already
 carries 453 mm of the top's 2,536 mm, so no layer is forced. The flow estimates signal wires on M4
 before routing, near the routed top's average of 23 ohm/um; with the kit's 32 ohm/um the
-placement's repair had put in 27,041 repeaters (top-14), and now puts in 18,999 (top-17)
+placement's repair had put in 27,041 repeaters (top-14), and with the estimate of M4 and M5 put in 18,999 (top-17) and with that of M4 alone 23,570 (top-20)
 (runs/top_repeaters.rst).
 
 Port budgets

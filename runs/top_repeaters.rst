@@ -68,8 +68,11 @@ repeaters; with all of their length on M6 and M7 at 125 um they would need 6,747
      - the kit's 32 ohm/um and 0.173 fF/um
      - 27,041
    * - top-17
-     - M4, 20 ohm/um and 0.189 fF/um
+     - average of M4 and M5, 20 ohm/um and 0.18 fF/um
      - 18,999
+   * - top-20
+     - M4, 20 ohm/um and 0.189 fF/um, with 10 ps of further port hold and a 320 ps limit at the outputs
+     - 23,570
    * - derived, routed layers of top-17
      -
      - 8,223
@@ -83,7 +86,10 @@ Cause and fix
 The routed top's wires average about 23 ohm/um (top-14: 22% of the length on M4, 20% on M7, 16%
 on M6), well under the kit's estimate of 32 ohm/um, which is fitted to blocks of short wires.
 Before routing the placement's repair therefore buffered for wires slower than the router later
-laid. The top now estimates signal wires on M4 from the placement on, and the count fell by 8,042.
+laid. With the average of M4 and M5 from the placement on, the count fell by 8,042 (top-17). top-20
+estimates on M4 alone, whose capacitance is 10% higher, and also limits the outputs' transitions and
+keeps further hold at the ports; its count rose again by 4,571, of which the share of each change
+was not separated.
 
 The router already chooses layers by resistance, and moving every long net to M6 and M7 would
 lower the derived count by 1,476 only, while M6 already carries 453 mm of the top's 2,536 mm and
