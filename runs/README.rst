@@ -341,6 +341,15 @@ router's, in tracks, for routed ones.
      - not routed
      - not recorded
      - :doc:`top_spine_overflow`
+   * - top-20, stacks every fourth rail in the crossbar's densest span, 10 ps of further port hold, output transitions limited
+     - GDS, ECO stage without repair
+     - +18.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 163,365
+     - :doc:`top_spine_overflow`, :doc:`top_hold_buffers`, :doc:`top_signoff`
 
 Checks on these runs
 --------------------
