@@ -65,7 +65,7 @@ Causes
    side, so almost every link went from one gate's registers to another's. The chains now take
    one gate's flops after another within each strip (flow/top/stitch.tcl).
 
-The hold buffers that remain are on the completion tree's input registers, whose channel ports
+In top-20 the hold buffers fell to 2,038. Those that remain are on the completion tree's input registers, whose channel ports
 have a minimum input delay of 0 and reach registers clocked after the mean arrival that the
 budget counts from, and on the scan links where one gate's flops give way to the next.
 
@@ -146,6 +146,11 @@ pins would save about 80 um of that distance, and was not tried, since the pin m
      - 9 to 19 ps before the alignment, one buffer each
      - 8 to 16
      - 309 at the tree stage; global route ended 2 edges over and stopped
+   * - top-20, chains by clock gate, 10 ps of further hold at the ports
+     - 607 / 366 after the tree, routed 612 / 365
+     - 18 to 35 ps before the alignment; routed, 8 to 47 ps after
+     - 8 to 16
+     - 2,038 (616 at the tree, 1,422 at global and detailed route)
 
 The top's registers are clocked within 6 ps of one another from the tenth to the ninetieth
 percentile in top-14 and top-17 (587.2 to 593.4 ps and 665.9 to 670.3 ps at SS on placement
