@@ -65,9 +65,11 @@ Causes
    side, so almost every link went from one gate's registers to another's. The chains now take
    one gate's flops after another within each strip (flow/top/stitch.tcl).
 
-In top-20 the hold buffers fell to 2,038. Those that remain are on the completion tree's input registers, whose channel ports
-have a minimum input delay of 0 and reach registers clocked after the mean arrival that the
-budget counts from, and on the scan links where one gate's flops give way to the next.
+In top-20 the hold buffers fell to 2,038, and 1,526 of them sit on 490 of the completion tree's
+input registers behind the channel ports, whose minimum input delay of 0 reaches registers clocked
+after the mean arrival that the budget counts from, and which the flow holds to a further 10 ps;
+189 more stand behind input port buffers and 121 on the completion entries' own inputs. The scan
+links into the entries took 13.
 
 The tree
 --------
