@@ -23,3 +23,15 @@ SIM_RUN = $(SIM) sim --threads 4 --build-threads 4
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+
+# mutants of the RTL in tests/cases/mutants, each against the frozen RTL; a patch names its top,
+# its black boxes and the outcome that passes
+MUTANT_EQUIV := tools/mutant_equiv.sh
+MUTANT_EQUIV_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+mutant-equiv: setup
+	@status=0; for patch in tests/cases/mutants/*.patch; do \
+		$(MUTANT_EQUIV) $(BUILD)/mutant-equiv/$$(basename $$patch .patch) $$patch "$(MUTANT_EQUIV_LIBS)" || status=1; \
+	done; exit $$status
+
+.PHONY: mutant-equiv
