@@ -40,6 +40,32 @@ Pool lines written by one host are never written by another. The tables give eve
 
 A core reset clears the model's expected traffic, disables every host and sets the weights to 1. The tables and the memory image stay, except that a line with a write still in flight is marked unknown until it is written again. While an APB write of ``HOST_ENABLE`` is in progress, a read of a host whose bit changes may complete either way, as the specification allows.
 
+Completion timing
+~~~~~~~~~~~~~~~~~
+
+For one host at a time, in the last phase of ``bursts``, the model also gives the exact cycle of every completion beat at the host port and of every ``ch<c>_cpl_credit`` pulse, from the cycles in which the partners' beats were taken. It steps the completion path of the plan (sections Partition and Latency) one cycle at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Stage
+     - Rule
+   * - channel completion queue
+     - a beat taken in cycle t joins the channel's queue in t; the oldest beat leaves in a cycle in which the top holds a credit of its partition lane, reaches the lane in the next cycle, and its ``ch<c>_cpl_credit`` pulse is taken by the partner two cycles after it left
+   * - lane credits
+     - 8 at the core reset; one less for each beat sent, one more in the cycle after the lane's credit pulse
+   * - lane
+     - a beat for the reorder head at its arrival goes to the lane's express register and is written in the next cycle; any other beat joins the lane's queue and asks for its bank (its beat index, bank 0 for a write) from the next cycle, oldest first
+   * - reorder bank
+     - one write a cycle: the express beat, else a queued beat of the reorder head (lowest lane first), else the lanes in turn from the lane after the one that the bank served last
+   * - lane credit pulse
+     - one in the cycle after a beat left the lane's queue or express register; when both left in one cycle, the second pulse comes in the first later cycle in which neither does
+   * - release
+     - the reorder head issues one beat a cycle, from the cycle after that beat was written, and the beat leaves the host port four cycles after its issue, with ``host<h>_cpl_ready`` at 1
+
+The plan gives the lane queues, the credits, the head's beat first and the seven stages. The express register, the order among the other lanes and the cycle of a second credit pulse are not in the plan or the specification, and the model takes them as the partition has them, so a change of that arbitration needs the model changed with it. Every bank's turn is at lane 0 after a core reset. The host's completions outside a timed phase leave its turns unknown to the model, and the bank's next grant tells it again, so each timed host first completes one read alone through lane 0's queue, which puts every turn at lane 1. The phase fails where lanes meet at a bank whose turn the model does not know, and where another host's completion comes, since its beats share the channel queues.
+
 Checks at the ports
 -------------------
 
@@ -61,6 +87,8 @@ Checks at the ports
      - no more than 8 completion credits returned, and all 8 back when idle
    * - APB
      - ``apb_prdata`` is 0 except in the cycle that completes a read; ``apb_pready`` is 0 during an APB reset; ``pslverr`` and read data of every transfer as the register map gives them; no transfer waits more than 400 cycles
+   * - channel and host completion, timed phase
+     - every completion beat of the timed host leaves the host port, and every ``ch<c>_cpl_credit`` pulse comes, in exactly the cycle that the completion path gives (under Completion timing), and none comes that it does not give
    * - end of run
      - nothing outstanding, nothing left unsent, every partner idle with its 16 request and 8 completion credits back
    * - latency
@@ -97,7 +125,7 @@ Runs
    * - ``short_reset``
      - An 8-cycle core reset placed 0 to 47 ns (plus a fraction) into a ``TBL_DATA_HI`` write, six times. Success requires the new entry; ``pslverr`` allows the old or the new one. The neighbouring entry and host 0 entry 0 (``TBL_INDEX`` after reset) must be unchanged.
    * - ``bursts``
-     - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Then ``ROB_ENTRIES`` writes of host 0 released together, whose single beats all go to reorder bank 0, so the lane queues fill to their 8 credits. Then held reorder heads on all hosts at once: each host sends 11 reads spread over the four channels, the partners hold back the third one's completion until the other ten have completed, and then send its beats four cycles apart. In 48 steps the held request takes every reorder entry, so each entry waits as the head while the entry eight rows on is written. Last, full reorder buffers: each host's next request is brought to entry 21, 42, 10 and 5 in turn, and that head is held while the 47 requests after it complete, four times for each head with the channels of the later requests rotated by one. Each head then sees a beat of every entry whose row differs from its own in one bit arrive on every lane. Requires the partners to run out of completion credits.
+     - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Then ``ROB_ENTRIES`` writes of host 0 released together, whose single beats all go to reorder bank 0, so the lane queues fill to their 8 credits. Then held reorder heads on all hosts at once: each host sends 11 reads spread over the four channels, the partners hold back the third one's completion until the other ten have completed, and then send its beats four cycles apart. In 48 steps the held request takes every reorder entry, so each entry waits as the head while the entry eight rows on is written. Then full reorder buffers: each host's next request is brought to entry 21, 42, 10 and 5 in turn, and that head is held while the 47 requests after it complete, four times for each head with the channels of the later requests rotated by one. Each head then sees a beat of every entry whose row differs from its own in one bit arrive on every lane. Requires the partners to run out of completion credits. Last, the timed phase (Completion timing), first for host 5 and then for host 3. Each host sends a read to channel 1 and a later read to channel 0, which completes first and puts every bank's turn at lane 1. Host 5 then holds its reorder head, a read on channel 0, while 12 writes on each of channels 2 and 3 complete, so lanes 2 and 3 take bank 0 in turn and the last beats of both channels wait for lane credits. Host 3 sends its head and the read after it to channel 0 and a read to channel 1, and the head is held until the next read's first beat has left the partner, so the head's beats pass lane 0's express register while lane 1 takes the banks first and lane 0 pops its queue. ``ROB_ENTRIES`` writes of host 3 on all four channels then run the lanes on their credits.
    * - ``mix``
      - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then lane lists three deep, for hosts 0, 1 and 4 in turn: with every partner paused and its 16 credits spent by four other hosts, the host sends 29 requests, which take header entries 0 to 28 in order because none is released. Lane 1 stages entry 0 and lists 23, 26 and 27 (host 1: 23, the write 25, and 26), lanes 0 and 2 list 11 and 9 entries. After entry 12, the newest header at that point, a ``TBL_READ_LO`` read of another entry of the same host runs while the headers wait. Then two hosts at weights 3 and 1 share a channel with writes.
    * - ``fairness``
@@ -141,8 +169,8 @@ The idle-path condition holds for enough beats to make the completion figure a m
      - Idle-path beats
      - All beats of an oldest request
    * - ``bursts``
-     - 218
-     - 4,874
+     - 222
+     - 4,891
    * - ``errors``
      - 122
      - 305
@@ -166,6 +194,66 @@ The idle-path condition holds for enough beats to make the completion figure a m
      - 0
 
 The 8 cycles of the queued figure come from the interleaved burst of 48 requests in ``bursts``. A beat of host 0's oldest request meets younger beats of the same host in the channel's completion queue, and the channel's credit pulse stops because the host's lane 0 has no credit left, its queue being full of younger beats that wait for their banks. The beat waits behind them before it reaches the lane's express path. The specification counts the completion latency only on an idle path, so this beat is a sample of the queued figure alone.
+
+Hand-over latencies
+~~~~~~~~~~~~~~~~~~~
+
+The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` for a completion beat at the reorder head, ``req_latency_cycles`` for a request on an idle lane and channel, and ``line_interval_cycles`` with all eight hosts busy. On the RTL they come from the sign-off's bench check, and on the netlists from its gate-level check, which runs the twelve runs on the synthesized and on the final netlist from three random starts and from all ones. Each figure is the largest over the runs, as the sign-off takes it, and every start of a netlist gave the same figures. The top's gate-level runs take the partitions as their RTL, and the partition's runs put its netlist in every host of the RTL top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 10 14 14 14
+
+   * - Design
+     - Run
+     - Commit
+     - Completion at the reorder head (cycles)
+     - Request, idle lane and channel (cycles)
+     - Line interval, all hosts busy (cycles)
+   * - specification's limit or goal
+     -
+     -
+     - 7
+     - 10
+     - 8.0
+   * - RTL
+     - build/bench-before, bench check
+     - acbc237
+     - 7
+     - 9
+     - 8.00
+   * - RTL
+     - build/mut-2, bench check
+     - 7e2dc67
+     - 7
+     - 9
+     - 8.00
+   * - top, synthesized netlist of top-14
+     - build/signoff-top14-gatesim
+     - f000964
+     - 7
+     - 9
+     - 8.00
+   * - top, final netlist of top-14
+     - build/signoff-top14-gatesim
+     - f000964
+     - 7
+     - 9
+     - 8.00
+   * - partition, synthesized netlist of host-17 in every host
+     - build/signoff-host17
+     - acbc237
+     - 7
+     - 9
+     - 8.00
+   * - partition, final netlist of host-17 in every host
+     - build/signoff-host17
+     - acbc237
+     - 7
+     - 9
+     - 8.00
+
+The gate-level runs of build/signoff-top14-gatesim used the RTL and testbench of f000964, which are those of acbc237 as well. The partition's run is the whole sign-off of host-17, whose gate-level check passed all 24 runs.
 
 Design review cases
 -------------------
@@ -229,7 +317,7 @@ Four-state reset simulation
 Checks seen to fail
 -------------------
 
-Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted in a copy that also keeps the pending level under a fatal error, so that only the planted fault fails. The rows on the latency limits and the lane lists use a mutant of the partition from the sign-off's mutated netlist instead of a scratch copy, and the rows on the exact request latency, the held heads, the full reorder buffers and the listed writes use mutants of the top from build/tb-mut2/top.
+Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted in a copy that also keeps the pending level under a fatal error, so that only the planted fault fails. The rows on the latency limits and the lane lists use a mutant of the partition from the sign-off's mutated netlist instead of a scratch copy, the rows on the exact request latency, the held heads, the full reorder buffers and the listed writes use mutants of the top from build/tb-mut2/top, and the rows on the exact completion cycles use those of build/mut-2.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +365,12 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
    * - ``errors``, writes behind a stopped partner
      - host 3's decoder compare of the ended line inverted (top mutant 101)
      - ``channel 2: idle at cycle 4136 while request 51 of host 3 has waited since cycle 3661``
+   * - ``bursts``, exact completion cycles of host 5
+     - host 5 lane 2's queue head always counts as the reorder head's beat (top mutant 11)
+     - ``channel 3: no completion credit at cycle 25317, where the completion path gives one`` in cycle 25318, and the same for channel 3 in the next cycles
+   * - ``bursts``, exact completion cycles of host 3
+     - host 3 lane 0 loses a credit when its queue sends while a credit is still owed (top mutant 105)
+     - ``channel 0: no completion credit at cycle 25772, where the completion path gives one`` in cycle 25773, and ``channel 0: completion credit at cycle 25783, the completion path gives none``
    * - four-state reset simulation
      - the reset of the APB block's ``pslverr`` register removed
      - ``apb_pslverr is x after reset`` from the first checked cycle; the reset of the completion output's tag, status and ``last`` register removed gives ``host<h>_cpl_last is x``
@@ -286,7 +380,7 @@ The protocol models' stale-level case does not occur in this RTL. The lane's ``p
 Mutants
 -------
 
-The sign-off draws mutants from the RTL and runs the twelve runs with each one. The partition's configuration (``signoff/rre_host.toml``) mutates ``rre_host``, and the top's (``signoff/rre_top.toml``) mutates the top's own modules and each partition instance on its own. The bars are 26 of 30 mutants over all modules and 14 of 20 in control logic. The runs below were made with ``signoff run -j 4 CONFIG --only lock,design,bench,mutants --out DIR``.
+The sign-off draws mutants from the RTL and runs the twelve runs with each one. The partition's configuration (``signoff/rre_host.toml``) mutates ``rre_host``, and the top's (``signoff/rre_top.toml``) mutates the top's own modules and each partition instance on its own. The bars are 26 of 30 mutants over all modules and 14 of 20 in control logic. The runs below were made with ``signoff run -j 4 CONFIG --only lock,design,bench,mutants --out DIR``, the last three with ``-j 3``.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +403,7 @@ The sign-off draws mutants from the RTL and runs the twelve runs with each one. 
      - 16 of 20
    * - partition
      - build/signoff-mut-host3
-     - this testbench (lane lists of hosts 0, 1 and 4)
+     - lane lists of hosts 0, 1 and 4
      - 28 of 30
      - 16 of 20
    * - top
@@ -319,16 +413,31 @@ The sign-off draws mutants from the RTL and runs the twelve runs with each one. 
      - 13 of 20
    * - partition
      - build/tb-mut2/host
-     - this testbench
+     - before the timed phase
      - 27 of 30
      - 16 of 20
    * - top
      - build/tb-mut2/top
-     - this testbench (exact request latency, held reorder heads, writes listed behind a stopped partner)
+     - exact request latency, held reorder heads, writes listed behind a stopped partner
      - 24 of 30
      - 18 of 20
+   * - top
+     - build/mut-1
+     - exact completion cycles, after a core reset at the end of ``bursts``
+     - 25 of 30
+     - 19 of 20
+   * - top
+     - build/mut-2
+     - this testbench (exact completion cycles, each host's bank turns set by a first read)
+     - 25 of 30
+     - 19 of 20
+   * - partition
+     - build/mut-host-1
+     - this testbench
+     - 27 of 30
+     - 16 of 20
 
-The top's second run draws the same mutants as the landing check before it, which caught 21 of 30 and 15 of 20. Its mutant check took 1,351 s with ``-j 4``, and the bench check 140 s, building included. The partition's run with this testbench draws the same mutants as build/signoff-mut-host3 and took 404 s. It catches one fewer because mutant 18, proved equivalent before, stayed undecided this time.
+The top's second run draws the same mutants as the landing check before it, which caught 21 of 30 and 15 of 20. Its mutant check took 1,351 s with ``-j 4``, and the bench check 140 s, building included. The partition's run build/tb-mut2/host draws the same mutants as build/signoff-mut-host3 and took 404 s. It catches one fewer because mutant 18, proved equivalent before, stayed undecided this time. build/mut-1 and build/mut-2 draw the same mutants as build/tb-mut2/top, and differ from it only in mutants 11 and 105, which the timed phase of ``bursts`` catches (mutant 20 is caught as a hang instead of a failing run in build/mut-1). The mutant check of build/mut-2 took 1,536 s with ``-j 3``. The timed phase adds 721 cycles to ``bursts`` (25,104 to 25,825), 0.6% of the twelve runs' 111,722. The bench check of acbc237 (build/bench-before-2) and of this testbench (build/bench-after), run one after the other with ``-j 3``, took 92 s and 85 s, building included, and their runs 22.2 s and 21.5 s of processor time, so the difference lies within what the machine's load moves. build/mut-host-1 draws the same mutants as build/tb-mut2/host, catches the same 27 and took 560 s; mutant 18 stays undecided there as in build/tb-mut2/host, where build/signoff-mut-host3 had proved it equivalent.
 
 Each survivor of the partition's first run was answered with a port-level case from the specification, or found to be out of reach of the ports. Numbers are those of build/signoff-mut-host2 and build/signoff-mut-host3, which draw the same mutants, except that the second proved 18 equivalent and drew 31 in its place, which ``core_reset`` catches.
 
@@ -370,7 +479,7 @@ Each survivor of the partition's first run was answered with a port-level case f
      - slot 0 of lane 3's completion queue loads in cycles without an arrival
      - not caught: it shows only when the queue holds 8 beats with slot 0 next to write and the queue head does not move in that cycle. The lane credit comes back in 4 cycles, the same as the bank round robin over four lanes, so a full queue nearly always moves. A probe of the RTL over twelve write bursts found five full cycles without a move, none with slot 0 next
 
-The top's survivors of the landing check, numbered as in build/tb-mut2/top:
+The top's survivors of the landing check, numbered as in build/tb-mut2/top, build/mut-1 and build/mut-2:
 
 .. list-table::
    :header-rows: 1
@@ -391,27 +500,78 @@ The top's survivors of the landing check, numbered as in build/tb-mut2/top:
    * - 101
      - host 3's decoder marks every other header entry's line, and not its own, when a write ends
      - caught in ``errors``: a good write listed behind the stopped partner finds its line marked by the malformed write that ended last and is never sent
-   * - 1
-     - the configuration block's acknowledge takes the ACK state's rule in IDLE too
-     - no effect at the ports: that rule clears the acknowledge while the request is low, and the acknowledge is already 0 in IDLE, because it is set only on entering ACK and cleared on leaving it
-   * - 8
-     - the APB block loads its holding registers whenever ``apb_psel`` is 1, outside IDLE too
-     - no effect at the ports for an APB3 master: the master keeps ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stable from the setup phase to the cycle that completes the transfer, and the block is back in IDLE after that cycle, so every extra load writes the values already held
-   * - 10
-     - channel 3's arbiter does not reset its held winner
-     - no effect at the ports: the core reset loads 16 request credits in its first cycle, so the winner fits from the second and the hold clears, and the core reset lasts at least 64 cycles
-   * - 17
-     - host 3's write-data buffer reads in every cycle
-     - no effect at the ports, as partition mutant 107
    * - 11
      - host 5 lane 2's queue head always counts as the reorder head's beat
-     - only the bank order of queued beats changes. A beat for the head on an idle completion path goes through the express register, which comes before every queued beat, so only the latency of queued beats changes, for which the specification gives no limit
+     - caught in ``bursts``, timed phase: lane 2 of host 5 takes bank 0 in every cycle in which the head has not just moved, where lanes 2 and 3 should take it in turn, so lane 3 returns no credit and channel 3's last beats leave its queue late (``channel 3: no completion credit at cycle 25317, where the completion path gives one`` and the same in the next cycles)
+   * - 105
+     - host 3 lane 0 loses a credit when its queue sends while a credit is still owed
+     - caught in ``bursts``, timed phase: lane 0 pops its queue while the head's beats pass its express register, and then pops again with a credit owed, which the lane never returns. With one credit fewer, channel 0's eighth write completion waits in the channel's queue (``channel 0: no completion credit at cycle 25772, where the completion path gives one``, and at cycle 25783 a credit that the path does not give)
+   * - 1
+     - the configuration block's acknowledge takes the ACK state's rule in IDLE too
+     - no effect at the ports, proved: equal to the frozen RTL at the configuration block's own ports (below), so at the top's too. The ACK state's rule clears the acknowledge while the request is low, and the acknowledge is already 0 in IDLE, because it is set only on entering ACK and cleared on leaving it
+   * - 10
+     - channel 3's arbiter does not reset its held winner
+     - not proved: after the core reset has held the arbiter for two cycles, the 16 preloaded credits make the held winner fit and the hold clears, and the core reset lasts at least 64 cycles. The equivalence checker finds a difference inside the reset window from an arbitrary power-up, on ``u_host5.lane3_req_grant`` in its fifth frame, where the reset stretch's counter powers up near its end and the arbiter sees a short reset first (below). The sign-off's own analysis starts from zeros, where no such pulse comes, and left the mutant undecided
+   * - 17
+     - host 3's write-data buffer reads in every cycle
+     - not proved: the lane loads its pair register only in the cycle after a granted read, whose data the extra reads do not change, as partition mutant 107. The equivalence check of the partition stays undecided (below)
+   * - 8
+     - the APB block loads its holding registers whenever ``apb_psel`` is 1, outside IDLE too
+     - not equal for every master: the equivalence checker finds a difference at the APB block's own ports when ``apb_pwrite`` and ``apb_pwdata`` change between a transfer's setup and access phases, which APB3 forbids. An APB3 master keeps ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stable from the setup phase to the cycle that completes the transfer, and the block is back in IDLE after that cycle, so every extra load writes the values already held, and the testbench, an APB3 master, cannot show it
    * - 14, 108
      - host 4's payload parity completion, and its lane's drop state
-     - not reachable: payload parity errors only
-   * - 105
-     - host 3 loses a lane credit when its queue sends while a credit is still owed
-     - not caught: the lane runs on fewer credits, which slows it, and stops only after 8 such losses. On a scratch copy of the RTL that prints these cycles, the runs give 13 on host 0 lane 0 in ``bursts`` and 4 on host 2 lane 3 in ``errors``, and none on host 3
+     - not reachable: payload parity errors only (below)
+
+Mutants 14 and 108 act only on a payload parity error. The sign-off's rules let a bench drive the design at its ports and plusargs, without reaching inside it, and let a configuration name a simulation model for a macro (``[[macro]]``, ``model``), which the bench, gate-level and mutant runs then use in place of the kit's. A model of the table's SRAM could be told to return a flipped bit, but the partition computes the payload parity of a header from the table read and the address together, at the header write, so a flipped table bit gives a header with another segment and good parity, which the model and partner see as a misrouted request. The parity bits and the fields that they cover are flops of the header buffer, which no macro model reaches, and the register files hold data without parity. No model that the rules allow therefore gives a payload parity error, and none was written: the memories' models stay those of rtl/models, which every run and the gate-level check share. The partition parity test covers both mutants' logic by forcing a stored parity bit, outside the sign-off.
+
+Equivalence of the undecided survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-equiv`` checks each mutant in tests/cases/mutants against the frozen RTL with the equivalence checker. A case is a patch of the RTL that makes the mutant as the sign-off describes it, one instance alone where the sign-off mutates one (a parameter or a generate condition selects it), and its first lines name the top, the modules that both designs take as black boxes and the outcome that passes. The script (tools/mutant_equiv.sh) writes the frozen RTL as the checker's word-level reference, reads the patched copy into gate-level cells, and compares them at the top's ports and the black boxes' pins, registers free, from any start after every reset of the top has been held for 8 cycles, with ``scan_en`` at 0. Only a proof passes a case that expects equality, and only a trace of a difference passes one that expects a difference, so a time-out or an undecided search fails either. A black box leaves its outputs free and compares its inputs, so equality with boxes holds for every partition and every block that they stand for. Equality at a block's own ports holds wherever the block is placed, the top's ports included.
+
+The cases and their results (build/mutant-equiv, on this commit's RTL and scripts). Two mutants that the testbench catches show that the same setup finds a difference: partition mutant 18 of build/tb-mut2/host (bit 3 of a write-data read address held at 0) and top mutant 102 (the reset stretch's counter adds 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 36 12
+
+   * - Case
+     - Top and black boxes
+     - Passes on
+     - Result
+     - Time
+   * - top-1
+     - ``rre_top_cfg``
+     - equal
+     - equal: proof, with its certificate checked
+     - 1 s
+   * - top-10
+     - ``rre_top``; ``rre_host``, ``rre_top_apb``, ``rre_top_cfg``, ``rre_top_cpl_tree``
+     - different
+     - different at ``u_host5.lane3_req_grant`` in frame 5, inside the held reset
+     - 56 s
+   * - top-8
+     - ``rre_top_apb``
+     - different
+     - different at ``core_wdata`` in frame 20, after ``apb_pwrite`` changed between a setup and an access phase
+     - 1 s
+   * - host-17
+     - ``rre_host``; ``rre_host_decoder``, ``rre_host_translate``, ``rre_host_hdrbuf``, ``rre_host_rob``
+     - equal
+     - undecided: no relation between the registers found within the budget
+     - 1,200 s
+   * - top-102
+     - ``rre_top_reset``
+     - different
+     - different at ``core_rst_n`` in frame 150
+     - 1 s
+   * - host-18
+     - as host-17
+     - different
+     - different at ``lane0_req_data[10]`` in frame 43
+     - 245 s
+
+Mutant 10 is left as a survivor. The difference lies inside the reset that the check holds, where the reset stretch's counter can power up near its end, so that the arbiter first sees a reset of one cycle before the stretched one, and nothing that the bench or the specification judges follows from it. The check has no way to leave those ticks unseen together with a held reset. Mutant 17 needs the memories' simulation models, since at a black box's pins the extra reads differ, and with the four models of the write-data buffer the search stays undecided, so ``make mutant-equiv`` fails on host-17 and on nothing else.
 
 Checks of the layouts
 ---------------------
@@ -438,4 +598,4 @@ Three scripts of the project check what the sign-off command does not measure, o
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.
