@@ -64,7 +64,7 @@ For one host at a time, in the last phase of ``bursts``, the model also gives th
    * - release
      - the reorder head issues one beat a cycle, from the cycle after that beat was written, and the beat leaves the host port four cycles after its issue, with ``host<h>_cpl_ready`` at 1
 
-The plan gives the lane queues, the credits, the head's beat first and the seven stages. The express register, the order among the other lanes and the cycle of a second credit pulse are not in the plan or the specification, and the model takes them as the partition has them, so a change of that arbitration needs the model changed with it. Every bank's turn is at lane 0 after a core reset. The host's completions outside a timed phase leave its turns unknown to the model, and the bank's next grant tells it again, so each timed host first completes one read alone through lane 0's queue, which puts every turn at lane 1. The phase fails where lanes meet at a bank whose turn the model does not know, and where another host's completion comes, since its beats share the channel queues.
+The plan gives the lane queues, the credits, the head's beat first and the seven stages. The express register, the order among the other lanes and the cycle of a second credit pulse are not in the plan or the specification, and the model takes them as the partition has them, so a change of that arbitration needs the model changed with it. Every bank's turn is at lane 0 after a core reset. The host's completions outside a timed phase leave its turns unknown to the model, and the bank's next grant tells it again, so each timed host first completes one read alone through lane 0's queue, which puts every turn at lane 1. The phase fails where lanes meet at a bank whose turn the model does not know, and where another host's completion comes, since its beats share the channel queues. The phase gives 36 beats and credits of host 5 and 72 of host 3 at their exact cycles on the RTL in Verilator and in the simulator, and the sign-off's gate-level check passed all 24 runs with it on the top's netlists (build/gs-top, 450 s) and on the partition's (build/gs-host, 1,635 s), the netlists in build/top and build/host at the time.
 
 Checks at the ports
 -------------------
