@@ -47,8 +47,8 @@ package rre_ref_pkg;
   } order_t;
 
   // Completion path of one host, cycle by cycle. A lane that loses two beats in one cycle returns
-  // the second credit in the next cycle without a loss, and a bank that no express or reorder head
-  // beat takes goes to the lanes in turn, from the lane after the one it served last.
+  // the second credit in the first later cycle in which it loses none, and a bank that no express
+  // or reorder head beat takes goes to the lanes in turn, from the lane after the one it served last.
   class rre_cpl_timing;
 
     int host = -1;
