@@ -240,20 +240,20 @@ The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` fo
      - 7
      - 9
      - 8.00
-   * - partition, synthesized netlist of host-17 in every host
+   * - partition, synthesized netlist of host-16 in every host
      - build/signoff-host17
      - acbc237
      - 7
      - 9
      - 8.00
-   * - partition, final netlist of host-17 in every host
+   * - partition, final netlist of host-16 in every host
      - build/signoff-host17
      - acbc237
      - 7
      - 9
      - 8.00
 
-The gate-level runs of build/signoff-top14-gatesim used the RTL and testbench of f000964, which are those of acbc237 as well. The partition's run is the whole sign-off of host-17, whose gate-level check passed all 24 runs.
+The gate-level runs of build/signoff-top14-gatesim used the RTL and testbench of f000964, which are those of acbc237 as well. The partition's run is the second whole sign-off of host-16 (build/signoff-host17), whose gate-level check passed all 24 runs.
 
 Design review cases
 -------------------
