@@ -15,9 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # tracks in its gcells, which left the densest columns of the crossbar short. The straps therefore
 # stand twice as close as the rails need, and each column keeps the stacks of every other rail of
 # its net, in turn with its neighbours, so that every rail is still fed at the same pitch and each
-# column blocks half as many tracks. Where the crossbar is densest, each column keeps every fourth
-# rail's stack, and the rails there are fed every 43.2 um. The stacks are two cuts wide, so that
-# the vertical wires down to the south row's pins also pass through the columns beside them.
+# column blocks half as many tracks. In a span set as the crossbar's window each column would keep
+# every fourth rail's stack. The stacks are two cuts wide, so that the vertical wires down to the
+# south row's pins also pass through the columns beside them.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -36,9 +36,13 @@ proc thin_spine_stacks {} {
     }
     set rail_pitch [ord::microns_to_dbu [expr {2 * $::row_height}]]
     set rail_origin [ord::microns_to_dbu $::south_y]
-    lassign $::crossbar_window window_west window_east
-    set window_west [ord::microns_to_dbu $window_west]
-    set window_east [ord::microns_to_dbu $window_east]
+    set window_west 0
+    set window_east -1
+    if {[llength $::crossbar_window]} {
+        lassign $::crossbar_window window_west window_east
+        set window_west [ord::microns_to_dbu $window_west]
+        set window_east [ord::microns_to_dbu $window_east]
+    }
     set removed 0
     set kept 0
     foreach net_name {VDD VSS} {
@@ -128,8 +132,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # bump feed points for sign-off
-# Bumps lie on a square grid over the die less the notch, VDD and VSS in turn. Each bump feeds
-# every M9 strap of its net that runs under its pad, at the pad's centre.
+# Bumps lie on a square grid over the die less the notch, VDD and VSS in turn. A bump's pad joins
+# every M9 strap of its net that runs under it over the pad's whole length, so each such strap is
+# fed at points 2.5 um apart along that length. One point at the pad's centre left the drop of the
+# M9 segment under the pad in the analysis, 2.2 to 2.4% at the partitions' pins (top-20).
 proc strap_boxes {net_name layer_name} {
     set boxes {}
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -158,7 +164,12 @@ for {set row 0} {$row < $rows} {incr row} {
         foreach box [dict get $straps $net] {
             lassign $box x0 y0 x1 y1
             if {$x1 > $x - $half && $x0 < $x + $half && $y0 <= $y && $y1 >= $y} {
-                dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0}] $y]
+                foreach offset {-6.25 -3.75 -1.25 1.25 3.75 6.25} {
+                    set point_y [expr {$y + $offset}]
+                    if {$point_y >= $y0 && $point_y <= $y1} {
+                        dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0}] $point_y]
+                    }
+                }
                 incr found
             }
         }

@@ -56,7 +56,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 # The repair's incremental route leaves its new nets where they first land, and about 250 edges
-# over, so the whole die is routed again around the repaired netlist.
+# over, so the whole die is routed again around the repaired netlist, and its own congestion report
+# replaces the first route's.
+file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
 check_overflow $congestion $overflow_limit
 check_placement -verbose

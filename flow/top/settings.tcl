@@ -78,20 +78,21 @@ set pin_clearance 0.1
 
 # power grid
 # Bumps stand on a square grid, VDD and VSS in turn, each feeding the M9 straps of its net under its
-# pad. The M8 and M9 straps are 1.8 um wide, under the layers' 2 um limit, and 1.8 um apart, over the
-# deck's 1 um for wide metal. M7 straps cross each partition's M6 supply pins every 10.8 um per net,
+# pad. The M8 and M9 straps are 1.98 um wide, just under the layers' 2 um limit, and 1.62 um apart,
+# over the deck's 1 um for wide metal; at 1.8 um the partitions' VSS pins of top-17 saw 2.01%. M7 straps cross each partition's M6 supply pins every 10.8 um per net,
 # and the spine's at the same pitch, each with the stacks of every other rail of its net.
 set bump_pitch 30.0
 set bump_size 15.0
-set mesh_width 1.8
+set mesh_width 1.98
 set mesh_pitch 7.2
 set mesh_offset 2.0
 set strap_width 0.544
 set host_strap_pitch 10.8
 set spine_strap_pitch 10.8
 # span of the spine where the crossbar's cut is densest (2,890 wires at x = 480 um in top-14, 66%
-# of the tracks), whose strap columns keep fewer stacks
-set crossbar_window {425.0 495.0}
+# of the tracks), whose strap columns could keep fewer stacks; none is set, since every fourth
+# rail's stack there left the top's cells in it 4.3% under VSS (top-20)
+set crossbar_window {}
 set strap_offset 2.0
 set strap_halo 1.6
 
