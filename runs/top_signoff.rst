@@ -98,3 +98,66 @@ Not checked
 No whole run of the top has ended without a failure, so the top has no SIGNOFF PASS. The timing
 of the partitions rests on their views, and their memories on typical-only models, so the figures
 are estimates; flat timing (runs/flat_timing.rst) reads the partitions' netlists instead.
+
+Whole run on top-20
+-------------------
+
+``signoff run -j 6 --record signoff/rre_top.toml`` ran on top-20 from a checkout at 5ddb427, with
+host-16's views and GDS and the partition's second whole report (build/signoff-host17) for the
+levels check. A first start was stopped after its lock check, because the ECO stage had then
+buffered a partition output's path 69 ps over setup (fixed in 5ddb427 before the run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-20
+   * - slack, every corner and mode
+     - setup +30.4 ps (func, SS), hold +0.8 ps (func, FF, ``east_beat[61]`` to ``east_beat[59]``)
+   * - electrical, with the outputs' 320 ps limit
+     - passed
+   * - lvs, equiv, rtl, crossings, gatesim, coverage, bench, grid, routing, clocks, sdc
+     - passed
+   * - power
+     - passed, each partition at the 99.7 mW of its own run
+   * - ir
+     - failed, 2.84% on VDD and 4.32% on VSS
+   * - mutants
+     - open, 25 of 30 (bar 26), control passed
+   * - drc, levels, goals, record
+     - @TOP20_REST@
+
+The drop map's worst places, from the run's per-pin voltages, binned by 20 x 5 um:
+
+::
+
+    VDD  top cells   2.84% at (435, 121), 2.80% at (480, 121), 2.79% at (435, 153), 2.75% at (440, 121)
+    VSS  top cells   4.32% at (439, 121), 2.34% at (494, 121), 2.11% at (500, 121), 2.07% at (438, 128)
+    VDD  partitions  1.69% to 2.12% (u_host0 to u_host7)
+    VSS  partitions  2.10% to 2.38% (u_host5 to u_host0)
+
+The top's cells over 2% lie in the span x = 425 to 495 um, where top-20's grid kept only every
+fourth rail's via stack so that the crossbar's densest strap columns routed without overflow, and
+near the south row's pin edge, where those rails are longest from a stack. The partitions' pins lie
+under the M8 and M9 mesh, which sign-off fed at one point on each strap under a bump's pad.
+
+Rework
+------
+
+Two changes followed, measured with ``--only power,ir`` on top-17, whose spine keeps every other
+rail's stack throughout (output build/signoff-top17-ir2, 35 minutes): each strap under a pad is now
+fed every 2.5 um along the pad's 15 um, since the pad joins it over that length, and the span keeps
+every other rail's stack like the rest of the spine.
+
+::
+
+    VDD  top cells   1.24% at (479, 172), 1.13% at (208, 121), 1.12% at (480, 172)
+    VSS  top cells   1.29% at (551, 302), 1.07% at (388, 186), 1.01% at (668, 168)
+    VDD  partitions  1.30% to 1.68% (u_host0 to u_host7)
+    VSS  partitions  1.78% to 2.01% (u_host5 to u_host0)
+    fail drop/VSS: 2.0096 % (at most 2), 14.1 mV at u_host0 (97.065, 59.643)
+
+The M8 and M9 straps are then widened from 1.8 to 1.98 um for the last 0.01% at ``u_host0``'s
+VSS pins; that grid has not been through sign-off. With every other rail's stack in the densest
+span, the top's global route ends one edge over (top-21); runs/top_spine_overflow.rst gives the
+attempts on that edge.

@@ -82,6 +82,11 @@ which the detailed route starts from.
      - 0.05 / 0.10 / 0 / 0.05
      - 0
      - 0
+   * - top-21
+     - 10.8 um, every other rail, 2 cuts
+     - 0.05 / 0.10 / 0 / 0.05
+     - 1
+     - 1, horizontal, in the VDD strap column at x = 446 um; stopped
 
 A trial on top-16's tree with the grid rebuilt and the same adjustments routed without overflow
 with two-cut and with three-cut stacks. top-17 then routed in detail with no router violation. With
@@ -90,6 +95,14 @@ the middle of the crossbar's densest span, ended one or two tracks over again, w
 with two-cut stacks; congestion rounds up to 300, or no track kept on M2, left the same edges. In
 that span (x = 425 to 495 um) each column now keeps every fourth rail's stack, and top-20 routed
 without overflow and with no router violation.
+
+The span's fewer stacks cost too much drop: sign-off read 4.32% on VSS at the top's cells there
+on top-20 (runs/top_signoff.rst), and the span keeps every other rail's stack again. Two trials on
+top-21's database after repair then left the edge in place: spacing the 13 cells within two gcells
+of it a site apart on either side, three times, and removing the five stacks beside it, after which
+the edge moved to the gcell below, which holds no stack and still offers only 23 horizontal tracks
+of its column. What takes that column's tracks beside the stacks was not found. The edge is
+the remaining miss of this target, with the drop above on the other side of the trade.
 
 Not checked
 -----------
