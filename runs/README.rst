@@ -350,6 +350,15 @@ router's, in tracks, for routed ones.
      - 0
      - 163,365
      - :doc:`top_spine_overflow`, :doc:`top_hold_buffers`, :doc:`top_signoff`
+   * - top-21, every other rail's stack in the whole spine again
+     - global route, stopped
+     - -121.6 before repair
+     - -7,245
+     - -75.2
+     - 1 edge after repair
+     - not routed
+     - not recorded
+     - :doc:`top_spine_overflow`
 
 Checks on these runs
 --------------------
