@@ -61,19 +61,19 @@ The wires from the spine to the host and channel pins cross a row of partitions,
 Power
 -----
 
-The block has one supply, VDD and VSS, nominally 0.7 V, and its pins are the M9 straps of its mesh. The mesh is M8 and M9 at 1.8 um wide, VDD and VSS in turn at 7.2 um per net, with M7 straps below it over the spine and over the partitions, whose M6 supply pins it reaches by via stacks. The straps in the notch's columns end 1 um south of it.
+The block has one supply, VDD and VSS, nominally 0.7 V, and its pins are the M9 straps of its mesh. The mesh is M8 and M9 at 1.98 um wide (1.8 um in the layouts of top-20 and earlier), VDD and VSS in turn at 7.2 um per net, with M7 straps below it over the spine and over the partitions, whose M6 supply pins it reaches by via stacks. The straps in the notch's columns end 1 um south of it.
 
 .. include:: integration_layout.rst
    :start-after: .. begin supplies
    :end-before: .. end supplies
 
-The grid was designed for bumps on a square grid of 30 um pitch with 15 um pads, VDD and VSS in turn, none over the notch. Sign-off reads one feed point wherever a bump's pad covers an M9 strap of its net, at the pad's centre (signoff/rre_top.sources.toml), and the flow's own drop analysis models the same bump grid. A chip that feeds the mesh at other points must repeat the analysis.
+The grid was designed for bumps on a square grid of 30 um pitch with 15 um pads, VDD and VSS in turn, none over the notch. Sign-off feeds each M9 strap of a bump's net that runs under its pad at points 2.5 um apart along the pad's 15 um (signoff/rre_top.sources.toml), since the pad joins the strap over that length; the flow's own drop analysis models the same bump grid. A chip that feeds the mesh at other points must repeat the analysis.
 
 .. include:: integration_layout.rst
    :start-after: .. begin bumps
    :end-before: .. end bumps
 
-The specification's 3% of static drop per rail is shared between the levels, 1.0% inside a partition from its M6 pins and 2.0% in the top from the feed points. The partition's sign-off measured 0.67% (4.7 mV on VDD) at 99.7 mW on the sustained workload (run host-16). The top's drop is not measured by sign-off (see Open items). The flow's own analysis of the placed top with 99.7 mW a partition gives 0.54% on VDD and 0.40% on VSS at the partitions' pins and up to 1.50% on VSS at the top's own cells (run top-14, ``make ir-top``), and puts the whole block at about 823 mW. These power figures rest on the memories' estimated 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
+The specification's 3% of static drop per rail is shared between the levels, 1.0% inside a partition from its M6 pins and 2.0% in the top from the feed points. The partition's sign-off measured 0.67% (4.7 mV on VDD) at 99.7 mW on the sustained workload (run host-16). The top's sign-off counts each partition at that 99.7 mW and puts the whole block at 824.6 mW. With the feed points above, on top-17's layout, it read 1.68% on VDD and 2.01% on VSS at the partitions' pins and 1.29% at the top's own cells, 0.01% over the top's share on VSS at ``u_host0`` (see Open items). These power figures rest on the memories' estimated 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
 
 Clocks
 ------
@@ -236,4 +236,9 @@ Open items
 
 The block is not signed off. These items are open on runs top-20 and host-16, as signoff/pending and the README list them:
 
-@INTEGRATION_OPEN@
+- The top's static IR drop: 2.01% on VSS at ``u_host0``'s pins on the committed grid's feed points (top-17's layout), against the top's 2.0%; the mesh is widened for it and not yet measured (see Power).
+- The top's global route with that grid ends one gcell edge over, so the committed flow stops before its detailed route; top-20, whose layout these tables come from, routed without overflow on a grid with fewer stacks in the crossbar's densest span and fails the drop there.
+- The top's testbench catches 25 of 30 mutants against a bar of 26; survivor 1 is proved equal to the frozen RTL outside the sign-off.
+- Hold at FF keeps +0.8 ps in the top's sign-off, and the views check fails by 0.6 ps at ``apb_pwdata[20]``, which has 4.7 ns of setup slack.
+- The block has 422,912 cell instances after layout, without decap and fill, against the specification's estimate of 192,000 cells.
+- ``make signoff`` has not been run from a clean checkout.
