@@ -231,7 +231,9 @@ Power
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1.0% in each partition, measured from its M6 power pins, and 2.0% in the top, at the partitions' pins and at the top's own cells. The partition's own drop measured 0.67% in sign-off (run host-16), and the top's grid carries the larger share because its current comes from all eight partitions and runs through the spine's rails to the M7 straps. The estimates take 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``, and the top counts each partition at the power of the partition's own whole run. Each partition has M1 rails, M5 straps over its macro columns down to their M4 power pins, and M6 straps that are its power pins. Each register file draws about 2.4 mA, and at a 1.8 um M5 strap pitch over the macros its drop is about 1.2 mV, against 3.3 mV at the 5.4 um pitch over the logic. The top has M8 and M9 meshes fed from a modeled bump array, with via stacks to the partitions' M6 pins and to the spine's own rails.
 
-In the spine every horizontal wire crosses each column of via stacks between the rails and the M7 straps. The straps there stand 10.8 um apart for each net, as over the partitions, and each column keeps the stacks of every other rail of its net, alternating with its neighbours, so every rail is still fed every 21.6 um while a column blocks half the tracks. Between x = 425 and 495 um, where the crossbar's cut is densest, a column keeps every fourth rail's stack and the rails there are fed every 43.2 um. The stacks are two cuts wide, under half the strap's width, so vertical wires down to the south row's pins pass beside them.
+In the spine every horizontal wire crosses each column of via stacks between the rails and the M7 straps. The straps there stand 10.8 um apart for each net, as over the partitions, and each column keeps the stacks of every other rail of its net, alternating with its neighbours, so every rail is still fed every 21.6 um while a column blocks half the tracks. The stacks are two cuts wide, under half the strap's width, so vertical wires down to the south row's pins pass beside them. Every fourth rail's stack in the crossbar's densest span (x = 425 to 495 um) routed without overflow but left 4.3% of drop at the top's cells there (top-20), so the span keeps every other rail's stack like the rest.
+
+The M8 and M9 straps are 1.98 um wide at 7.2 um per net. Each bump's pad joins the M9 straps of its net under it over its 15 um, and sign-off feeds them at points 2.5 um apart along that length. On top-17's layout the drop then came to 1.68% on VDD and 2.01% on VSS at the partitions' pins and 1.29% at the top's own cells, with the mesh still 1.8 um wide (runs/top_signoff.rst).
 
 Clocking of the levels
 ----------------------
