@@ -16,6 +16,7 @@ step build make gds-host views-host gds-top
 step host signoff run -j "$jobs" $record signoff/rre_host.toml --out build/signoff/host
 step top signoff run -j "$jobs" $record signoff/rre_top.toml --out build/signoff/top
 step targets make check-targets
+step floorplan-top make check-floorplan-top
 step flat-timing make flat-timing
 step scan-shift tests/scan_shift.sh build/signoff/scan_shift
 step reset-xcheck tests/reset_xcheck.sh build/signoff/reset_xcheck
