@@ -240,6 +240,12 @@ The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` fo
      - 7
      - 9
      - 8.00
+   * - top, synthesized and final netlists of top-20
+     - build/signoff-top20, gate-level check
+     - 5ddb427
+     - 7
+     - 9
+     - 8.00
    * - partition, synthesized netlist of host-16 in every host
      - build/signoff-host17
      - acbc237
