@@ -124,10 +124,21 @@ buffered a partition output's path 69 ps over setup (fixed in 5ddb427 before the
      - failed, 2.84% on VDD and 4.32% on VSS
    * - mutants
      - open, 25 of 30 (bar 26), control passed
-   * - drc, levels, goals, record
-     - @TOP20_REST@
+   * - drc
+     - passed on the 577 windows that the command draws, in 75 minutes
+   * - levels
+     - the partition's check passed with host-16's second whole report; the check failed only on the
+       pending row that still listed the partition's earlier report, since removed
+   * - goals
+     - passed: die area 282,729 um2 (the bounding box, 920.97 x 306.99 um) against at most 282,729 um2
+   * - record
+     - 19 figures written to runs/signoff.csv
 
-The drop map's worst places, from the run's per-pin voltages, binned by 20 x 5 um:
+::
+
+    SIGNOFF FAIL rre_top (not signed off): 26 passed; failed: ir, levels; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 173 minutes. The drop map's worst places, from the run's per-pin voltages, binned by 20 x 5 um:
 
 ::
 
