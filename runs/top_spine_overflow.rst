@@ -101,7 +101,10 @@ on top-20 (runs/top_signoff.rst), and the span keeps every other rail's stack ag
 top-21's database after repair then left the edge in place: spacing the 13 cells within two gcells
 of it a site apart on either side, three times, and removing the five stacks beside it, after which
 the edge moved to the gcell below, which holds no stack and still offers only 23 horizontal tracks
-of its column. What takes that column's tracks beside the stacks was not found. The edge is
+of its column. What takes that column's tracks beside the stacks was not found. Removing the M7 strap above
+the edge, or keeping no track in reserve on any layer, left the same edge (capacity 30, usage 29,
+one layer over), so it does not follow from the reserve or the strap, and the one register that
+stands in its gcell (``gen_channel[0].u_req_tree.column_beat[505]``) was not moved on its own. The edge is
 the remaining miss of this target, with the drop above on the other side of the trade.
 
 Not checked
