@@ -107,6 +107,55 @@ one layer over), so it does not follow from the reserve or the strap, and the on
 stands in its gcell (``gen_channel[0].u_req_tree.column_beat[505]``) was not moved on its own. The edge is
 the remaining miss of this target, with the drop above on the other side of the trade.
 
+Long nets kept to M4-M7 (top-21 database)
+------------------------------------------
+
+The route stage was run again on top-21's database after the clock tree (the committed grid, with
+every other rail's stack in the whole spine) up to the second global route, three ways, four
+threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets kept to M4-M7
+     - Overflow edges, first / after repair
+     - Setup WNS at global route (ps)
+     - Hold WNS (ps)
+     - Hold buffers, all repairs
+     - Wire length (um)
+   * - as committed
+     - none
+     - 1 / 1
+     - -4.9
+     - -2.7
+     - 2,285 (limit reached once)
+     - 2,738,078
+   * - pins spanning over 100 um
+     - 7,867
+     - 0 / 0
+     - +13.4
+     - -1.4
+     - 1,692
+     - 2,747,104
+   * - pins spanning over 50 um
+     - 19,708
+     - 0 / 0
+     - -54.0
+     - -5.5
+     - 2,536 (limit reached once)
+     - 2,809,627
+
+The committed trial repeated the edge of top-21 exactly. M2 was the layer over at that edge: with
+the long nets left free, the router lays parts of the crossbar's buses on M2, the layer that the
+spine's cells need for their own short wires beside the strap columns' stacks. Kept to M4-M7, the
+M2 demand falls little over the die (807,631 to 811,696 tracks, since repair buffers now sit
+elsewhere) but moves out of the strap columns, and both routes end without overflow. The 100 um
+bound is kept: at 50 um the bound also takes the nets of the local trees, M4 and M6 fill to 33%,
+and setup repair then inserts 3,591 buffers (35 in the other two trials) and still misses by 54 ps. The route stage keeps the
+nets whose pins span more than 100 um to M4-M7 from its first global route on. This was run on
+top-21's database only; the closing run routes a new placement with it.
+
 Not checked
 -----------
 
