@@ -25,9 +25,3 @@ proc wiring_faults {} {
 
 # hold repair mends the ends that miss the margin and pads no end that meets it
 set ::tool_options(repair_timing_hold) {-hold_missed_only}
-
-# keeps the given nets' global and detailed routes, and the nets of buffers that repairs put on them,
-# to a range of layers
-proc route_nets_on_layers {nets layers} {
-    set_net_routing -layers $layers $nets
-}
