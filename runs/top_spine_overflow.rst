@@ -156,6 +156,32 @@ and setup repair then inserts 3,591 buffers (35 in the other two trials) and sti
 nets whose pins span more than 100 um to M4-M7 from its first global route on. This was run on
 top-21's database only; the closing run routes a new placement with it.
 
+The restriction taken back (placement of the first closing attempt)
+--------------------------------------------------------------------
+
+The first closing attempt (commit af77258, clean checkout, eight threads) placed the top anew with
+the committed grid and the partition rebuilt (its abstract and views equal to host-16's). Its route
+stage kept 8,009 nets to M4-M7, and both global routes ended without overflow; but the detailed
+route stayed at 1,084 violations from its third round to its eleventh, 1,082 of them M7 shorts:
+four pairs of top port nets (``host1_req_data[84]`` and ``[82]``, ``host4_req_data[95]`` and
+``[90]``, ``host5_cpl_valid`` and ``scan_in[31]``, ``scan_in[37]`` and ``host6_cpl_data[122]``), each
+pair on one M7 track over a south partition from y = 5 to 120 um, where M7 is the only layer. The
+attempt was stopped there. Two trials on a copy of that attempt's clock-tree database, seven
+threads each:
+
+- the restriction without the port nets (4,522 nets): both global routes without overflow, the
+  detailed route again stuck at 908 to 912 M7 shorts, all between port nets (``scan_in[37]`` and
+  ``host6_cpl_data[122]`` at x = 627.9 um, beside the VDD strap at 628.3 um, among them); stopped;
+- no restriction, the route stage as at 310d75c: both global routes without overflow, the detailed
+  route clean (0 router violations), setup +9.9 ps and hold +6.1 ps on extracted wires, in 13
+  minutes.
+
+In top-20 the same ``scan_in[37]`` ran on the next track east (x = 628.112 um); what took that
+track under the restriction was not found. Since the placement of this attempt routes without
+overflow and without a router violation as the stage stood, the restriction is taken back, and
+the one-edge overflow of top-21 stays a result of that placement: the edge comes and goes with
+small changes of the placement (above), and the stage still stops on any overflow.
+
 Not checked
 -----------
 

@@ -18,43 +18,6 @@ set route_adjustments {M2 0.05 M3 0.10 M4 0.0 M5 0.05 M6 0.0 M7 0.0}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Nets whose pins span more than 100 um (about 7,900, mostly the crossbar's buses and the
-# partitions' ports) are kept to M4-M7. Left free, the router put parts of them on M2, where the spine's
-# cells need the tracks for their own wires: top-21 then ended one M2 edge over at the VDD strap column
-# at x = 446 um. Kept up there, the same database routed with no overflow, and setup at the global
-# route went from -4.9 to +13.4 ps (runs/top_spine_overflow.rst).
-set long_net_span 100.0
-set long_net_layers M4-M7
-proc long_nets {span} {
-    set limit [ord::microns_to_dbu $span]
-    set names {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend xs [$box xCenter]
-            lappend ys [$box yCenter]
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [$box xCenter]
-            lappend ys [$box yCenter]
-        }
-        if {[llength $xs] < 2} continue
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$width + $height > $limit} { lappend names [$net getName] }
-    }
-    return $names
-}
-set long [long_nets $long_net_span]
-if {![llength $long]} { error "no net spans more than $long_net_span um" }
-if {[info commands route_nets_on_layers] eq ""} { error "no hook keeps nets to layers" }
-route_nets_on_layers [get_nets $long] $long_net_layers
-puts "route: [llength $long] nets spanning more than $long_net_span um kept to $long_net_layers"
-
 set congestion [report_file route_congestion.rpt]
 file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
