@@ -105,7 +105,8 @@ VIEWS_LIB_SS ?= $(TOP_VIEWS)/rre_top_SS.lib
 VIEWS_LIB_FF ?= $(TOP_VIEWS)/rre_top_FF.lib
 VIEWS_WRAPPER ?= budgets
 VIEWS_SDC ?= $(HANDOFF)/rre_top_func.sdc
-check-top-views: THREADS = 4
+# The check takes the build's thread count: a count of its own would pass to every prerequisite,
+# and the layout stages' stamps, which hold it, would then rebuild the top from its floorplan.
 check-top-views: $(VIEWS_LIB_SS) $(VIEWS_LIB_FF) $(VIEWS_SDC)
 	VIEWS_OUT=$(VIEWS_OUT) VIEWS_WRAPPER=$(VIEWS_WRAPPER) VIEWS_RUN="$(RUN)" VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
 		VIEWS_LIB_SS=$(VIEWS_LIB_SS) VIEWS_LIB_FF=$(VIEWS_LIB_FF) VIEWS_SDC=$(VIEWS_SDC) \
