@@ -69,6 +69,22 @@ proc thin_spine_stacks {} {
                 }
             }
         }
+        # A rail's ends beyond its first and last columns are fed from one side only: each rail
+        # keeps its stacks in both end columns. With every other rail's stack there, a rail at the
+        # west end of the slot beside the notch ran 19.5 um to its first stack, and a clock buffer
+        # at its end saw 2.01% on VSS with the top's own cells alone (first closing run, top-23).
+        set ends [dict create]
+        foreach x [dict keys $stacks] {
+            foreach item [dict get $stacks $x] {
+                set y [lindex $item 0]
+                if {![dict exists $ends $y]} {
+                    dict set ends $y [list $x $x]
+                } else {
+                    lassign [dict get $ends $y] west east
+                    dict set ends $y [list [expr {min($west, $x)}] [expr {max($east, $x)}]]
+                }
+            }
+        }
         set column 0
         set gone [dict create]
         foreach x [lsort -integer [dict keys $stacks]] {
@@ -79,7 +95,9 @@ proc thin_spine_stacks {} {
                 if {$x >= $window_west && $x <= $window_east} {
                     set period 4
                 }
-                if {($rail + $column) % $period} {
+                if {$x in [dict get $ends $y]} {
+                    incr kept
+                } elseif {($rail + $column) % $period} {
                     odb::dbSBox_destroy $box
                     dict set gone "$x $y" 1
                     incr removed
