@@ -146,6 +146,41 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 thin_spine_stacks
+
+# no cells under the spine's strap columns where the crossbar is densest
+# Every horizontal wire across the spine passes each column's stacks, which leave few M2 tracks in
+# the gcells beside the strap; cells placed there need M2 for their own pins, and the global route
+# of top-21 and of the second closing attempt ended one M2 track over beside the VDD strap at
+# x = 445 um. The placer keeps cells out of each strap in the spans and a gcell on either side of it
+# (soft blockages, since the fixed tap cells stand there; repair buffers may still be legalized
+# into them). With that, the second attempt's netlist routed with no overflow (runs/top_spine_overflow.rst).
+proc clear_strap_columns {spans margin} {
+    set block [ord::get_db_block]
+    set spine_south [expr {$::south_y + $::host_height}]
+    set spine_north $::north_y
+    set count 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                set x0 [ord::dbu_to_microns [$box xMin]]
+                set x1 [ord::dbu_to_microns [$box xMax]]
+                set y0 [ord::dbu_to_microns [$box yMin]]
+                set y1 [ord::dbu_to_microns [$box yMax]]
+                if {$y1 < $spine_south || $y0 > $spine_north} continue
+                foreach span $spans {
+                    lassign $span west east
+                    if {$x1 < $west || $x0 > $east} continue
+                    create_blockage -soft -region [list [expr {$x0 - $margin}] [expr {max($y0, $spine_south)}] \
+                        [expr {$x1 + $margin}] [expr {min($y1, $spine_north)}]]
+                    incr count
+                }
+            }
+        }
+    }
+    puts "strap columns cleared of cells: $count"
+}
+clear_strap_columns $crossbar_spans $strap_clearance
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -93,6 +93,10 @@ set spine_strap_pitch 10.8
 # of the tracks), whose strap columns could keep fewer stacks; none is set, since every fourth
 # rail's stack there left the top's cells in it 4.3% under VSS (top-20)
 set crossbar_window {}
+# spans of the spine whose strap columns are kept clear of cells, and by how much on either side of
+# a strap
+set crossbar_spans {{420.0 500.0} {610.0 650.0}}
+set strap_clearance 0.6
 set strap_offset 2.0
 set strap_halo 1.6
 
