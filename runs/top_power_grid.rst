@@ -84,6 +84,22 @@ the record of the spine straps) the same grid gives:
 
 The top's cells draw their power at the timer's default activity in the second row.
 
+Rail ends in the slot (top-23)
+------------------------------
+
+The second closing attempt (top-23, 0bcf990) was checked with ``signoff run --only power,ir`` on
+its routed top (four jobs, 40 minutes) before its whole run. That check found no sign-off report
+of the rebuilt partition, so it counted the partitions at what their Liberty views state (27.2 mW
+for the whole block against 825 mW with the partitions' own figure) and measures the top's own
+cells and grid alone. VDD passed at 1.37% (9.6 mV, x = 264 um at the spine's south edge); VSS
+failed at 2.007% (14.0 mV) at ``clkbuf_leaf_55_clk`` (551.3, 209.8), the west end of a row of the
+slot beside the notch. The drop falls eastward along that row: the slot's rows start at
+x = 550.75 um, the first VSS strap column is at 559.4 um and keeps the stacks of every other rail
+only, so that rail's first stack is at 570.2 um, 19.5 um from its end, and a clock buffer sits at
+the end. Every rail now keeps its stacks in the first and last column of its row (88d9d22), which
+brings each rail end within one strap pitch (10.8 um) of a stack. The drop with the partitions'
+own power is measured by the closing run.
+
 Not checked
 -----------
 

@@ -159,7 +159,7 @@ top-21's database only; the closing run routes a new placement with it.
 The restriction taken back (placement of the first closing attempt)
 --------------------------------------------------------------------
 
-The first closing attempt (commit af77258, clean checkout, eight threads) placed the top anew with
+The first closing attempt (top-22, commit af77258, clean checkout, eight threads) placed the top anew with
 the committed grid and the partition rebuilt (its abstract and views equal to host-16's). Its route
 stage kept 8,009 nets to M4-M7, and both global routes ended without overflow; but the detailed
 route stayed at 1,084 violations from its third round to its eleventh, 1,082 of them M7 shorts:
@@ -181,6 +181,71 @@ track under the restriction was not found. Since the placement of this attempt r
 overflow and without a router violation as the stage stood, the restriction is taken back, and
 the one-edge overflow of top-21 stays a result of that placement: the edge comes and goes with
 small changes of the placement (above), and the stage still stops on any overflow.
+
+Strap columns kept clear of cells (top-24 to top-26)
+----------------------------------------------------
+
+The second closing attempt (top-23, 0bcf990) routed with no overflow and no router violation, and
+was stopped when a check of its drop read 2.01% on VSS at a rail end in the slot beside the notch
+(runs/top_power_grid.rst). With the end columns' stacks kept for that (88d9d22), the third
+attempt (top-24) placed slightly differently, and its second global route ended two edges over,
+again beside the VDD strap at x = 445 um (x = 445.17 to 446.31 um, y = 129.4 and 134.5 um; capacity
+28 and 29, one M2 track over each). The cell density there is 26.4% in a 6 um column of the spine,
+no higher than elsewhere (the densest, x = 492 to 498 um, is 29.8%), so the edge follows from the
+routing demand of the die's middle cut and the M2 tracks that the stacks take, not from crowding.
+
+Three trials on top-24's clock-tree database, up to the second global route, five threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow edges, first / after repair
+   * - as top-24
+     - 0 / 2
+   * - no M2 reserve in the span x = 420 to 500 um
+     - 81 / 80
+   * - M2 capacity halved around each edge left over, routed again, three rounds
+     - 0 / 2, then 18, 57, 118
+   * - strap columns kept clear of cells (below)
+     - 0 / 0
+
+The first two were dropped. The pdn stage now puts a soft placement blockage over each M7 strap of
+the spine and a gcell (0.6 um) on either side, where the crossbar is densest (x = 420 to 500 and
+610 to 650 um, 34 strap pieces). Hard blockages stopped the placement, since the fixed tap cells
+stand under them. From top-24's scan netlist, with its partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cleared
+     - Overflow, first / after repair
+     - Setup at CTS / global route / routed (ps)
+     - Hold routed (ps)
+     - Router violations
+   * - top-24
+     - none
+     - 0 / 2, stopped
+     - +24.2 / -11.8 / not routed
+     - not routed
+     - not routed
+   * - top-25
+     - the two spans
+     - 0 / 0
+     - +41.7 / +6.6 / +25.5
+     - +6.3
+     - 0
+   * - top-26
+     - the whole spine (246 pieces)
+     - 0 / 0
+     - +43.8 / +11.1 / +16.1
+     - +6.3
+     - 0
+
+top-25's spans are committed (584a09a), since they cover every place where an edge was ever left
+over (x = 435 to 480 and 620 to 640 um) and cost less setup than the whole spine. Like every edge
+before it, this result is one placement's; the stage still stops on any overflow.
 
 Not checked
 -----------
