@@ -359,6 +359,51 @@ router's, in tracks, for routed ones.
      - not routed
      - not recorded
      - :doc:`top_spine_overflow`
+   * - top-22, first closing attempt (af77258), nets spanning over 100 um kept to M4-M7
+     - detailed route, stopped
+     - -27.2 at global route
+     - -34
+     - -35.5 at global route
+     - 0
+     - 1,084 from the third round to the eleventh
+     - not recorded
+     - :doc:`top_spine_overflow`
+   * - top-23, second closing attempt (0bcf990), the restriction taken back
+     - GDS, ECO stage without repair
+     - +9.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - not recorded
+     - :doc:`top_spine_overflow`, :doc:`top_power_grid`
+   * - top-24, third closing attempt (88d9d22), every rail's stack in its row's end columns
+     - global route, stopped
+     - -11.8 at global route (trial on its database)
+     - -29
+     - -15.3 at global route
+     - 2 edges after repair
+     - not routed
+     - not recorded
+     - :doc:`top_spine_overflow`
+   * - top-25, as top-24 with the strap columns of two spans kept clear of cells
+     - detailed route and repair
+     - +25.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`top_spine_overflow`
+   * - top-26, as top-24 with every strap column of the spine kept clear
+     - detailed route and repair
+     - +16.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`top_spine_overflow`
 
 Checks on these runs
 --------------------
