@@ -100,7 +100,7 @@ Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty and
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
-Registers that take or launch the block's ports are spread over the die, so their clock arrival spreads as well. The arrival at the registers behind each group of ports, read flat, is given below with the slowest transition at an output pin. The ``scan out`` group includes the APB register that ends chain 54.
+Registers that take or launch the block's ports are spread over the die, so their clock arrival spreads as well. The arrival at the registers behind each group of ports, read flat, is given below with the slowest transition at an output pin. The ``scan out`` group includes the register of ``apb_clk`` that ends chain 54, which the stitcher picks by placement (in run top-28 the second stage of the core reset's synchronizer into the APB side).
 
 .. include:: integration_layout.rst
    :start-after: .. begin port clocks

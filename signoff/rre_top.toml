@@ -64,13 +64,16 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# The top's chain 54 ends on an APB register, which drives scan_out[54] straight. The port has no
-# function outside shift, where the tester drives clk and apb_clk in phase.
+# The top's chain 54 ends on one of the 80 registers of apb_clk, which drives scan_out[54] straight.
+# The stitcher orders them by placement: in the closing layout the last is the second stage of the
+# core reset's synchronizer into the APB side (in earlier layouts it was u_apb.wdata_q), and the
+# scan report names it. The port has no function outside shift, where the tester drives clk and
+# apb_clk in phase.
 [[crossing]]
 scheme = "other"
-from = ["u_apb.wdata_q"]
+from = ["u_reset.u_apb_sync.stage2"]
 to = ["scan_out[54]"]
-reason = "scan output of the chain that ends in the APB block; it carries no function outside shift"
+reason = "scan output of the chain that ends in the APB clock's registers; it carries no function outside shift"
 
 # The line offset bits of a lane's channel address are tied to 0 inside the partition, so its timing
 # view gives them no clock.
