@@ -258,6 +258,26 @@ The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` fo
      - 7
      - 9
      - 8.00
+   * - RTL, bench checks of the closing run
+     - host-19 and top-29, closing run
+     - 5505acd
+     - 7
+     - 9
+     - 8.00
+   * - top, synthesized and final netlists of top-29
+     - top-29, closing run, gate-level check
+     - 5505acd
+     - 7
+     - 9
+     - 8.00
+   * - partition, synthesized and final netlists of host-19 in every host
+     - host-19, closing run, gate-level check
+     - 5505acd
+     - 7
+     - 9
+     - 8.00
+
+In the closing run the figure for information, ``cpl_latency_queued_cycles``, differs between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist from all four starts. The three handed-over figures are equal on every design and start, and the sign-off's gate-level check passed all 24 runs. The cause of the top's synthesized netlist reading a queued beat 4 cycles later than the RTL has not been examined; equivalence of that netlist with the RTL passed in the same run, so a difference in simulation (such as the order of events at the clock gates with no delays) is the likelier cause, but that is not shown.
 
 The gate-level runs of build/signoff-top14-gatesim used the RTL and testbench of f000964, which are those of acbc237 as well. The partition's run is the second whole sign-off of host-16 (build/signoff-host17), whose gate-level check passed all 24 runs.
 

@@ -166,6 +166,33 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 10,705
      - :doc:`port_budgets`
+   * - host-17, rebuilt from a clean checkout at 584a09a for the first closing run
+     - GDS
+     - +28.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
+   * - host-18, rebuilt from a clean checkout at 341853c
+     - GDS
+     - +28.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
+   * - host-19, the closing run's partition, from a clean checkout at 5505acd
+     - GDS
+     - +28.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
 
 Top
 ---
@@ -404,6 +431,33 @@ router's, in tracks, for routed ones.
      - 0
      - not recorded
      - :doc:`top_spine_overflow`
+   * - top-27, first closing run (584a09a, the flow of top-25), on host-17
+     - GDS, ECO stage without repair; its sign-off was ended by a machine restart
+     - +25.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
+   * - top-28, second closing start (341853c), on host-18
+     - GDS; its sign-off stopped after the crossing check failed
+     - +25.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
+   * - top-29, the closing run (5505acd), on host-19
+     - GDS, ECO stage without repair
+     - +25.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
 
 Checks on these runs
 --------------------
@@ -412,7 +466,8 @@ Checks on these runs
 - :doc:`host_signoff_first`: the first whole sign-off run, on host-13.
 - :doc:`host_rebuild`: the clean rebuild of host-14 on the final RTL.
 - :doc:`port_budgets`: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
-- :doc:`host_signoff`: the whole sign-off run of host-16, recorded in runs/signoff.csv.
+- :doc:`host_signoff`: the whole sign-off run of host-16.
+- :doc:`closing_signoff`: the closing ``make signoff`` from a clean checkout (host-19 and top-29), recorded in runs/signoff.csv.
 - :doc:`flat_timing`: flat timing of top-14 and of top-17 with host-16 in both modes at SS and FF.
 - :doc:`top_hold_buffers`: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay.
 - :doc:`top_repeaters`: the repeater count that the top's routed wires need, against what the flow inserts.

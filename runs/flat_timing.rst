@@ -188,6 +188,45 @@ from the north row, and the next is ``u_host7``'s lane 1 request into channel 1'
 ps). The channel inputs now keep +24.3 ps of hold at SS, and the worst hold at FF (+6.7 ps) lies
 between request tree registers of two channels. Every loaded net has parasitics.
 
+top-29 with host-19, the closing run
+------------------------------------
+
+``make flat-timing`` ran as a step of the closing ``make signoff`` at 5505acd (build/flat_timing of
+that clone, 217 s on 4 threads), on the final netlists and parasitics of top-29 and host-19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints
+   * - func, SS
+     - +18.1
+     - +12.7
+     - 0
+   * - func, FF
+     - not checked
+     - +6.6
+     - 0
+   * - shift, SS
+     - +707.1
+     - +12.7
+     - 0
+   * - shift, FF
+     - not checked
+     - +6.6
+     - 0
+
+The worst setup in ``func`` is the listed crossing from ``u_reset.u_apb_sync.stage2`` (``apb_clk``)
+to ``scan_out[54]``, which the flat timing times against ``clk`` as the constraints give it; the next
+are channel completion inputs such as ``ch2_cpl_data[90]`` (+25.8 ps). The worst hold at SS is the
+channel completion input ``ch2_cpl_data[95]`` into ``gen_channel[2].u_cpl_tree.in_cpl[95]``
+(+12.7 ps), and at FF a scan link from ``gen_channel[1].u_cpl_tree.lane_data[74]`` to
+``gen_channel[2].u_req_tree.out_beat[70]`` (+6.6 ps), the same link that the top's sign-off reads at
++0.7 ps on the partition's views. Every loaded net has parasitics; 316 drivers without loads have
+none.
+
 Not checked
 -----------
 
