@@ -161,7 +161,13 @@ sign-off's own drop check:
    1.59% and 2.018% at the partitions' pins, 1.32% at the top's cells.
 
 The widening did not lower the drop at ``u_host0``'s pins, and the two partitions at the die's west
-end read 0.1 to 0.2% more than the other six; that excess has not been explained. The miss stands
+end read 0.1 to 0.2% more than the other six; that excess has not been explained. A count of the feed
+points in signoff/rre_top.sources.toml over each partition's outline gives 156 on VSS over
+``u_host0``, ``u_host1`` and ``u_host7`` against 168 over the other five, and 168 on VDD over
+every partition, from where the bump array's VSS columns fall against the partitions' columns.
+That may be part of the excess, though ``u_host7``, with as few, reads 1.86%, close to the
+middle's 1.77 to 1.85%; no run has tested it: the bump array's offset would change the grid, and with it the
+layout, after the closing run. The miss stands
 in signoff/pending as ``rre_top:ir:drop/VSS``, and the top is not signed off.
 
 Views and hand-off from the closing run
