@@ -164,10 +164,9 @@ The widening did not lower the drop at ``u_host0``'s pins, and the two partition
 end read 0.1 to 0.2% more than the other six; that excess has not been explained. A count of the feed
 points in signoff/rre_top.sources.toml over each partition's outline gives 156 on VSS over
 ``u_host0``, ``u_host1`` and ``u_host7`` against 168 over the other five, and 168 on VDD over
-every partition, from where the bump array's VSS columns fall against the partitions' columns.
-That may be part of the excess, though ``u_host7``, with as few, reads 1.86%, close to the
-middle's 1.77 to 1.85%; no run has tested it: the bump array's offset would change the grid, and with it the
-layout, after the closing run. The miss stands
+every partition. The difference is one strap of feed points within 3 um of a partition's edge, since the straps'
+pattern drifts against the partitions' pitch, and ``u_host7``, with as few, reads 1.86%; the count
+does not explain the excess. The miss stands
 in signoff/pending as ``rre_top:ir:drop/VSS``, and the top is not signed off.
 
 Views and hand-off from the closing run
