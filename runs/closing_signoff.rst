@@ -182,9 +182,16 @@ again (output outside the clone's build folder):
 - ``make integration-tables``: doc/integration_layout.rst from top-29 and host-19.
 - ``make cell-report``: the layout classes of the README.
 
-Not run
--------
+Release runs
+------------
 
-``signoff run --release`` of the top was not run: its release bars allow nothing open, and the top
-has a failed drop item and an open mutants row. The partition's release run is recorded in the
-README's section Release.
+``signoff run -j 14 --release signoff/rre_host.toml`` ran on host-19 in the closing run's clone
+after the closing run, and ended in SIGNOFF PASS with 28 checks passed, the record compared with
+runs/signoff.csv among them (2,310 s to its last check):
+
+::
+
+    SIGNOFF PASS rre_host: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` of the top was not run: its release bars allow nothing failed or open,
+and the top has a failed drop item and an open mutants row.
