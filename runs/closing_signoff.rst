@@ -166,7 +166,10 @@ points in signoff/rre_top.sources.toml over each partition's outline gives 156 o
 ``u_host0``, ``u_host1`` and ``u_host7`` against 168 over the other five, and 168 on VDD over
 every partition. The difference is one strap of feed points within 3 um of a partition's edge, since the straps'
 pattern drifts against the partitions' pitch, and ``u_host7``, with as few, reads 1.86%; the count
-does not explain the excess. The miss stands
+does not explain the excess. Nor does the top's grid along the spine: binned by the column of
+partitions below it, the top's cells in the spine's southmost 6.5 um read a mean VSS drop of 0.19%
+over ``u_host0``, against 0.12 to 0.35% over the other columns, and at most 0.99% there. Where the
+excess at ``u_host0`` arises in the command's model was not found. The miss stands
 in signoff/pending as ``rre_top:ir:drop/VSS``, and the top is not signed off.
 
 Views and hand-off from the closing run
