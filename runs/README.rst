@@ -458,6 +458,15 @@ router's, in tracks, for routed ones.
      - 0
      - not recorded
      - :doc:`closing_signoff`
+   * - top-30, three VSS straps added over each partition (on 5345514), on host-19
+     - GDS, ECO stage without repair
+     - +13.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`top_power_grid`, :doc:`top_signoff`
 
 Checks on these runs
 --------------------

@@ -100,6 +100,65 @@ the end. Every rail now keeps its stacks in the first and last column of its row
 brings each rail end within one strap pitch (10.8 um) of a stack. The drop with the partitions'
 own power is measured by the closing run.
 
+Where the partitions' drop lay (top-29, top-30)
+-----------------------------------------------
+
+The closing run's top (top-29) missed VSS at the partitions by 0.018% (2.018%, 14.1 mV at
+``u_host0``), after three attempts on the top's mesh (see the closing run's record). Its current
+file (``build/signoff/top/ir/VSS.current.csv``, every resistor of the solved network with its
+current) was read over each partition's outline, and it shows where the current enters:
+
+- The voltage file gives one value for each partition, at its centre, and the network has M6 nodes
+  only at three places along each of the partition's 21 VSS pins: at x = 0.016 um, 84.969 um and
+  169.922 um from its west edge. These are the middles of the three shapes of each pin in the
+  partition's abstract (a 0.032 um stub at each edge and the pin's full length). The partition's
+  142.9 mA enter at those 63 nodes and leave through the 336 M6-to-M7 vias of the top's straps.
+- The VSS straps stand every 10.8 um from 2.0 um, so the nearest vias lay 2.0, 3.4 and 5.9 um
+  from the three nodes, along the 0.288 um M6 pin (0.38 ohm a square at sign-off, 2.6 ohm over the
+  first 2.0 um). The pin at y = 54.24 um carried 3.72 mA over those 2.0 um, 9.7 mV of the 14.1 mV;
+  the top's via at its end stood at about 4.4 mV. The stretches between vias carried next to
+  nothing.
+- VDD's straps stand 5.4 um further east, 7.4, 2.0 and 0.5 um from the same nodes, and VDD read
+  1.59%. The excess at the die's west end (1.77 to 2.02% over the eight) lies in the remaining
+  4 to 5 mV of the top's mesh, which the three attempts had worked on.
+
+The fix puts one more VSS strap over each partition at each of the three places: at 0.3 um (over
+the west stub), 84.969 um and 168.4 um (1.0 um west of the VDD strap at 169.4 um) from its west
+edge, with the same vias down to the pins and up to the M8 mesh (``host_vss_extra`` in
+flow/top/settings.tcl). The M9 mesh and the feed points did not change. The top was rebuilt from
+its floorplan with it on the partition of host-19 (top-30, 11 minutes, THREADS = 8), and
+``signoff run -j 8 signoff/rre_top.toml --only power,ir`` (37 minutes) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VSS drop
+     - top-29 (closing run)
+     - top-30 (three VSS straps added)
+   * - ``u_host0``
+     - 2.018%
+     - 0.949%
+   * - ``u_host1``
+     - 1.933%
+     - 0.897%
+   * - ``u_host2`` to ``u_host7``
+     - 1.774 to 1.858%
+     - 0.703 to 0.805%
+   * - worst on VSS
+     - 2.018% at ``u_host0``
+     - 1.191% (8.3 mV) at ``clkbuf_leaf_104_clk`` (258.3, 154.7), a top cell
+   * - worst on VDD
+     - 1.591% at ``u_host7``
+     - 1.591% (11.1 mV) at ``u_host7``
+   * - power
+     - 824.4 mW
+     - 825.4 mW
+
+The check passed on VSS and the command asked for the pending row to go, which was removed. Its
+global route had no overflow and its detailed route no marker. VDD was left as it was: it passes,
+and a VDD strap over the partition's centre would stand among the densest of its pins' M7 access
+columns. The closing run measures both nets again on the committed flow.
+
 Not checked
 -----------
 

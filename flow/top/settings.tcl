@@ -99,6 +99,10 @@ set crossbar_spans {{420.0 500.0} {610.0 650.0}}
 set strap_clearance 0.6
 set strap_offset 2.0
 set strap_halo 1.6
+# extra VSS straps over each partition, by their centre's distance from its west edge: over the
+# west edge, the centre and near the east edge of its M6 supply pins, where the sign-off's solver
+# lets the partition's current in (see flow/top/pdn.tcl)
+set host_vss_extra {0.3 84.969 168.4}
 
 # placement
 set place_density 0.35
