@@ -16,7 +16,11 @@ set drc [report_file eco_drc.rpt]
 # buffer tree, which sign-off read up to 60 ps over the limit at 52 pins on run top-13. Its limits
 # are repaired on extracted wires with the case lifted, the mode's value is set again, and the
 # changed nets are routed again around the wires that stay.
+# The timer reads extracted wires only from a SPEF: straight after extraction it timed the scan_en
+# tree without them, found nothing, and the closing layout's own final report showed 22 pins over.
 extract_parasitics -ext_model_file $rules
+write_spef ${final}_before_eco.spef
+read_spef ${final}_before_eco.spef
 unset_case_analysis [get_ports scan_en]
 set limits [report_file eco_limits_before.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
