@@ -258,26 +258,44 @@ The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` fo
      - 7
      - 9
      - 8.00
-   * - RTL, bench checks of the closing run
-     - host-19 and top-29, closing run
+   * - RTL, bench checks of the first closing run
+     - host-19 and top-29, first closing run
      - 5505acd
      - 7
      - 9
      - 8.00
    * - top, synthesized and final netlists of top-29
-     - top-29, closing run, gate-level check
+     - top-29, first closing run, gate-level check
      - 5505acd
      - 7
      - 9
      - 8.00
    * - partition, synthesized and final netlists of host-19 in every host
-     - host-19, closing run, gate-level check
+     - host-19, first closing run, gate-level check
      - 5505acd
      - 7
      - 9
      - 8.00
+   * - RTL, bench checks of the closing run
+     - host-20 and top-31, closing run
+     - e46909b
+     - 7
+     - 9
+     - 8.00
+   * - top, synthesized and final netlists of top-31
+     - top-31, closing run, gate-level check
+     - e46909b
+     - 7
+     - 9
+     - 8.00
+   * - partition, synthesized and final netlists of host-20 in every host
+     - host-20, closing run, gate-level check
+     - e46909b
+     - 7
+     - 9
+     - 8.00
 
-In the closing run the figure for information, ``cpl_latency_queued_cycles``, differs between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist from all four starts. The three handed-over figures are equal on every design and start, and the sign-off's gate-level check passed all 24 runs. The cause of the top's synthesized netlist reading a queued beat 4 cycles later than the RTL has not been examined; equivalence of that netlist with the RTL passed in the same run, so a difference in simulation (such as the order of events at the clock gates with no delays) is the likelier cause, but that is not shown.
+In both closing runs the figure for information, ``cpl_latency_queued_cycles``, differs between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist from all four starts. The three handed-over figures are equal on every design and start, and the sign-off's gate-level check passed all 24 runs of each level. The reruns below used the first closing run's bench binaries. The cause of the top's synthesized netlist reading a queued beat 4 cycles later than the RTL has not been found; equivalence of that netlist with the RTL passed in the same run, so a difference in simulation (such as the order of events at the clock gates with no delays) is the likelier cause, but that is not shown. The first closing run's own bench binaries were run again on ``bursts`` with ``+verbose``, which prints each request and each channel's take and execution with its cycle: the RTL with the gate-level runs' random start (``+verilator+rand+reset+2 +verilator+seed+1``) printed the same events on the same cycles as from its zero start, and again 8 cycles; the top's synthesized netlist gave 12 cycles from a zero start (``+verilator+rand+reset+0``) as from its random one, so the power-up state does not explain it. Up to cycle 3010 every printed event of the RTL, the synthesized and the final netlist falls on the same cycle. The three first differ at the wait after the 32-request burst with host 0's completion ready at 50%, whose beats the bench does not print: the next burst's first request leaves at cycle 3232 on the RTL, 3236 on the synthesized and 3239 on the final netlist, and from there the random stimulus differs between the designs, so the three figures come from different traffic. Where the first completion beat differs was not traced.
 
 The gate-level runs of build/signoff-top14-gatesim used the RTL and testbench of f000964, which are those of acbc237 as well. The partition's run is the second whole sign-off of host-16 (build/signoff-host17), whose gate-level check passed all 24 runs.
 

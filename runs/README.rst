@@ -184,7 +184,16 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - not recorded
      - :doc:`closing_signoff`
-   * - host-19, the closing run's partition, from a clean checkout at 5505acd
+   * - host-19, the first closing run's partition, from a clean checkout at 5505acd
+     - GDS
+     - +28.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
+   * - host-20, the closing run's partition, from a clean checkout at e46909b; equal to host-19
      - GDS
      - +28.4
      - 0
@@ -449,7 +458,7 @@ router's, in tracks, for routed ones.
      - 0
      - not recorded
      - :doc:`closing_signoff`
-   * - top-29, the closing run (5505acd), on host-19
+   * - top-29, the first closing run (5505acd), on host-19
      - GDS, ECO stage without repair
      - +25.5
      - 0
@@ -467,6 +476,15 @@ router's, in tracks, for routed ones.
      - 0
      - not recorded
      - :doc:`top_power_grid`, :doc:`top_signoff`
+   * - top-31, the closing run (e46909b), on host-20
+     - GDS, ECO stage repairing the scan enable tree
+     - +13.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
 
 Checks on these runs
 --------------------
@@ -476,7 +494,7 @@ Checks on these runs
 - :doc:`host_rebuild`: the clean rebuild of host-14 on the final RTL.
 - :doc:`port_budgets`: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
 - :doc:`host_signoff`: the whole sign-off run of host-16.
-- :doc:`closing_signoff`: the closing ``make signoff`` from a clean checkout (host-19 and top-29), recorded in runs/signoff.csv.
+- :doc:`closing_signoff`: the closing ``make signoff`` from a clean checkout (host-20 and top-31), recorded in runs/signoff.csv, and the first closing run (host-19 and top-29).
 - :doc:`flat_timing`: flat timing of top-14 and of top-17 with host-16 in both modes at SS and FF.
 - :doc:`top_hold_buffers`: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay.
 - :doc:`top_repeaters`: the repeater count that the top's routed wires need, against what the flow inserts.

@@ -2,6 +2,193 @@ Closing sign-off from a clean checkout
 ======================================
 
 The closing run is one ``make signoff`` from a fresh clone of the repository, with an empty build
+folder, at commit e46909b:
+
+::
+
+    SIGNOFF_JOBS=9 SIGNOFF_JOBS_TOP=13 SIGNOFF_RECORD=1 make signoff
+
+It rebuilt the partition (host-20) to GDS and views, ran the sign-off command on it with nine jobs
+while the top (top-31) was built through its ECO stage, ran the command on the top with thirteen
+jobs, and then the project's own checks on the final layouts. Both levels were built with the
+flow's pinned thread count of 8. The whole command took 7,610 s (127 minutes) and passed all 9 of
+its steps. It follows the first closing run (5505acd, below) with two changes to the top's flow: a
+VSS strap over each of the three points where the sign-off's solver lets a partition's current in
+(runs/top_power_grid.rst), and the ECO stage's limit check on extracted wires read back as a SPEF
+(runs/top_signoff.rst). The partition's flow and every RTL file are as in the first closing run.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition to GDS and views (host-20)
+     - passed; its DEF, netlist, parasitics and timing views equal host-19's, and its GDS holds the
+       same cells and shapes (KLayout's layout comparison), only its time stamps differ
+     - 265 s
+   * - top to GDS through its ECO stage (top-31)
+     - passed: no global-route overflow after repair, no router marker; the ECO stage found 32
+       limit violations on the ``scan_en`` tree, put in 3 buffers and resized 4 cells, and its
+       extraction read setup +13.6 ps and hold +6.3 ps
+     - 955 s
+   * - sign-off of ``rre_host``
+     - SIGNOFF PASS, 27 checks passed
+     - 3,127 s
+   * - sign-off of ``rre_top``
+     - SIGNOFF OPEN, 27 checks passed; mutants open on their pending row
+     - 4,026 s
+   * - ``make check-targets``
+     - passed
+     - 12 s
+   * - ``make check-floorplan-top``
+     - passed
+     - 9 s
+   * - ``make flat-timing``
+     - passed, setup +13.0 ps, hold +23.6 ps (SS) and +6.5 ps (FF), both modes (runs/flat_timing.rst)
+     - 160 s
+   * - ``tests/scan_shift.sh``
+     - passed, all 6 chains of the partition and 56 of the top shift through the routed netlists
+     - 11 s
+   * - ``tests/reset_xcheck.sh``
+     - passed
+     - 0 s
+
+The partition's sign-off ran longer than in the first closing run (2,272 s) because the hand-off
+views of this run were built beside it.
+
+Partition
+^^^^^^^^^
+
+::
+
+    SIGNOFF PASS rre_host: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals host-19's: setup +32.3 ps and hold +8.4 ps (FF) over every mode and corner,
+power 99.697 mW on the sustained workload, static drop 0.67% (VDD, 4.66 mV), die area 19,271 um2,
+32,646 cells from synthesis, mutants 27 of 30 and 16 of 20 in the control logic.
+
+Top
+^^^
+
+::
+
+    SIGNOFF OPEN rre_top (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside) [open: tool: ...]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-31
+     - top-29 (first closing run)
+   * - slack, every corner and mode
+     - setup +24.9 ps (func, SS, the input ``ch3_cpl_data[105]`` to
+       ``gen_channel[3].u_cpl_tree.in_cpl[105]``), hold +1.6 ps (func, FF, the scan link from
+       ``gen_channel[2].u_req_tree.west_beat[52]`` to ``out_beat[52]``)
+     - setup +66.6 ps, hold +0.71 ps
+   * - clocks
+     - passed; port skew at SS 30.9 ps on ``clk`` (limit 50 ps), mean arrival at the port registers
+       569.8 ps at SS
+     - 18.3 ps, 609.2 ps
+   * - electrical
+     - passed; worst slew 0.3102 ns at SS (limit 0.32 ns), on a repair buffer; the ``scan_en``
+       tree within its limit
+     - passed, 0.3183 ns on the ``scan_en`` tree
+   * - power
+     - passed, 825.4 mW on the workload, each partition at the 99.7 mW of its own run
+     - 824.4 mW
+   * - ir
+     - passed: VDD 1.591% (11.1 mV at ``u_host7``), VSS 1.191% (8.3 mV at the top cell
+       ``clkbuf_leaf_104_clk``); the partitions' pins read 0.70 to 0.95% on VSS and 1.22 to 1.59% on
+       VDD, the top's own cells at most 1.25% (VDD) and 1.19% (VSS)
+     - failed on VSS at 2.018% (``u_host0``)
+   * - mutants
+     - open on its 'tool:' row: 25 of 30 (bar 26), control 19 of 20; survivors 1, 8, 10, 14 and 17,
+       and 108 in the control logic, as before
+     - the same
+   * - drc
+     - passed on the 577 windows that the command draws
+     - passed
+   * - lvs, equiv, rtl, crossings, gatesim, coverage, bench, grid, routing, sdc, constrained,
+       exceptions, parasitics, corners, macros, placement, structure, design, size
+     - passed
+     - passed
+   * - levels
+     - passed: the partition's report of this run says PASS
+     - passed
+   * - goals
+     - passed: die area 282,729 um2; the bench's latencies 7 and 9 cycles and line interval 8
+     - passed
+   * - record
+     - 19 figures written to runs/signoff.csv
+     -
+
+Static drop at the partitions' pins by partition (the sign-off's per-instance voltages):
+
+::
+
+    VSS  u_host0 0.949%  u_host1 0.897%  u_host2 0.805%  u_host3 0.757%
+         u_host4 0.762%  u_host5 0.703%  u_host6 0.709%  u_host7 0.706%
+    VDD  u_host0 1.224%  u_host1 1.255%  u_host2 1.298%  u_host3 1.343%
+         u_host4 1.350%  u_host5 1.373%  u_host6 1.402%  u_host7 1.591%
+
+The VSS drop at the partitions fell by 1.04 to 1.15 points (runs/top_power_grid.rst), and VDD's worst
+is unchanged (1.591% at ``u_host7``). The two partitions at the die's west end still read the most on
+VSS (0.95 and 0.90% against 0.70 to 0.81%); the reading of top-29's current file puts that remaining
+excess in the top's mesh, and it was not examined further.
+The row ``rre_top:ir:drop/VSS`` was removed from signoff/pending before this run. The
+setup slack fell from +66.6 to +24.9 ps at a channel input and the hold at FF rose from +0.71 to
++1.6 ps; the top's registers are clocked 35 ps earlier on average (565.5 ps at SS, read flat, against
+600.0 ps), and the layout has 5,757 more instances without decap and fill (70,358 against 64,601),
+most of them port buffers that the repair kept (3,727 against 1,950) and slew repair (7,569 against
+3,743). These follow from a different placement and were not examined further. Read flat at SS
+without derate, in a short timing session on both levels' final netlists and parasitics that is not
+a committed script, the partitions' registers are clocked on average from 20 ps before to 44 ps after
+the top's own (``u_host0`` 551.8 ps, ``u_host7`` 616.1 ps, the top's registers 572.0 ps), against
+6 ps before to 31 ps after in top-29 (613.3, 638.2 and 607.1 ps).
+
+The top is not signed off: its verdict is SIGNOFF OPEN, with the mutants row as the only item that
+does not pass.
+
+Views and hand-off
+~~~~~~~~~~~~~~~~~~
+
+From the clone's final layouts, in a second clone at the same commit with the copy variables of
+``make handoff``, so that no stage ran again (output outside the sign-off clone's build folder):
+
+- ``make handoff RUN=top-31 HOST_RUN=host-20``: 22 files and the manifest, at commit e46909b
+  (``v1.0-2-ge46909b``), in 108 s.
+- ``make check-top-views RUN=top-31 HOST_RUN=host-20``: fails at 10 inputs, by up to 4.0 ps over the
+  check's 10 ps tolerance. Nine are setup gaps where the views read worse than flat
+  (``ch0_cpl_data[20]`` 14.0 ps, ``ch0_cpl_data[6]`` and ``[34]``, ``host6_req_data[14]``,
+  ``[16]``, ``[29]``, ``[35]`` and ``[68]``, ``host7_req_data[2]``, 10.0 to 10.4 ps), and one a hold
+  gap where they read better (``ch0_cpl_data[20]``, 11.0 ps at SS, 6.1 ps at FF). In flat timing
+  ``ch0_cpl_data[20]`` drives 34.2 fF of wire straight to its input buffer (40.3 ps of wire delay at
+  SS), which a view gives as one lumped capacitance; in top-29 an inverter pair stood 14.8 fF from
+  that pin and its gap was 0.4 ps. The check on top-29 failed at ``apb_pwdata[1]`` alone, by 1.0 ps.
+- ``make integration-tables``: doc/integration_layout.rst from top-31 and host-20.
+- ``make cell-report``: the layout classes of the README.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run -j 14 --release signoff/rre_host.toml`` ran on host-20 in the closing run's clone
+after the closing run, and ended in SIGNOFF PASS with 28 checks passed, the record compared with the
+runs/signoff.csv that the closing run wrote among them (1,436 s):
+
+::
+
+    SIGNOFF PASS rre_host: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+
+First closing run (5505acd)
+---------------------------
+
+The first closing run was one ``make signoff`` from a fresh clone of the repository, with an empty build
 folder, at commit 5505acd:
 
 ::
@@ -16,7 +203,7 @@ its 9 steps passed. The figures below are those of this run unless a row names
 another.
 
 Earlier starts
---------------
+~~~~~~~~~~~~~~
 
 Two earlier starts of the same command did not finish, and are kept as runs:
 
@@ -43,7 +230,7 @@ the entry now names that register (signoff/rre_top.toml), and the crossing check
 top-28's layout in 136 s before the closing run was started. The layout was not changed for it.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +268,7 @@ Results
      -
 
 Partition
-~~~~~~~~~
+^^^^^^^^^
 
 ::
 
@@ -97,7 +284,7 @@ clone outside the project's folder, since the clone has no lock to compare with;
 in the project's folder passed on the same limits.
 
 Top
-~~~
+^^^
 
 ::
 
@@ -173,7 +360,7 @@ excess at ``u_host0`` arises in the command's model was not found. The miss stan
 in signoff/pending as ``rre_top:ir:drop/VSS``, and the top is not signed off.
 
 Views and hand-off from the closing run
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the clone's final layouts, with the copy variables of ``make handoff`` so that no stage ran
 again (output outside the clone's build folder):
@@ -186,7 +373,7 @@ again (output outside the clone's build folder):
 - ``make cell-report``: the layout classes of the README.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run -j 14 --release signoff/rre_host.toml`` ran on host-19 in the closing run's clone
 after the closing run, and ended in SIGNOFF PASS with 28 checks passed, the record compared with

@@ -227,6 +227,46 @@ channel completion input ``ch2_cpl_data[95]`` into ``gen_channel[2].u_cpl_tree.i
 +0.7 ps on the partition's views. Every loaded net has parasitics; 316 drivers without loads have
 none.
 
+top-31 with host-20, the closing run
+------------------------------------
+
+``make flat-timing`` ran as a step of the closing ``make signoff`` at e46909b (build/flat_timing of
+that clone, 160 s on 4 threads), on the final netlists and parasitics of top-31 and host-20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints
+   * - func, SS
+     - +13.0
+     - +23.6
+     - 0
+   * - func, FF
+     - not checked
+     - +6.5
+     - 0
+   * - shift, SS
+     - +664.4
+     - +23.6
+     - 0
+   * - shift, FF
+     - not checked
+     - +6.5
+     - 0
+
+The worst setup in ``func`` is the completion broadcast from
+``gen_channel[2].u_cpl_tree.lane_data[108]`` to ``u_host0``'s reorder queue
+(``u_rob.g_lane[2].u_queue.head_data[108]``), across the die to the partition at its west end. The
+worst hold at SS is a scan link inside channel 3's request tree (``column_beat[435]`` to
+``column_beat[461]``, +23.6 ps), and at FF one inside channel 1's (``out_beat[155]`` to
+``out_beat[153]``, +6.5 ps). The top's sign-off, on the partition's views, reads its worst hold at FF
+(+1.6 ps) on another such link in channel 2. The worst setup in ``shift`` is the APB block's
+write data into the configuration block, which crosses from ``apb_clk`` to ``clk``. Every loaded net
+has parasitics; 316 drivers without loads have none.
+
 Not checked
 -----------
 

@@ -23,16 +23,16 @@ rre_top,bench_line_interval_cycles,8
 rre_top,bench_req_latency_cycles,9
 rre_top,bench_workload_end_ns,3734
 rre_top,bench_workload_start_ns,2198
-rre_top,cell_area_um2,8850.83
+rre_top,cell_area_um2,9263.55
 rre_top,core_area_um2,162469
 rre_top,die_area_um2,282729
 rre_top,excepted_endpoints,296
 rre_top,exceptions,9
-rre_top,hold_slack_ns,0.00071
+rre_top,hold_slack_ns,0.001577
 rre_top,max_delays_ns,1
 rre_top,period_ns,1
-rre_top,power_mw,824.38
-rre_top,setup_slack_ns,0.066637
+rre_top,power_mw,825.361
+rre_top,setup_slack_ns,0.024884
 rre_top,synth_cells,28070
 rre_top,timed_endpoints,64948
-rre_top,wire_length_um,2.57264e+06
+rre_top,wire_length_um,2.59447e+06

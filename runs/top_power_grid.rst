@@ -103,7 +103,7 @@ own power is measured by the closing run.
 Where the partitions' drop lay (top-29, top-30)
 -----------------------------------------------
 
-The closing run's top (top-29) missed VSS at the partitions by 0.018% (2.018%, 14.1 mV at
+The first closing run's top (top-29) missed VSS at the partitions by 0.018% (2.018%, 14.1 mV at
 ``u_host0``), after three attempts on the top's mesh (see the closing run's record). Its current
 file (``build/signoff/top/ir/VSS.current.csv``, every resistor of the solved network with its
 current) was read over each partition's outline, and it shows where the current enters:
@@ -133,7 +133,7 @@ its floorplan with it on the partition of host-19 (top-30, 11 minutes, THREADS =
    :header-rows: 1
 
    * - VSS drop
-     - top-29 (closing run)
+     - top-29 (first closing run)
      - top-30 (three VSS straps added)
    * - ``u_host0``
      - 2.018%
@@ -157,7 +157,9 @@ its floorplan with it on the partition of host-19 (top-30, 11 minutes, THREADS =
 The check passed on VSS and the command asked for the pending row to go, which was removed. Its
 global route had no overflow and its detailed route no marker. VDD was left as it was: it passes,
 and a VDD strap over the partition's centre would stand among the densest of its pins' M7 access
-columns. The closing run measures both nets again on the committed flow.
+columns. The closing run (top-31, e46909b, runs/closing_signoff.rst) measured the same on the
+committed flow: VSS 1.191% at ``clkbuf_leaf_104_clk``, VDD 1.591% at ``u_host7``, and the same
+per-partition figures.
 
 Not checked
 -----------

@@ -173,10 +173,10 @@ VSS pins; that grid has not been through sign-off. With every other rail's stack
 span, the top's global route ends one edge over (top-21); runs/top_spine_overflow.rst gives the
 attempts on that edge.
 
-Scan enable limits after the closing layout (top-29, top-30)
------------------------------------------------------------
+Scan enable limits after the first closing layout (top-29, top-30)
+-----------------------------------------------------------------
 
-The closing layout (top-29) passed sign-off's slew check by 1.7 ps (0.3183 ns at a ``column_beat``
+The first closing layout (top-29) passed sign-off's slew check by 1.7 ps (0.3183 ns at a ``column_beat``
 flop's SE pin), yet its own final report (``build/top/reports/eco_limits.txt``) listed 22 pins
 over 320 ps on the ``scan_en`` tree. The ECO stage's first check, straight after
 ``extract_parasitics``, had written an empty report, so no repair ran. The timer takes the
@@ -185,4 +185,6 @@ empty first check let 26 pins through to sign-off (``slew/func/SS``, worst 0.365
 ``u_cfg.tbl_read_hi_q[5]``'s SE). The ECO stage now writes the extraction as a SPEF and reads it
 before that check: on the same routed top (rebuilt with six threads to an identical database) it found 32 pins over, resized 4 cells and put 3 buffers
 on 3 nets, left no router marker and no limit over in its final report, and sign-off's
-``--only slack,electrical,clocks`` then passed electrical (13 of 13) and slack (36 of 36).
+``--only slack,electrical,clocks`` then passed electrical (13 of 13) and slack (36 of 36). The
+closing run (top-31) repaired the same 32 pins in its ECO stage, and its sign-off read the worst slew
+at 0.3102 ns, on a repair buffer.
