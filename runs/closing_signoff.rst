@@ -184,6 +184,16 @@ runs/signoff.csv that the closing run wrote among them (1,436 s):
 
     SIGNOFF PASS rre_host: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+``signoff run -j 14 --release signoff/rre_top.toml`` then ran on top-31 in the same clone, and ended
+in SIGNOFF FAIL with 28 checks passed, the levels check against host-20's report and the record
+among them (3,364 s). The one failure is the mutants item, whose pending row a release run does not
+admit:
+
+::
+
+    SIGNOFF FAIL rre_top (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside) [open: tool: ...]
+
 
 First closing run (5505acd)
 ---------------------------
