@@ -1,6 +1,9 @@
 Closing sign-off from a clean checkout
 ======================================
 
+Closing run (e46909b)
+---------------------
+
 The closing run is one ``make signoff`` from a fresh clone of the repository, with an empty build
 folder, at commit e46909b:
 

@@ -174,7 +174,7 @@ span, the top's global route ends one edge over (top-21); runs/top_spine_overflo
 attempts on that edge.
 
 Scan enable limits after the first closing layout (top-29, top-30)
------------------------------------------------------------------
+------------------------------------------------------------------
 
 The first closing layout (top-29) passed sign-off's slew check by 1.7 ps (0.3183 ns at a ``column_beat``
 flop's SE pin), yet its own final report (``build/top/reports/eco_limits.txt``) listed 22 pins
