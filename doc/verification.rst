@@ -295,7 +295,7 @@ The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` fo
      - 9
      - 8.00
 
-In both closing runs the figure for information, ``cpl_latency_queued_cycles``, differs between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist from all four starts. The three handed-over figures are equal on every design and start, and the sign-off's gate-level check passed all 24 runs of each level. The reruns below used the first closing run's bench binaries. The cause of the top's synthesized netlist reading a queued beat 4 cycles later than the RTL has not been found; equivalence of that netlist with the RTL passed in the same run, so a difference in simulation (such as the order of events at the clock gates with no delays) is the likelier cause, but that is not shown. The first closing run's own bench binaries were run again on ``bursts`` with ``+verbose``, which prints each request and each channel's take and execution with its cycle: the RTL with the gate-level runs' random start (``+verilator+rand+reset+2 +verilator+seed+1``) printed the same events on the same cycles as from its zero start, and again 8 cycles; the top's synthesized netlist gave 12 cycles from a zero start (``+verilator+rand+reset+0``) as from its random one, so the power-up state does not explain it. Up to cycle 3010 every printed event of the RTL, the synthesized and the final netlist falls on the same cycle. The three first differ at the wait after the 32-request burst with host 0's completion ready at 50%, whose beats the bench does not print: the next burst's first request leaves at cycle 3232 on the RTL, 3236 on the synthesized and 3239 on the final netlist, and from there the random stimulus differs between the designs, so the three figures come from different traffic. Where the first completion beat differs was not traced.
+In both closing runs the figure for information, ``cpl_latency_queued_cycles``, differs between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist from all four starts. The three handed-over figures are equal on every design and start, and the sign-off's gate-level check passed all 24 runs of each level. The difference lies in the bench's traffic, not in the designs (runs/bench_stimulus_order.rst). The closing run's three builds of ``bursts`` were run again with a trace of every port of ``rre_top`` in each cycle (``scripts/port_trace.py``): the design's outputs are equal on the RTL, the synthesized and the final netlist in every cycle until a port that the bench drives first differs, at cycle 3,036 between the RTL and the synthesized netlist (the entries whose completions channels 2 and 3 return) and at cycle 1,446 between either and the final netlist (the unused tag of a write's data beat). The bench's random generator is one state that all its agents share, and the four channel models and eight host agents draw from it in the same cycle, each in its own process, in an order that the simulator sets anew for each design that it builds. The draws then reach other agents, and from there the traffic differs, so the three figures come from different traffic. A zero and a random start of one build give the same trace, so the power-up state does not enter.
 
 The gate-level runs of build/signoff-top14-gatesim used the RTL and testbench of f000964, which are those of acbc237 as well. The partition's run is the second whole sign-off of host-16 (build/signoff-host17), whose gate-level check passed all 24 runs.
 
@@ -642,4 +642,4 @@ Three scripts of the project check what the sign-off command does not measure, o
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. A seed does not give the same traffic on two designs: the agents draw from one shared generator in an order that the simulator sets for each build, so the RTL and the netlists of a gate-level check run the same tests on different traffic after the first cycle in which two agents draw together (runs/bench_stimulus_order.rst); a generator for each agent would remove this and change every run's traffic, and was not made after the closing run. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.

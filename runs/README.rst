@@ -495,6 +495,7 @@ Checks on these runs
 - :doc:`port_budgets`: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
 - :doc:`host_signoff`: the whole sign-off run of host-16.
 - :doc:`closing_signoff`: the closing ``make signoff`` from a clean checkout (host-20 and top-31), recorded in runs/signoff.csv, and the first closing run (host-19 and top-29).
+- :doc:`bench_stimulus_order`: the closing run's bench traffic traced port by port on the RTL and both netlists of the top, where the queued completion figure parts, and the top's mutants with ``patience = 4``.
 - :doc:`flat_timing`: flat timing of top-14 and of top-17 with host-16 in both modes at SS and FF.
 - :doc:`top_hold_buffers`: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay.
 - :doc:`top_repeaters`: the repeater count that the top's routed wires need, against what the flow inserts.
