@@ -31,6 +31,15 @@ module rre_apb_agent
     pwdata = '0;
   end
 
+  // the agent's own random stream (rre_tb_pkg, stream_start)
+  logic [63:0] stream = '0;
+
+  function automatic logic [31:0] apb_random32();
+    if (stream == 0)
+      stream = stream_start(64);
+    return step32(stream);
+  endfunction
+
   function automatic void start();
     apb_command_t command;
     command = apb_commands.pop_front();
@@ -38,7 +47,7 @@ module rre_apb_agent
     penable <= 1'b0;
     pwrite <= command.write;
     paddr <= command.addr;
-    pwdata <= command.write ? command.wdata : random32();
+    pwdata <= command.write ? command.wdata : apb_random32();
     waits = 0;
     phase = SETUP;
     if ((command.write && command.addr == REG_TBL_DATA_HI) || (!command.write && command.addr == REG_TBL_READ_LO))
@@ -56,8 +65,8 @@ module rre_apb_agent
     psel <= 1'b0;
     penable <= 1'b0;
     pwrite <= 1'b0;
-    paddr <= 12'(random32());
-    pwdata <= random32();
+    paddr <= 12'(apb_random32());
+    pwdata <= apb_random32();
   endfunction
 
   // transfers in the order posted, back to back while more are waiting; the bus master shares the

@@ -150,6 +150,21 @@ module rre_mem_model
     end
   endfunction
 
+  // the model's own random stream (rre_tb_pkg, stream_start)
+  logic [63:0] stream = '0;
+
+  function automatic bit model_chance(int percent);
+    if (stream == 0)
+      stream = stream_start(48 + CHANNEL);
+    return stream_chance(stream, percent);
+  endfunction
+
+  function automatic beat_t model_random_beat();
+    if (stream == 0)
+      stream = stream_start(48 + CHANNEL);
+    return stream_beat(stream);
+  endfunction
+
   // beats are taken from the 16-beat buffer at the programmed rate, each returning a credit
   function automatic void take();
     bit ends;
@@ -158,7 +173,7 @@ module rre_mem_model
       take_wait--;
       return;
     end
-    if (beat_ends_packet.size() == 0 || take_pause[CHANNEL] || chance(take_stall_pct[CHANNEL]))
+    if (beat_ends_packet.size() == 0 || take_pause[CHANNEL] || model_chance(take_stall_pct[CHANNEL]))
       return;
     ends = beat_ends_packet.pop_front();
     req_credit <= 1'b1;
@@ -173,7 +188,7 @@ module rre_mem_model
     int due_count;
 
     cpl_valid <= 1'b0;
-    cpl_data <= random_beat();
+    cpl_data <= model_random_beat();
     due_count = 0;
     foreach (responses[i])
       if (responses[i].due <= cycle && !hold_entry[responses[i].host][responses[i].entry] && due_count < 4)
@@ -194,7 +209,7 @@ module rre_mem_model
       if (responses[i].due <= cycle && !hold_entry[responses[i].host][responses[i].entry]) begin
         if (pick < 0)
           pick = i;
-        else if (interleave_cpl[CHANNEL] && chance(40)) begin
+        else if (interleave_cpl[CHANNEL] && model_chance(40)) begin
           pick = i;
           cover_interleave[CHANNEL]++;
         end
@@ -224,6 +239,8 @@ module rre_mem_model
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
+    req_credits_before[CHANNEL] = req_credits[CHANNEL];
+    req_credits_cycle[CHANNEL] = cycle;
     if (!rst_n) begin
       req_credit <= 1'b0;
       cpl_valid <= 1'b0;

@@ -336,6 +336,11 @@ package rre_ref_pkg;
     longint left_cycle [HOSTS][CHANNELS][longint];
     longint last_issue_cycle [CHANNELS];
     longint host_issue_cycle [HOSTS][CHANNELS];
+    // the clock edge at which the partner reported the issue, which for a write is a few cycles
+    // after its first beat (host_issue_cycle)
+    longint host_issue_reported [HOSTS][CHANNELS];
+    // the first cycle in which the host's oldest outstanding request was the head
+    longint head_since [HOSTS];
     int run_host [CHANNELS];
     int run_length [CHANNELS];
     int raw_run [CHANNELS];
@@ -385,11 +390,13 @@ package rre_ref_pkg;
         for (int c = 0; c < CHANNELS; c++) begin
           issues[h][c].delete();
           host_issue_cycle[h][c] = 0;
+          host_issue_reported[h][c] = -1;
           channel_beats_sent[h][c] = 0;
           host_beats_left[h][c] = 0;
           left_cycle[h][c].delete();
         end
         beat_index[h] = 0;
+        head_since[h] = 0;
         taken_since_reset[h] = 0;
         for (int i = 0; i < 128; i++)
           entry_busy[h][i] = 0;
@@ -425,9 +432,10 @@ package rre_ref_pkg;
     endfunction
 
     // no earlier request of the host waits for a channel, and reorder entries are free
-    function bit host_idle(int host);
+    // a request that the partner reports at this clock edge still counts, whichever process reports first
+    function bit host_idle(int host, longint now);
       for (int c = 0; c < CHANNELS; c++)
-        if (issues[host][c].size() != 0)
+        if (issues[host][c].size() != 0 || host_issue_reported[host][c] == now)
           return 0;
       return completions[host].size() < ROB_ENTRIES - 2;
     endfunction
@@ -445,7 +453,7 @@ package rre_ref_pkg;
       for (int g = 0; g < HOSTS; g++)
         if (issues[g][channel].size() != 0)
           return 0;
-      if (req_credits[channel] != CH_REQ_CREDITS)
+      if (request_credits_at(channel, now) != CH_REQ_CREDITS)
         return 0;
       if (last_issue_cycle[channel] + 8 > now)
         return 0;
@@ -492,6 +500,8 @@ package rre_ref_pkg;
         e.beats = 1;
         e.status[0] = STATUS_ACCESS;
         e.check_data = 4'b0001;
+        if (completions[host].size() == 0)
+          head_since[host] = now;
         completions[host].push_back(e);
         return;
       end
@@ -510,7 +520,20 @@ package rre_ref_pkg;
       r.data = packet.write ? packet.data : '0;
       r.accept_cycle = now;
       r.either = e.either;
-      r.idle = channel_idle(channel, now) && host_idle(host);
+      r.idle = channel_idle(channel, now) && host_idle(host, now);
+      // Of requests for one channel taken in the same cycle, the arbiter chooses which goes first,
+      // and the simulator the order in which the host agents report them, so none counts as idle.
+      for (int g = 0; g < HOSTS; g++) begin
+        for (int i = 0; i < issues[g][channel].size(); i++) begin
+          if (issues[g][channel][i].accept_cycle == now) begin
+            issue_t same;
+            same = issues[g][channel][i];
+            same.idle = 0;
+            issues[g][channel][i] = same;
+            r.idle = 0;
+          end
+        end
+      end
       r.exact = !table_access_busy && table_access_end + 16 < now;
       r.entered = host_room(host, channel);
       issues[host][channel].push_back(r);
@@ -544,6 +567,8 @@ package rre_ref_pkg;
       if (verbose)
         note($sformatf("host %0d request %0d tag %h %s %h to channel %0d at %h, first beat %h", host, e.seq, e.tag,
                        packet.write ? "write" : "read", packet.addr, channel, chaddr, e.data[0]));
+      if (completions[host].size() == 0)
+        head_since[host] = now;
       completions[host].push_back(e);
     endfunction
 
@@ -611,6 +636,7 @@ package rre_ref_pkg;
       check_turn(channel, host);
       last_issue_cycle[channel] = now;
       host_issue_cycle[host][channel] = now;
+      host_issue_reported[host][channel] = cycle;
     endfunction
 
     // no host takes more than its weight of packets in a row while another waits
@@ -678,13 +704,20 @@ package rre_ref_pkg;
       timing.taken(channel, host, entry, beat, now);
       earlier = channel_beats_sent[host][channel];
       channel_beats_sent[host][channel]++;
-      if (completions[host].size() > 0 && completions[host][0].seq == entry_seq[host][entry]) begin
-        e = completions[host][0];
-        e.arrived[beat] = 1;
-        e.arrival[beat] = now;
-        e.all_credits[beat] = all_credits;
-        e.earlier_beats[beat] = 32'(earlier);
-        completions[host][0] = e;
+      // The arrival is noted in the request wherever it waits, and host_beat samples it only if the
+      // request was the head by then (head_since). Noting it only in the head, as the partner
+      // reports it, made the samples depend on whether the simulator ran the partner's or the
+      // host's process first when the head left in the same clock edge.
+      for (int i = 0; i < completions[host].size(); i++) begin
+        if (completions[host][i].seq == entry_seq[host][entry]) begin
+          e = completions[host][i];
+          e.arrived[beat] = 1;
+          e.arrival[beat] = now;
+          e.all_credits[beat] = all_credits;
+          e.earlier_beats[beat] = 32'(earlier);
+          completions[host][i] = e;
+          break;
+        end
       end
     endfunction
 
@@ -742,7 +775,7 @@ package rre_ref_pkg;
       if (e.normal && !e.issued)
         fail($sformatf("host %0d: request %0d (tag %h) completed before it reached its channel", host, e.seq, e.tag));
 
-      if (e.arrived[b] && ready_low_cycle[host] < e.arrival[b]) begin
+      if (e.arrived[b] && e.arrival[b] >= head_since[host] && ready_low_cycle[host] < e.arrival[b]) begin
         latency = int'(now - e.arrival[b]);
         cpl_queued_samples++;
         if (latency > cpl_queued_max)
@@ -774,6 +807,7 @@ package rre_ref_pkg;
       beat_index[host]++;
       if (b >= e.beats - 1) begin
         void'(completions[host].pop_front());
+        head_since[host] = now + 1;
         beat_index[host] = 0;
         completed[host]++;
         if (!e.write)

@@ -116,6 +116,10 @@ package rre_tb_pkg;
   int req_credits [CHANNELS] = '{default: 0};
   int cpl_credits [CHANNELS] = '{default: 0};
   int partner_pending [CHANNELS] = '{default: 0};
+  // the request credits as the cycle began, for readers in other processes of the same clock edge,
+  // which the simulator may run before or after the partner's (request_credits_at)
+  int req_credits_before [CHANNELS] = '{default: 0};
+  longint req_credits_cycle [CHANNELS] = '{default: -1};
   longint channel_req_beats [CHANNELS] = '{default: 0};
   longint channel_cpl_beats [CHANNELS] = '{default: 0};
 
@@ -142,21 +146,67 @@ package rre_tb_pkg;
     $display("cycle %0d: %s", cycle, message);
   endfunction
 
-  // xorshift generator, so that a seed gives the same stimulus in every simulator
+  // xorshift generators. The test sequence draws from random_state (random32 and the functions
+  // built on it), and each process of an agent that draws in the same time step as others has a
+  // stream of its own (stream_start), since the language leaves the order of those processes to
+  // the simulator: with one shared state the draws reached other agents in another order on each
+  // design that the simulator built, and a seed gave the RTL and a netlist different traffic.
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  int unsigned run_seed = 0;
+  bit run_seeded = 0;
+
+  function automatic logic [31:0] step32(inout logic [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[63:32] ^ state[31:0];
+  endfunction
 
   function automatic void random_seed(int unsigned seed);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed} ^ ({32'h0, seed} << 29);
     if (random_state == 0)
       random_state = 64'h1;
     repeat (4) void'(random32());
+    run_seed = seed;
+    run_seeded = 1;
   endfunction
 
   function automatic logic [31:0] random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[63:32] ^ random_state[31:0];
+    return step32(random_state);
+  endfunction
+
+  // the start of an agent's stream; streams differ by number, and none may start before the seed
+  function automatic logic [63:0] stream_start(int unsigned stream);
+    logic [63:0] state;
+    if (!run_seeded)
+      fail($sformatf("random stream %0d drawn before the run's seed was set", stream));
+    state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, run_seed} ^ ({32'h0, run_seed} << 29)
+          ^ (64'(stream) * 64'hD1B5_4A32_D192_ED03);
+    if (state == 0)
+      state = 64'h1;
+    repeat (4) void'(step32(state));
+    return state;
+  endfunction
+
+  function automatic bit stream_chance(inout logic [63:0] state, input int percent);
+    if (percent <= 0)
+      return 0;
+    if (percent >= 100)
+      return 1;
+    return (step32(state) % 100) < percent;
+  endfunction
+
+  function automatic beat_t stream_beat(inout logic [63:0] state);
+    logic [31:0] w0, w1, w2, w3;
+    w0 = step32(state);
+    w1 = step32(state);
+    w2 = step32(state);
+    w3 = step32(state);
+    return {w0, w1, w2, w3};
+  endfunction
+
+  function automatic int request_credits_at(int channel, longint now);
+    return (req_credits_cycle[channel] == now) ? req_credits_before[channel] : req_credits[channel];
   endfunction
 
   function automatic int random_range(int low, int high);
