@@ -98,7 +98,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - A packet pending at the error stays pending until granted and is sent; no new packet is raised.
      - tests/host_parity.sh (control parity with a packet pending)
    * - P5
-     - A beat for the reorder head that met younger beats of its host in the channel's completion queue reached the host port after 8 cycles, because the lane's credits were spent.
+     - A beat for the reorder head that met younger beats of its host in the channel's completion queue reached the host port after 8 cycles, because the lane's credits were spent (12 cycles with the testbench's present traffic, among the interleaved beats of seven younger entries).
      - low
      - None in the design, since a queue must wait; the specification counts the completion latency on an idle path, as it counts the request latency on an idle lane and channel.
-     - the testbench's latency figures (``cpl_latency_cycles`` 7, ``cpl_latency_queued_cycles`` 8 in ``bench:bursts``)
+     - the testbench's latency figures (``cpl_latency_cycles`` 7, ``cpl_latency_queued_cycles`` 12 in ``bench:bursts``, 8 with the traffic of the first closing runs)

@@ -15,7 +15,7 @@ Structure
    * - ``tb/rre_tb.sv``
      - top module: clocks, the design, eight host agents, four memory partners, the APB agent and the watchdog
    * - ``tb/rre_tb_pkg.sv``
-     - sizes, register map, packet types, the controls that runs set for the agents, the random generator, the contents of unwritten memory, and the request and table builders
+     - sizes, register map, packet types, the controls that runs set for the agents, the random generators (one for the runs' sequence and a stream for each agent process, so that no draw depends on the order in which the simulator runs the processes of one clock edge), the contents of unwritten memory, and the request and table builders
    * - ``tb/rre_ref_model.sv``
      - reference model: tables, enables and weights as software set them, a memory image, expected completions per host in request order, expected channel packets per host and channel, and the figures
    * - ``tb/rre_runs.sv``
@@ -27,7 +27,7 @@ Structure
    * - ``tb/rre_apb_agent.sv``
      - APB3 master on ``apb_clk``, serving transfers in the order the runs post them, back to back while more are waiting
 
-The clock period comes from ``+period_ns`` (1 ns in every run); ``apb_clk`` runs at 10 ns with its edges away from those of ``clk``. Cycle numbers are ``clk`` rising edges, counted the same way at every port, so a latency is the difference of the edges at which the two ports take their beats. Every agent is a clocked process with nonblocking drives, like the design's own flops. A run drives the resets between clock edges and never at one.
+The clock period comes from ``+period_ns`` (1 ns in every run); ``apb_clk`` runs at 10 ns with its edges away from those of ``clk``. Cycle numbers are ``clk`` rising edges, counted the same way at every port, so a latency is the difference of the edges at which the two ports take their beats. Every agent is a clocked process with nonblocking drives, like the design's own flops; a host agent's request and completion sides share one process. The simulator may run the processes of one clock edge in any order, and the order changes with the design that it builds, so nothing that the agents draw or the reference model counts depends on it: each agent process draws from its own stream, and the model takes what other processes report at the same edge by cycle stamps (runs/bench_stimulus_order.rst). A run drives the resets between clock edges and never at one.
 
 Reference model
 ---------------
@@ -156,7 +156,7 @@ Figures
      - 7
    * - ``cpl_latency_queued_cycles``
      - for information: largest over all beats for the host's oldest request with ``host<h>_cpl_ready`` at 1, queued beats ahead included
-     - 8 in ``bursts``, 7 in the other runs
+     - 12 in ``bursts``, 7 in the other runs
 
 A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take about 31 s together when run one after another in Verilator, the APB table run about 9 s and ``bursts`` about 6 s of it. In the simulator they take 36 s, building included.
 
@@ -170,30 +170,33 @@ The idle-path condition holds for enough beats to make the completion figure a m
      - All beats of an oldest request
    * - ``bursts``
      - 222
-     - 4,891
+     - 4,889
    * - ``errors``
      - 122
      - 305
-   * - ``basic``
-     - 80
-     - 264
    * - ``mix``
      - 80
      - 424
+   * - ``basic``
+     - 80
+     - 267
    * - ``fairness``
      - 12
-     - 846
+     - 853
    * - ``core_reset``
-     - 9
-     - 31
-   * - ``random +seed=1``, ``apb_reset``, ``apb_tables``, ``workload``
+     - 6
+     - 24
+   * - ``random +seed=1``
+     - 4
+     - 35
+   * - ``apb_tables``, ``workload``
      - 1 each
-     - 12, 11, 4 and 2,560
-   * - ``random +seed=2``, ``short_reset``
+     - 2 and 2,560
+   * - ``apb_reset``, ``random +seed=2``, ``short_reset``
      - 0
-     - 0
+     - 4, 1 and 0
 
-The 8 cycles of the queued figure come from the interleaved burst of 48 requests in ``bursts``. A beat of host 0's oldest request meets younger beats of the same host in the channel's completion queue, and the channel's credit pulse stops because the host's lane 0 has no credit left, its queue being full of younger beats that wait for their banks. The beat waits behind them before it reaches the lane's express path. The specification counts the completion latency only on an idle path, so this beat is a sample of the queued figure alone.
+The 12 cycles of the queued figure come from the interleaved bursts in ``bursts``: beats 2 and 3 of host 0's oldest request (reorder entry 8) come in on channel 0 at cycles 3,061 and 3,062, among beats of seven younger entries of host 0 that the channel interleaves, and leave the host port at 3,072 and 3,074, with ``host0_cpl_ready`` at 1 throughout and the host port idle from 3,063 to 3,071. Where inside the partition they wait was not traced. With the testbench of the first closing runs, whose traffic differed, the figure read 8 cycles, from a beat that met younger beats of the same host in the channel's completion queue while the host's lane 0 had no credit left. The specification counts the completion latency only on an idle path, so these beats are samples of the queued figure alone.
 
 Hand-over latencies
 ~~~~~~~~~~~~~~~~~~~
@@ -294,8 +297,26 @@ The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` fo
      - 7
      - 9
      - 8.00
+   * - RTL, bench checks of the closing run with the order-independent testbench
+     - host-21 and top-32, closing run
+     - 66a9954
+     - 7
+     - 9
+     - 8.00
+   * - top, synthesized and final netlists of top-32
+     - top-32, closing run, gate-level check
+     - 66a9954
+     - 7
+     - 9
+     - 8.00
+   * - partition, synthesized and final netlists of host-21 in every host
+     - host-21, closing run, gate-level check
+     - 66a9954
+     - 7
+     - 9
+     - 8.00
 
-In both closing runs the figure for information, ``cpl_latency_queued_cycles``, differs between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist from all four starts. The three handed-over figures are equal on every design and start, and the sign-off's gate-level check passed all 24 runs of each level. The difference lies in the bench's traffic, not in the designs (runs/bench_stimulus_order.rst). The closing run's three builds of ``bursts`` were run again with a trace of every port of ``rre_top`` in each cycle (``scripts/port_trace.py``): the design's outputs are equal on the RTL, the synthesized and the final netlist in every cycle until a port that the bench drives first differs, at cycle 3,036 between the RTL and the synthesized netlist (the entries whose completions channels 2 and 3 return) and at cycle 1,446 between either and the final netlist (the unused tag of a write's data beat). The bench's random generator is one state that all its agents share, and the four channel models and eight host agents draw from it in the same cycle, each in its own process, in an order that the simulator sets anew for each design that it builds. The draws then reach other agents, and from there the traffic differs, so the three figures come from different traffic. A zero and a random start of one build give the same trace, so the power-up state does not enter.
+In the closing runs at 5505acd and e46909b the figure for information, ``cpl_latency_queued_cycles``, differed between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist. The difference lay in the testbench's traffic, not in the designs (runs/bench_stimulus_order.rst): traced port by port (``scripts/port_trace.py``), the design's outputs were equal on the RTL and both top netlists in every cycle until a port that the bench drives first differed, at cycle 3,036 between the RTL and the synthesized netlist and at cycle 1,446 between either and the final netlist. The agents drew from one shared random generator in their own processes, in an order that the simulator set anew for each design that it built, and the reference model sorted its samples by what other processes of the same clock edge had reported. Since 66a9954 each agent process draws from its own stream and the model takes such reports by cycle stamps. In the closing run at that commit every run of both levels' gate-level checks, on the synthesized and the final netlist from all four starts, printed the same figures and the same sample counts as the RTL's bench check: the queued figure reads 12 cycles in ``bursts`` and 7 in the other runs on every design, and the three handed-over figures 7, 9 and 8.00.
 
 The gate-level runs of build/signoff-top14-gatesim used the RTL and testbench of f000964, which are those of acbc237 as well. The partition's run is the second whole sign-off of host-16 (build/signoff-host17), whose gate-level check passed all 24 runs.
 
@@ -472,14 +493,26 @@ The sign-off draws mutants from the RTL and runs the twelve runs with each one. 
      - 19 of 20
    * - top
      - build/mut-2
-     - this testbench (exact completion cycles, each host's bank turns set by a first read)
+     - exact completion cycles, each host's bank turns set by a first read (the testbench of the closing runs at 5505acd and e46909b)
      - 25 of 30
      - 19 of 20
    * - partition
      - build/mut-host-1
-     - this testbench
+     - as build/mut-2
      - 27 of 30
      - 16 of 20
+   * - partition
+     - host-21, closing run at 66a9954
+     - each agent process with its own random stream
+     - 27 of 30
+     - 16 of 20
+   * - top
+     - top-32, closing run at 66a9954
+     - as host-21
+     - 25 of 30
+     - 19 of 20
+
+The closing run at 66a9954 changed the testbench's traffic in every run. Its partition check (host-21) caught 27 of 30 as before, but with other members: the command proved mutant 18 equivalent, which it had left undecided at e46909b, and caught mutant 31 drawn in its place (``core_reset``), and mutant 23, caught in ``errors`` before, survived, since none of the six failing reads of the new traffic failed on beat 1. The top's check caught the same 25 of 30 and 19 of 20.
 
 The top's second run draws the same mutants as the landing check before it, which caught 21 of 30 and 15 of 20. Its mutant check took 1,351 s with ``-j 4``, and the bench check 140 s, building included. The partition's run build/tb-mut2/host draws the same mutants as build/signoff-mut-host3 and took 404 s. It catches one fewer because mutant 18, proved equivalent before, stayed undecided this time. build/mut-1 and build/mut-2 draw the same mutants as build/tb-mut2/top, and differ from it only in mutants 11 and 105, which the timed phase of ``bursts`` catches (mutant 20 is caught as a hang instead of a failing run in build/mut-1). The mutant check of build/mut-2 took 1,536 s with ``-j 3``. The timed phase adds 721 cycles to ``bursts`` (25,104 to 25,825), 0.6% of the twelve runs' 111,722. The bench check of acbc237 (build/bench-before-2) and of this testbench (build/bench-after), run one after the other with ``-j 3``, took 92 s and 85 s, building included, and their runs 22.2 s and 21.5 s of processor time, so the difference lies within what the machine's load moves. build/mut-host-1 draws the same mutants as build/tb-mut2/host, catches the same 27 and took 560 s; mutant 18 stays undecided there as in build/tb-mut2/host, where build/signoff-mut-host3 had proved it equivalent.
 
@@ -519,6 +552,9 @@ Each survivor of the partition's first run was answered with a port-level case f
    * - 107
      - bank 1 of the write-data buffer reads in every cycle
      - no effect at the ports: the lane loads its pair register only in the cycle after a granted read, whose data the extra reads do not change
+   * - 23
+     - the error flag of a bank 1 write for the status words (``u_rob.done_error[1]``) stuck at 0
+     - caught in ``errors`` up to e46909b, where a failing read of host 1 or 6 failed on beat 1 and its completion had to carry the memory error status; with the traffic of 66a9954 (host-21) the six failing reads fail on beats 0, 2 and 3 only, and the mutant survives there
    * - 93
      - slot 0 of lane 3's completion queue loads in cycles without an arrival
      - not caught: it shows only when the queue holds 8 beats with slot 0 next to write and the queue head does not move in that cycle. The lane credit comes back in 4 cycles, the same as the bank round robin over four lanes, so a full queue nearly always moves. A probe of the RTL over twelve write bursts found five full cycles without a move, none with slot 0 next
@@ -642,4 +678,4 @@ Three scripts of the project check what the sign-off command does not measure, o
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. A seed does not give the same traffic on two designs: the agents draw from one shared generator in an order that the simulator sets for each build, so the RTL and the netlists of a gate-level check run the same tests on different traffic after the first cycle in which two agents draw together (runs/bench_stimulus_order.rst); a generator for each agent would remove this and change every run's traffic, and was not made after the closing run. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.

@@ -1,8 +1,8 @@
-Where the bench's traffic parts between designs, and the mutants with more patience
-===================================================================================
+Where the bench's traffic parted between designs, its fix, and the mutants with more patience
+=============================================================================================
 
-Two diagnostics on the closing run's build (host-20 and top-31 at e46909b). Neither changes the
-design, the bench or the layouts.
+Two diagnostics on the closing run's build (host-20 and top-31 at e46909b), and the testbench
+change that the first led to. None of them changes the design or the layouts.
 
 Queued completion figure: the bench's traffic parts, not the designs
 --------------------------------------------------------------------
@@ -64,12 +64,56 @@ step to the simulator, and the simulator orders them differently for each design
 so the draws reach different agents. The zero and random starts of one build give the same trace,
 as the earlier reading found for the power-up state.
 
-The bench package's comment that a seed gives the same stimulus in every simulator holds only for
-the draws of the test sequence itself. A generator for each agent, seeded from the run's seed
-and the agent's place, would give every design the same traffic; it changes every run's traffic
-and so needs the bench, coverage, mutant and gate-level checks of both levels run again, and was
-not made after the closing run. It stands among the weaknesses of the testbench
-(doc/verification.rst).
+The bench package's comment that a seed gives the same stimulus in every simulator held only for
+the draws of the test sequence itself.
+
+The testbench made order-independent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench was then changed in four steps, each tried on the same three builds (the closing
+run's bench and gate-level build commands with the changed testbench files) with all twelve runs,
+comparing each run's printed lines, its figures and its port trace between the designs:
+
+1. Each process of an agent that draws in a cycle in which others draw has a random stream of its
+   own, seeded from the run's seed and a stream number (host agent request and completion sides,
+   channel models, APB agent); the test sequence keeps the package's generator. The port traces
+   of ``bursts``, ``mix`` and ``errors`` were then equal on the RTL and the final netlist over the
+   whole run (25,875, 7,519 and 5,464 cycles), and every printed line of the twelve runs was equal
+   on the RTL and the synthesized netlist. On the final netlist nine runs still printed other
+   sample counts, for example 135 request latency samples in ``bursts`` against 171: the
+   reference model sorted samples by what other processes of the same clock edge had already
+   reported.
+2. The reference model's idle tests read state that another process changes at the same clock
+   edge: the partner's request credits (now taken as the cycle began), requests for one channel
+   taken in the same cycle by several hosts (whichever the host agents report first counted as
+   idle; now none counts, since the arbiter chooses the first), and a request that the partner
+   reports in the same edge, a write some cycles after its first beat (now still counted as
+   waiting).
+3. Each host agent's request and completion sides run in one process, request side first, since
+   a refused read's completion removes its request from the model's waiting list.
+4. A completion beat's arrival is noted in its request wherever it waits, and counted as a
+   sample only if the request was the reorder head by then; the partner reports a beat in the
+   cycle before the design takes it, and the head could leave in that same clock edge.
+
+After the fourth step every run printed the same lines, figures and sample counts on the RTL, the
+synthesized and the final netlist, and its port trace was equal on all three. With the new
+traffic the queued figure of ``bursts`` reads 12 cycles on all three designs (beats 2 and 3 of
+host 0's reorder entry 8 on channel 0, which come in at cycles 3,061 and 3,062 among the
+interleaved beats of seven younger entries of host 0 and leave the host port at 3,072 and 3,074
+with ``host0_cpl_ready`` at 1 throughout); where they wait inside the design was not traced. The
+handed-over figures stay 7, 9 and 8.00 in every run. Fewer requests count as idle (28 in
+``bursts`` against 171), since simultaneous requests for one channel no longer do.
+
+The sign-off's function checks of both levels on the changed testbench (``signoff run -j 8`` and
+``-j 6 --only lock,design,bench,coverage,mutants``, side by side) gave the results of the closing
+run: bench and coverage pass (partition 97.3% of lines and 97.0% of branches, top 98.1% and
+97.2%), the partition's mutants 27 of 30 and 16 of 20, and the top's 25 of 30 and 19 of 20 with
+survivors 1, 8, 10, 14, 17 and 108. The partition's survivors were not the same: the command
+proved mutant 18 equivalent this time and drew mutant 31, which ``core_reset`` catches, and mutant
+23, which ``errors`` had caught, survived (doc/verification.rst, section Mutants). That was not
+seen before the closing run at this testbench, whose partition check shows the same. A stream drawn before the run's seed
+is set fails the run: a bench built with one such draw ahead of the seed failed ``basic`` with
+"random stream 99 drawn before the run's seed was set" at cycle 0.
 
 The comparison was seen to fail on bad input: on a trace with one completion valid of host 3
 set at cycle 500 it reports the design's port at that cycle (exit 1), on a trace with one line

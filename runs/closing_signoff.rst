@@ -1,6 +1,92 @@
 Closing sign-off from a clean checkout
 ======================================
 
+Closing run (66a9954)
+---------------------
+
+The closing run was made again after the testbench became independent of the order in which the
+simulator runs the processes of one clock edge (runs/bench_stimulus_order.rst), one ``make
+signoff`` from a fresh clone with an empty build folder at commit 66a9954:
+
+::
+
+    SIGNOFF_JOBS=9 SIGNOFF_JOBS_TOP=13 SIGNOFF_RECORD=1 make signoff
+
+The RTL, constraints and flows are those of e46909b; only the testbench differs. The whole command
+took 6,205 s (103 minutes) and passed all 9 of its steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition to GDS and views (host-21)
+     - passed; its final DEF, netlist, parasitics, LEF and the three Liberty views are byte for byte
+       those of host-20
+     - 144 s
+   * - top to GDS through its ECO stage (top-32)
+     - passed; its final DEF, netlist, parasitics and SDC are byte for byte those of top-31, and
+       the picture drawn from it equals top-31's pixel for pixel
+     - 460 s
+   * - sign-off of ``rre_host``
+     - SIGNOFF PASS, 27 checks passed
+     - 1,735 s
+   * - sign-off of ``rre_top``
+     - SIGNOFF OPEN, 27 checks passed; mutants open on their pending row
+     - 4,086 s
+   * - ``make check-targets``, ``make check-floorplan-top``, ``tests/reset_xcheck.sh``
+     - passed, each log equal to the run at e46909b
+     - 22, 11 and 0 s
+   * - ``make flat-timing``
+     - passed, the same slacks as at e46909b (setup +13.0 ps, hold +23.6 ps at SS and +6.5 ps at
+       FF, both modes)
+     - 193 s
+   * - ``tests/scan_shift.sh``
+     - passed, all 6 chains of the partition and 56 of the top
+     - 14 s
+
+The steps ran faster than at e46909b (7,610 s), with nothing else on the machine.
+
+::
+
+    SIGNOFF PASS rre_host: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rre_top (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside) [open: tool: ...]
+
+Every item of both reports reads as at e46909b, word for word, except these:
+
+- The bench's largest queued completion figure, for information, is 12 cycles on every design
+  (8 before); the handed-over figures stay 7, 9 and 8.00, and the gate-level check passed all 24
+  runs of each level.
+- Power moves in its fourth digit with the workload's new junk data on idle ports: the top 825.362
+  mW (825.361 before), the partition 99.697 mW. The static drop reads as before (VDD 1.591% at
+  ``u_host7``, VSS 1.191%, the partition 0.67%).
+- The partition's mutants: 27 of 30 and 16 of 20 as before, but mutant 18 is now proved equal by
+  the command (it stayed undecided at e46909b), mutant 31 is drawn in its place and caught in
+  ``core_reset``, and mutant 23 (``u_rob.done_error[1]`` stuck at 0, the error flag of a bank 1
+  write for the status words), caught in ``errors`` at e46909b, survives: the new traffic's six
+  failing reads all fail on beats other than beat 1. The top's mutants catch the same 25 of 30 and
+  19 of 20, with the same survivors, some caught by other runs than before.
+
+runs/signoff.csv from this run differs from the last one only in the top's power (825.362 mW).
+
+Views and hand-off (66a9954)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a second clone at 66a9954 whose copy variables point at the closing run's build folder, so
+that no layout stage ran again:
+
+- ``make handoff RUN=top-32 HOST_RUN=host-21``: 22 files and the manifest (commit
+  ``v1.1-2-g66a9954``) in 256 s, beside the release run. Twenty of the files have the checksums of
+  the hand-off of top-31 and host-20; the two GDS files differ in their time stamps only, and
+  KLayout's layout comparison finds their cells and shapes equal.
+- ``make check-top-views RUN=top-32 HOST_RUN=host-21``: fails as on top-31, at the same 10 inputs
+  by the same amounts (its summary equal to top-31's but for the run's name).
+- ``make integration-tables``: doc/integration_layout.rst from top-32 and host-21; only the run
+  names changed.
+- ``make cell-report``: the same counts as on top-31 and host-20.
+
 Closing run (e46909b)
 ---------------------
 

@@ -31,7 +31,7 @@ rre_top,exceptions,9
 rre_top,hold_slack_ns,0.001577
 rre_top,max_delays_ns,1
 rre_top,period_ns,1
-rre_top,power_mw,825.361
+rre_top,power_mw,825.362
 rre_top,setup_slack_ns,0.024884
 rre_top,synth_cells,28070
 rre_top,timed_endpoints,64948
