@@ -87,6 +87,28 @@ that no layout stage ran again:
   names changed.
 - ``make cell-report``: the same counts as on top-31 and host-20.
 
+Release runs (66a9954)
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the closing run's clone after the closing run, one after the other: ``signoff run -j 14
+--release signoff/rre_top.toml`` on top-32 ended in SIGNOFF FAIL with 28 checks passed, the levels
+check against host-21's report and the record against the runs/signoff.csv that the closing run
+wrote among them, and the mutants failed on the pending row that a release run does not admit
+(4,170 s; the partition's and top's function checks of the next testbench, the hand-off and the
+gate-level checks below ran beside it for part of the time):
+
+::
+
+    SIGNOFF FAIL rre_top (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside) [open: tool: ...]
+
+``signoff run -j 14 --release signoff/rre_host.toml`` on host-21 then ended in SIGNOFF PASS with 28
+checks passed, the record among them (1,805 s, beside the gate-level checks below):
+
+::
+
+    SIGNOFF PASS rre_host: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Closing run (e46909b)
 ---------------------
 
