@@ -511,8 +511,18 @@ The sign-off draws mutants from the RTL and runs the twelve runs with each one. 
      - as host-21
      - 25 of 30
      - 19 of 20
+   * - partition
+     - function checks of the present testbench (after release 1.2)
+     - host 1's failing reads fail on each of the four beats
+     - 28 of 30
+     - 16 of 20
+   * - top
+     - function checks of the present testbench (after release 1.2)
+     - as above
+     - 25 of 30
+     - 19 of 20
 
-The closing run at 66a9954 changed the testbench's traffic in every run. Its partition check (host-21) caught 27 of 30 as before, but with other members: the command proved mutant 18 equivalent, which it had left undecided at e46909b, and caught mutant 31 drawn in its place (``core_reset``), and mutant 23, caught in ``errors`` before, survived, since none of the six failing reads of the new traffic failed on beat 1. The top's check caught the same 25 of 30 and 19 of 20.
+The closing run at 66a9954 changed the testbench's traffic in every run. Its partition check (host-21) caught 27 of 30 as before, but with other members: the command proved mutant 18 equivalent, which it had left undecided at e46909b, and caught mutant 31 drawn in its place (``core_reset``), and mutant 23, caught in ``errors`` before, survived, since none of the six failing reads of the new traffic failed on beat 1. The ``errors`` run now sets the failing beat of host 1's reads by channel, and the sign-off's function checks of this testbench (``signoff run --only lock,design,bench,coverage,mutants``, partition with ``-j 3`` in 635 s, top with ``-j 4``, side by side beside the closing run's release run) catch mutant 23 in ``errors`` again: the partition 28 of 30 (mutant 14 also proved equivalent and replaced) and 16 of 20, the top 25 of 30 and 19 of 20 with the same survivors and the same catches as top-32. These function checks ran on the closing run's RTL; the gate-level check of this testbench on the closing run's netlists is recorded in runs/closing_signoff.rst.
 
 The top's second run draws the same mutants as the landing check before it, which caught 21 of 30 and 15 of 20. Its mutant check took 1,351 s with ``-j 4``, and the bench check 140 s, building included. The partition's run build/tb-mut2/host draws the same mutants as build/signoff-mut-host3 and took 404 s. It catches one fewer because mutant 18, proved equivalent before, stayed undecided this time. build/mut-1 and build/mut-2 draw the same mutants as build/tb-mut2/top, and differ from it only in mutants 11 and 105, which the timed phase of ``bursts`` catches (mutant 20 is caught as a hang instead of a failing run in build/mut-1). The mutant check of build/mut-2 took 1,536 s with ``-j 3``. The timed phase adds 721 cycles to ``bursts`` (25,104 to 25,825), 0.6% of the twelve runs' 111,722. The bench check of acbc237 (build/bench-before-2) and of this testbench (build/bench-after), run one after the other with ``-j 3``, took 92 s and 85 s, building included, and their runs 22.2 s and 21.5 s of processor time, so the difference lies within what the machine's load moves. build/mut-host-1 draws the same mutants as build/tb-mut2/host, catches the same 27 and took 560 s; mutant 18 stays undecided there as in build/tb-mut2/host, where build/signoff-mut-host3 had proved it equivalent.
 
@@ -554,7 +564,7 @@ Each survivor of the partition's first run was answered with a port-level case f
      - no effect at the ports: the lane loads its pair register only in the cycle after a granted read, whose data the extra reads do not change
    * - 23
      - the error flag of a bank 1 write for the status words (``u_rob.done_error[1]``) stuck at 0
-     - caught in ``errors`` up to e46909b, where a failing read of host 1 or 6 failed on beat 1 and its completion had to carry the memory error status; with the traffic of 66a9954 (host-21) the six failing reads fail on beats 0, 2 and 3 only, and the mutant survives there
+     - caught in ``errors``: host 1's failing read on channel 1 fails on beat 1, whose completion must carry the memory error status. With the traffic of 66a9954 (host-21) the six failing reads happened to fail on beats 0, 2 and 3 only, and the mutant survived; the failing reads of host 1 now fail on beat c on channel c, so every beat position fails
    * - 93
      - slot 0 of lane 3's completion queue loads in cycles without an arrival
      - not caught: it shows only when the queue holds 8 beats with slot 0 next to write and the queue head does not move in that cycle. The lane credit comes back in 4 cycles, the same as the bank round robin over four lanes, so a full queue nearly always moves. A probe of the RTL over twelve write bursts found five full cycles without a move, none with slot 0 next

@@ -109,6 +109,27 @@ checks passed, the record among them (1,805 s, beside the gate-level checks belo
 
     SIGNOFF PASS rre_host: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+After the release: the failing reads of ``errors``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing run's partition check let mutant 23 survive (doc/verification.rst, section Mutants),
+since none of the six failing reads of the new traffic failed on beat 1. The ``errors`` run now
+sets the failing beat of host 1's reads by channel, so that they fail on beats 0 to 3 and host 6's
+on beats 0 and 1. Only that run's traffic changes; the power workload and the layouts do not. On
+the closing run's RTL and netlists, with this testbench:
+
+- ``signoff run --only lock,design,bench,coverage,mutants`` of both levels side by side (partition
+  ``-j 3``, 635 s; top ``-j 4``, 1,372 s): bench and coverage pass as before; the partition's
+  mutants catch 28 of 30 (mutant 23 in ``errors``; the command also proved mutant 14 equivalent and
+  drew another in its place) and 16 of 20; the top's catch 25 of 30 and 19 of 20, each mutant with
+  the verdict of top-32.
+- ``signoff run --only gatesim`` of both levels on host-21's and top-32's synthesized and final
+  netlists (``-j 3`` each, beside the partition's release run; partition 1,554 s, top 472 s): 24 of
+  24 items pass at each level, and every start of each netlist prints the RTL's figures and sample
+  counts (``errors``: 5 request, 122 idle-path and 305 completion samples in 5,464 cycles).
+
+A whole sign-off of this commit was not run. Of its other checks only power reads the testbench, through the workload run, whose output is the same as in the closing run.
+
 Closing run (e46909b)
 ---------------------
 

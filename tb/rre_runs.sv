@@ -511,7 +511,9 @@ package rre_runs_pkg;
             rre_stimulus::send(h, 0, IDX_WRITE_ONLY, line);
             rre_stimulus::send(h, 0, IDX_NO_ACCESS, line);
             rre_stimulus::send(h, 1, IDX_NO_ACCESS, line);
-            rre_stimulus::send(h, 0, IDX_FAILING, line);
+            // the partner fails a read on beat address[9:8], here line bits 3:2, set to the
+            // channel's number, so that host 1's failing reads fail on each of the four beats
+            rre_stimulus::send(h, 0, IDX_FAILING, 16 * random_range(0, 15) + 4 * c + c);
             rre_stimulus::send(h, 1, IDX_FAILING, line);
             rre_stimulus::send(h, 0, IDX_SECOND, line);
           end
