@@ -94,8 +94,8 @@ In the closing run's clone after the closing run, one after the other: ``signoff
 --release signoff/rre_top.toml`` on top-32 ended in SIGNOFF FAIL with 28 checks passed, the levels
 check against host-21's report and the record against the runs/signoff.csv that the closing run
 wrote among them, and the mutants failed on the pending row that a release run does not admit
-(4,170 s; the partition's and top's function checks of the next testbench, the hand-off and the
-gate-level checks below ran beside it for part of the time):
+(4,170 s; the partition's and top's function checks of the next testbench and the hand-off above
+ran beside it for part of the time):
 
 ::
 
