@@ -256,6 +256,13 @@ balanced to them, 560 to 640 ps after it in 8 to 16 stages in the first closing 
 average, top-29; 565 ps on average in the closing runs, top-31 and top-32). Without the partitions the same
 builder clocks the top's registers in 8 or 9 stages at about 400 ps (runs/top_hold_buffers.rst).
 
+The tree's trunk runs on M6 and M7, the top's highest signal layers below the supply mesh, at the
+layers' own width; its stages take 53 to 75 ps each at SS, about 0.55 ps a micron at best, and the
+121 um from the port to the spine take 83 ps with no buffer, since the channel keeps no rows. An own
+trunk to ``u_host7``'s pin would come no earlier than about 330 ps, so the floorplan bounds its gain
+to about 65 ps of insertion. Rules of wider wire on the trunk were not drawn by the router and made
+the routed tree later (top-34 and top-36), so the tree is the builder's.
+
 Inside a partition the SRAM clock pins are taken off the macro tree and put on the register tree.
 The top's scan chains take one clock gate's flops after another, because the tree reaches the
 completion entries' gates up to 50 ps apart at FF.

@@ -503,6 +503,33 @@ router's, in tracks, for routed ones.
      - 0
      - not recorded
      - :doc:`closing_signoff`
+   * - top-34, trunk nets of the tree on M6 and M7 with double width and spacing (trial on the placement of de8d0c5)
+     - route stage
+     - -41.6
+     - -1,050
+     - +6.1
+     - 0
+     - 0
+     - not recorded
+     - :doc:`top_hold_buffers`
+   * - top-35, trunk nets on M6 and M7 without a rule (trial)
+     - route stage
+     - +14.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`top_hold_buffers`
+   * - top-36, trunk nets on M6 and M7 at 64 nm width (trial)
+     - route stage
+     - -30.9
+     - -30.9
+     - +6.2
+     - 0
+     - 0
+     - not recorded
+     - :doc:`top_hold_buffers`
 
 Checks on these runs
 --------------------

@@ -158,10 +158,81 @@ The top's registers are clocked within 6 ps of one another from the tenth to the
 percentile in top-14 and top-17 (587.2 to 593.4 ps and 665.9 to 670.3 ps at SS on placement
 parasitics).
 
+Trunk on upper metal
+--------------------
+
+Three trials, top-34 to top-36, rebuilt the tree and routed the top from the placement of the
+closing run at de8d0c5, which equals top-32's byte for byte, each with one edit of the tree stage
+on a scratch copy (not committed): after the tree is built, every clock net that drives only the
+tree's own buffers (178 nets, the port's net and the nets behind the 32 clock gates among them)
+is held to M6 and M7 by the router's per-net layer range, with or without a non-default rule.
+Figures are the flow's own, at SS on the extracted wires of the route stage; top-32's route stage
+gives the baseline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunk nets
+     - Top registers' mean arrival, tree stage / routed (ps)
+     - Partition pins, routed (ps)
+     - Setup WNS, routed (ps)
+     - Hold buffers, tree / global route / extracted wires
+   * - top-32
+     - as the router chose
+     - 540.2 / 565.5
+     - 384.8 to 452.4
+     - +13.6
+     - 692 / 2,604 / 69
+   * - top-34
+     - M6 and M7, rule of double width and spacing
+     - 502.5 / 593.4
+     - 394.5 to 486.8
+     - -41.6 (TNS -1,050)
+     - 371 / 3,007 / 1,954
+   * - top-35
+     - M6 and M7, no rule
+     - 540.2 / 565.5
+     - 384.8 to 452.4
+     - +14.5
+     - 692 / 2,604 / 69
+   * - top-36
+     - M6 and M7, rule of 64 nm width on M6 and M7
+     - 502.5 / 574.1
+     - 392.6 to 454.9
+     - -30.9 (one end)
+     - 371 / 3,007 / 156
+
+What the runs show:
+
+- The stock tree's trunk already lies on M6 and M7, the top's highest signal layers below the
+  M8 and M9 mesh. In top-32 the port's net runs 121 um on M7 up the channel, and the five nets
+  from the spine's first buffer to ``u_host7``'s leaf buffer run 58 to 105 um each on M6 with 1 to
+  22 um on M7 and under 12 um on M5. Holding them to M6 and M7 (top-35) changed no arrival.
+- The tree stage prices trunk nets by their layers and rule, so both rules moved the estimate
+  38 ps earlier, but the routed wires kept the layers' own 32 nm width: the rule's width was not
+  drawn, and in top-36 the extracted resistance of each trunk net stayed within 10% of top-32's
+  (1.16 to 2.10 kOhm against 1.28 to 2.02 for the five nets above). The double spacing of top-34 pushed
+  parts of the trunk down into the crowded spine's M4 (34 um of the first spine net against
+  1.3), so the routed tree came out 28 ps later than top-32's, and the repair on extracted wires
+  put in 1,954 hold buffers against 69.
+- The far partition's branch in top-32: 82.9 ps from the clock port to the output of the
+  spine's first buffer (the channel keeps no rows, so the 121 um from the port has no buffer),
+  then 53, 58, 75, 54 and 65 ps for five ``BUFx12`` stages over 77 to 128 um of M6 and M7 wire
+  of 1.3 to 2.0 kOhm and 15 to 31 fF each, so ``u_host7``'s leaf buffer drives at 388 ps. At the
+  best of these rates, about 0.55 ps a micron, no trunk at the layers' own width reaches
+  ``u_host7``'s pin, 446 um east of the spine's first buffer, before about 330 ps (82.9 ps and
+  446 um at 0.55 ps a micron), which puts its registers near 500 ps behind the partition's own
+  172 ps. The floorplan therefore bounds the gain of an own trunk to about 65 ps of the 565 ps
+  insertion, while each rule tried cost setup and hold buffers.
+
+The stock tree therefore stays, with the trunk as the router lays it.
+
 Not checked
 -----------
 
 The alignment is made on placement parasitics, and after routing the partition pins of top-17
 came out 20 to 40 ps later against the top's registers than at the tree stage. Sign-off's slack
-and flat timing judge the result. An own trunk on upper metal with a non-default rule, which might
-reach the far partitions sooner than the trials above, was not built.
+and flat timing judge the result. A trunk of wires wider than the layers' own, which the router
+did not draw from a non-default rule in top-34 and top-36, and a separate trunk to the partitions'
+pins ahead of a later register tree were not built.
