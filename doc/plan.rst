@@ -171,7 +171,7 @@ The specification and a reference model come before the RTL. Two small Murphi mo
 Size
 ----
 
-Synthesis at the slow corner of the final RTL gave the figures below in the closing runs (host-20 and top-31 at e46909b, host-21 and top-32 at 66a9954, the same as in the first closing run at 5505acd; runs host-14 and top-5 gave within 1% of them), against the plan's 22,000 cells for a partition and 16,000 for the top. Cells are counted without macros and partitions, as the sign-off counts them. The lane completion queues (four lanes of 8 beats of 137 bits), the lane stages (a header and four 128-bit beats each) and the request and completion trees of the top hold most of the flops, and each is required by the function, so the planned sizes are corrected instead.
+Synthesis at the slow corner of the final RTL gave the figures below in the closing runs (host-20 and top-31 at e46909b, host-21 and top-32 at 66a9954, host-22 and top-33 at de8d0c5, the same as in the first closing run at 5505acd; runs host-14 and top-5 gave within 1% of them), against the plan's 22,000 cells for a partition and 16,000 for the top. Cells are counted without macros and partitions, as the sign-off counts them. The lane completion queues (four lanes of 8 beats of 137 bits), the lane stages (a header and four 128-bit beats each) and the request and completion trees of the top hold most of the flops, and each is required by the function, so the planned sizes are corrected instead.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ In the spine every horizontal wire crosses each column of via stacks between the
 
 The M8 and M9 straps are 1.98 um wide at 7.2 um per net. Each bump's pad joins the M9 straps of its net under it over its 15 um, and sign-off feeds them at points 2.5 um apart along that length. On top-17's layout the drop then came to 1.68% on VDD and 2.01% on VSS at the partitions' pins and 1.29% at the top's own cells, with the mesh still 1.8 um wide (runs/top_signoff.rst). On the first closing run's layout (top-29), with the mesh at 1.98 um, it came to 1.59% on VDD and 2.018% on VSS at the partitions' pins and 1.32% at the top's own cells, so the top's 2.0% was missed by 0.018% on VSS at ``u_host0``.
 
-Most of that drop lay on the partition's own M6 pins. The sign-off's solver takes a partition's current in at the middle of each shape of its supply pins, which are each M6 pin's two edge stubs and its full length, so at the partition's west edge, centre and east edge, and the current then runs along the 0.288 um pin to the top's nearest via. With the VSS straps every 10.8 um from 2.0 um those vias lay 2.0, 3.4 and 5.9 um from the three points, and the first 2.0 um of pin carried 9.7 of ``u_host0``'s 14.1 mV; VDD's straps lie 7.4, 2.0 and 0.5 um from the same points. Each partition therefore has three more VSS straps over those points, at 0.3, 84.969 and 168.4 um from its west edge (runs/top_power_grid.rst). In the closing runs (top-31 and top-32, the same layout) the drop at the partitions' pins is 0.70 to 0.95% on VSS and 1.22 to 1.59% on VDD (worst at ``u_host7``, 11.1 mV), and the top's own cells read at most 1.19% on VSS and 1.25% on VDD, within the top's 2.0%.
+Most of that drop lay on the partition's own M6 pins. The sign-off's solver takes a partition's current in at the middle of each shape of its supply pins, which are each M6 pin's two edge stubs and its full length, so at the partition's west edge, centre and east edge, and the current then runs along the 0.288 um pin to the top's nearest via. With the VSS straps every 10.8 um from 2.0 um those vias lay 2.0, 3.4 and 5.9 um from the three points, and the first 2.0 um of pin carried 9.7 of ``u_host0``'s 14.1 mV; VDD's straps lie 7.4, 2.0 and 0.5 um from the same points. Each partition therefore has three more VSS straps over those points, at 0.3, 84.969 and 168.4 um from its west edge (runs/top_power_grid.rst). In the closing runs (top-31, top-32 and top-33, the same layout) the drop at the partitions' pins is 0.70 to 0.95% on VSS and 1.22 to 1.59% on VDD (worst at ``u_host7``, 11.1 mV), and the top's own cells read at most 1.19% on VSS and 1.25% on VDD, within the top's 2.0%.
 
 Clocking of the levels
 ----------------------
@@ -253,7 +253,7 @@ The partitions at the far ends of the spine set the insertion delay. ``u_host7``
 from the clock port along the spine, which the tree's wires and stages cover at about 0.5 ps a
 micron at SS, so its registers are clocked about 575 ps after the port, and the top's registers,
 balanced to them, 560 to 640 ps after it in 8 to 16 stages in the first closing run (600 ps on
-average, top-29; 565 ps on average in the closing runs, top-31 and top-32). Without the partitions the same
+average, top-29; 565 ps on average in the closing runs, top-31 to top-33). Without the partitions the same
 builder clocks the top's registers in 8 or 9 stages at about 400 ps (runs/top_hold_buffers.rst).
 
 The tree's trunk runs on M6 and M7, the top's highest signal layers below the supply mesh, at the
@@ -277,7 +277,7 @@ repeaters on the layers that the router gave them, and 6,747 if all their length
 M7. The router chooses layers by resistance, and M6, the only horizontal layer above M4, already
 carries 453 mm of the top's 2,536 mm, so no layer is forced. The flow estimates signal wires on M4
 before routing, near the routed top's average of 23 ohm/um; with the kit's 32 ohm/um the
-placement's repair had put in 27,041 repeaters (top-14), and with the estimate of M4 and M5 put in 18,999 (top-17), with that of M4 alone 23,570 (top-20), 22,602 in the first closing run (top-29) and 20,539 in the closing runs (top-31 and top-32)
+placement's repair had put in 27,041 repeaters (top-14), and with the estimate of M4 and M5 put in 18,999 (top-17), with that of M4 alone 23,570 (top-20), 22,602 in the first closing run (top-29) and 20,539 in the closing runs (top-31 to top-33)
 (runs/top_repeaters.rst).
 
 Port budgets

@@ -315,6 +315,24 @@ The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` fo
      - 7
      - 9
      - 8.00
+   * - RTL, bench checks of the closing run with the present testbench
+     - host-22 and top-33, closing run
+     - de8d0c5
+     - 7
+     - 9
+     - 8.00
+   * - top, synthesized and final netlists of top-33
+     - top-33, closing run, gate-level check
+     - de8d0c5
+     - 7
+     - 9
+     - 8.00
+   * - partition, synthesized and final netlists of host-22 in every host
+     - host-22, closing run, gate-level check
+     - de8d0c5
+     - 7
+     - 9
+     - 8.00
 
 In the closing runs at 5505acd and e46909b the figure for information, ``cpl_latency_queued_cycles``, differed between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist. The difference lay in the testbench's traffic, not in the designs (runs/bench_stimulus_order.rst): traced port by port (``scripts/port_trace.py``), the design's outputs were equal on the RTL and both top netlists in every cycle until a port that the bench drives first differed, at cycle 3,036 between the RTL and the synthesized netlist and at cycle 1,446 between either and the final netlist. The agents drew from one shared random generator in their own processes, in an order that the simulator set anew for each design that it built, and the reference model sorted its samples by what other processes of the same clock edge had reported. Since 66a9954 each agent process draws from its own stream and the model takes such reports by cycle stamps. In the closing run at that commit every run of both levels' gate-level checks, on the synthesized and the final netlist from all four starts, printed the same figures and the same sample counts as the RTL's bench check: the queued figure reads 12 cycles in ``bursts`` and 7 in the other runs on every design, and the three handed-over figures 7, 9 and 8.00.
 
@@ -521,8 +539,20 @@ The sign-off draws mutants from the RTL and runs the twelve runs with each one. 
      - as above
      - 25 of 30
      - 19 of 20
+   * - partition
+     - host-22, closing run at de8d0c5
+     - the present testbench
+     - 28 of 30
+     - 16 of 20
+   * - top
+     - top-33, closing run at de8d0c5
+     - as host-22
+     - 25 of 30
+     - 19 of 20
 
 The closing run at 66a9954 changed the testbench's traffic in every run. Its partition check (host-21) caught 27 of 30 as before, but with other members: the command proved mutant 18 equivalent, which it had left undecided at e46909b, and caught mutant 31 drawn in its place (``core_reset``), and mutant 23, caught in ``errors`` before, survived, since none of the six failing reads of the new traffic failed on beat 1. The ``errors`` run now sets the failing beat of host 1's reads by channel, and the sign-off's function checks of this testbench (``signoff run --only lock,design,bench,coverage,mutants``, partition with ``-j 3`` in 635 s, top with ``-j 4``, side by side beside the closing run's release run) catch mutant 23 in ``errors`` again: the partition 28 of 30 (mutant 14 also proved equivalent and replaced) and 16 of 20, the top 25 of 30 and 19 of 20 with the same survivors and the same catches as top-32. These function checks ran on the closing run's RTL; the gate-level check of this testbench on the closing run's netlists is recorded in runs/closing_signoff.rst.
+
+The closing run at de8d0c5, on this testbench and the same RTL and layouts, gave the same counts with the same members: the partition's check (host-22) catches mutant 23 in ``errors`` and leaves 12, 21, 90, 92, 93 and 107, the top's (top-33) leaves 1, 8, 10, 14, 17 and 108.
 
 The top's second run draws the same mutants as the landing check before it, which caught 21 of 30 and 15 of 20. Its mutant check took 1,351 s with ``-j 4``, and the bench check 140 s, building included. The partition's run build/tb-mut2/host draws the same mutants as build/signoff-mut-host3 and took 404 s. It catches one fewer because mutant 18, proved equivalent before, stayed undecided this time. build/mut-1 and build/mut-2 draw the same mutants as build/tb-mut2/top, and differ from it only in mutants 11 and 105, which the timed phase of ``bursts`` catches (mutant 20 is caught as a hang instead of a failing run in build/mut-1). The mutant check of build/mut-2 took 1,536 s with ``-j 3``. The timed phase adds 721 cycles to ``bursts`` (25,104 to 25,825), 0.6% of the twelve runs' 111,722. The bench check of acbc237 (build/bench-before-2) and of this testbench (build/bench-after), run one after the other with ``-j 3``, took 92 s and 85 s, building included, and their runs 22.2 s and 21.5 s of processor time, so the difference lies within what the machine's load moves. build/mut-host-1 draws the same mutants as build/tb-mut2/host, catches the same 27 and took 560 s; mutant 18 stays undecided there as in build/tb-mut2/host, where build/signoff-mut-host3 had proved it equivalent.
 

@@ -211,6 +211,15 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - not recorded
      - :doc:`closing_signoff`
+   * - host-22, the closing run's partition, from a clean checkout at de8d0c5 (testbench changed); equal to host-21
+     - GDS
+     - +28.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
 
 Top
 ---
@@ -503,7 +512,16 @@ router's, in tracks, for routed ones.
      - 0
      - not recorded
      - :doc:`closing_signoff`
-   * - top-34, trunk nets of the tree on M6 and M7 with double width and spacing (trial on the placement of de8d0c5)
+   * - top-33, the closing run (de8d0c5, testbench changed), on host-22; equal to top-32
+     - GDS, ECO stage repairing the scan enable tree
+     - +13.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - :doc:`closing_signoff`
+   * - top-34, trunk nets of the tree on M6 and M7 with double width and spacing (trial on the placement of top-32 and top-33)
      - route stage
      - -41.6
      - -1,050
@@ -539,7 +557,7 @@ Checks on these runs
 - :doc:`host_rebuild`: the clean rebuild of host-14 on the final RTL.
 - :doc:`port_budgets`: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
 - :doc:`host_signoff`: the whole sign-off run of host-16.
-- :doc:`closing_signoff`: the closing ``make signoff`` from a clean checkout (host-21 and top-32), recorded in runs/signoff.csv, and the two before it (host-20 and top-31, host-19 and top-29).
+- :doc:`closing_signoff`: the closing ``make signoff`` from a clean checkout (host-22 and top-33), recorded in runs/signoff.csv, and the three before it (host-21 and top-32, host-20 and top-31, host-19 and top-29).
 - :doc:`bench_stimulus_order`: the closing run's bench traffic traced port by port on the RTL and both netlists of the top, where the queued completion figure parts, and the top's mutants with ``patience = 4``.
 - :doc:`flat_timing`: flat timing of top-14 and of top-17 with host-16 in both modes at SS and FF.
 - :doc:`top_hold_buffers`: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay.

@@ -1,6 +1,91 @@
 Closing sign-off from a clean checkout
 ======================================
 
+Closing run (de8d0c5)
+---------------------
+
+The closing run was made again on the present testbench, whose ``errors`` run fails host 1's
+reads on every beat position (commit 6092f73), one ``make signoff`` from a fresh clone with an
+empty build folder at commit de8d0c5:
+
+::
+
+    SIGNOFF_JOBS=9 SIGNOFF_JOBS_TOP=13 SIGNOFF_RECORD=1 make signoff
+
+The RTL, constraints and flows are those of 66a9954 and e46909b. The whole command took 6,772 s
+(113 minutes) and passed all 9 of its steps; the three clock trunk trials of
+runs/top_hold_buffers.rst (top-34 to top-36) and the hand-off below ran beside it for part of the
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition to GDS and views (host-22)
+     - passed; its final DEF and netlist and its three Liberty views and LEF are byte for byte
+       those of host-21
+     - 184 s
+   * - top to GDS through its ECO stage (top-33)
+     - passed; its final DEF, netlist and parasitics are byte for byte those of top-32, and the
+       picture drawn from it (``make picture-top``) equals top-32's pixel for pixel, so it is not
+       committed again
+     - 628 s
+   * - sign-off of ``rre_host``
+     - SIGNOFF PASS, 27 checks passed
+     - 1,914 s
+   * - sign-off of ``rre_top``
+     - SIGNOFF OPEN, 27 checks passed; mutants open on their pending row
+     - 4,465 s
+   * - ``make check-targets``, ``make check-floorplan-top``, ``tests/reset_xcheck.sh``
+     - passed, each log equal to the run at 66a9954
+     - 11, 10 and 1 s
+   * - ``make flat-timing``
+     - passed, its summary equal to the run at 66a9954 (setup +13.0 ps, hold +23.6 ps at SS and
+       +6.5 ps at FF, both modes)
+     - 176 s
+   * - ``tests/scan_shift.sh``
+     - passed, all 6 chains of the partition and 56 of the top
+     - 11 s
+
+::
+
+    SIGNOFF PASS rre_host: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rre_top (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside) [open: tool: ...]
+
+Each check of both reports (report.json) was compared with the run at 66a9954, leaving out times
+and the build folder's path. They differ only in these:
+
+- The partition's mutants catch 28 of 30 (27 at 66a9954): mutant 23 is caught in ``errors``, as
+  the function checks after release 1.2 had found; control stays 16 of 20. The remaining
+  survivors are 12, 21 (payload parity only), 90, 92, 93 and 107, answered in doc/verification.rst,
+  section Mutants.
+- The top's mutants: the same 25 of 30 and 19 of 20 with the same survivors (1, 8, 10, 14, 17
+  and 108); the 'tool:' row was tried again by this run and stays as it was.
+- The RTL simulation's time in the bench check (information only).
+
+Every figure that the command writes to runs/signoff.csv is unchanged, so the file is as
+committed. The bench figures of the RTL and the gate-level check's items read as at 66a9954 (7, 9
+and 8.00 on every design, 24 of 24 gate-level items at each level).
+
+Views and hand-off (de8d0c5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a second clone at 4b90366 (records only after de8d0c5) whose copy variables point at the
+closing run's build folder, so that no layout stage ran again:
+
+- ``make handoff RUN=top-33 HOST_RUN=host-22``: 22 files and the manifest (commit
+  ``v1.2-3-g4b90366``) in 108 s. The partition's views are host-21's byte for byte; the top's
+  views were written again from top-33, whose netlist and parasitics equal top-32's.
+- ``make check-top-views RUN=top-33 HOST_RUN=host-22``: fails as on top-32, at the same 10
+  inputs by the same amounts.
+- ``make integration-tables``: doc/integration_layout.rst from top-33 and host-22; only the run
+  names changed.
+- ``make cell-report`` in the closing run's clone: its report equals the run at 66a9954 byte for
+  byte (top 70,358 instances without decap and fill).
+
 Closing run (66a9954)
 ---------------------
 

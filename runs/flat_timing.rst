@@ -227,13 +227,13 @@ channel completion input ``ch2_cpl_data[95]`` into ``gen_channel[2].u_cpl_tree.i
 +0.7 ps on the partition's views. Every loaded net has parasitics; 316 drivers without loads have
 none.
 
-top-31 with host-20 and top-32 with host-21, the closing runs
--------------------------------------------------------------
+top-31 with host-20, top-32 with host-21 and top-33 with host-22, the closing runs
+----------------------------------------------------------------------------------
 
 ``make flat-timing`` ran as a step of the closing ``make signoff`` at e46909b (build/flat_timing of
 that clone, 160 s on 4 threads), on the final netlists and parasitics of top-31 and host-20, and
-again in the closing run at 66a9954 on top-32 and host-21, whose netlists and parasitics are the
-same files, with the same summary (193 s):
+again in the closing runs at 66a9954 on top-32 and host-21 and at de8d0c5 on top-33 and host-22,
+whose netlists and parasitics are the same files, with the same summary (193 s and 176 s):
 
 .. list-table::
    :header-rows: 1

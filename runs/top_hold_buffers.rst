@@ -161,9 +161,9 @@ parasitics).
 Trunk on upper metal
 --------------------
 
-Three trials, top-34 to top-36, rebuilt the tree and routed the top from the placement of the
-closing run at de8d0c5, which equals top-32's byte for byte, each with one edit of the tree stage
-on a scratch copy (not committed): after the tree is built, every clock net that drives only the
+Three trials, top-34 to top-36, rebuilt the tree and routed the top from top-32's placement, which
+the closing run at de8d0c5 (top-33) repeats byte for byte, on the flow of de8d0c5 with one edit of
+the tree stage on a scratch copy (not committed): after the tree is built, every clock net that drives only the
 tree's own buffers (178 nets, the port's net and the nets behind the 32 clock gates among them)
 is held to M6 and M7 by the router's per-net layer range, with or without a non-default rule.
 Figures are the flow's own, at SS on the extracted wires of the route stage; top-32's route stage
