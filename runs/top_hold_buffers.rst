@@ -158,6 +158,61 @@ The top's registers are clocked within 6 ps of one another from the tenth to the
 percentile in top-14 and top-17 (587.2 to 593.4 ps and 665.9 to 670.3 ps at SS on placement
 parasitics).
 
+Hold buffers of the closing layout
+----------------------------------
+
+The closing run at de8d0c5 (top-33, byte for byte top-32) has 3,365 hold buffers in the top and
+4,196 in each partition (host-22). ``make cell-report`` follows each chain of hold buffers in the
+final netlist from its first buffer to the loads at its end, and names what feeds it (on the
+closing run's build; it was seen to fail on a copy of the top's netlist in which one hold buffer
+drives itself). The top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fed by
+     - Loads at the end
+     - Chains
+     - Hold buffers
+   * - channel completion ports (``ch*_cpl_*``)
+     - the completion trees' input registers (``in_cpl``), directly or through the port's buffer
+     - 666
+     - 2,442
+   * - host request ports (``host*_req_*``)
+     - the partitions' request inputs, through the port's buffer
+     - 197
+     - 443
+   * - registers and logic
+     - scan inputs of the trees' registers (``column_beat``, ``in_cpl``, ``lane_data`` and
+       others) and short paths inside the completion trees
+     - 232
+     - 449
+   * - the ``scan_in`` ports (11 chains) and three other port buffers
+     - the partitions' scan inputs and others
+     - 14
+     - 31
+
+The two port classes, 86% of the top's hold buffers, are set by the port budgets. Flat timing of
+the top on the partition's views at FF (the flow's reading, with its further 10 ps at the ports)
+shows the worst of each:
+
+- ``ch0_cpl_data[41]`` to ``gen_channel[0].u_cpl_tree.in_cpl[41]``: the input's minimum delay
+  counts from the reference register nearest the top's mean arrival, clocked at 311.4 ps on the
+  early clock path, and the input register captures at 355.1 ps on the late one. Those 43.7 ps,
+  about 30 of them from the 5% early and late derates on some 330 ps of clock path that the two
+  do not share, 8 ps of uncertainty and 7.8 ps of hold time need 69.5 ps from the port to the
+  register; the port's buffer gives 48.7 ps here and one hold buffer 18.5. Where the port's
+  buffer sits near its register it gives 10 to 20 ps, and the chains average 3.7 buffers.
+- ``host6_req_data[19]`` to ``u_host6``: the partition's view asks for 65.8 ps of hold at its
+  request data pins at FF, counted from its clock pin, which the top clocks at 279.3 ps (late),
+  so the data must arrive 51.7 ps after the reference register's 301.4 ps (its clock less the
+  flow's 10 ps); the port's buffer gives 49.5 ps.
+
+The hold buffers that remain therefore stand at the ports, where the budget gives 0 of minimum
+delay against clock paths that the derates spread by about 10% of the insertion delay, and on the
+partitions' request inputs, whose view's hold needs about 55 to 66 ps at FF. A shorter tree would
+shrink the first class by that 10% of what it saves.
+
 Trunk on upper metal
 --------------------
 

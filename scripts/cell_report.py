@@ -206,6 +206,101 @@ def layout_class(name, master, synthesized):
     return "other"
 
 
+def endpoint_class(name, pin):
+    """a load of a hold buffer chain, as hierarchy with indices collapsed and the pin"""
+    parts = [re.sub(r"\[\d+\]", "[*]", part) for part in name.split(".")]
+    parts = [re.sub(r"\d+", "*", part) if ANONYMOUS.match(part) else part for part in parts]
+    if len(parts) > 1:
+        parts[-1] = re.sub(r"\[\d+\]|\$.*$", "", parts[-1])
+        return ".".join(parts) + "/" + pin
+    if ANONYMOUS.match(name):
+        return "unnamed logic/" + pin
+    for kind, pattern in FLOW_NAMES:
+        if pattern.match(name):
+            return f"{kind}/{pin}"
+    return name + "/" + pin
+
+
+def port_group(bit):
+    """a port bit as its group of ports, such as ch*_cpl_data"""
+    return "port " + re.sub(r"\d+", "*", bit.split("[")[0])
+
+
+def hold_chains(path, top, directions, partition_ports):
+    """each chain of hold buffers of a final netlist, followed from its first buffer to the
+    loads at its end, with the kind of net that feeds it"""
+    ports, instances = read_netlist(path, top)
+    driver = {}
+    loads = collections.defaultdict(list)
+    for name, (master, connections) in instances.items():
+        pins = partition_ports if master == LEVELS["host"] else directions.get(master)
+        if pins is None:
+            raise ReportError(f"no pin directions for {master} ({name})")
+        for pin, bits in connections.items():
+            if pin not in pins:
+                raise ReportError(f"no direction for pin {pin} of {master} ({name})")
+            for bit in bits:
+                if pins[pin] == "OUTPUT":
+                    driver[bit] = (name, pin)
+                else:
+                    loads[bit].append((name, pin))
+    hold = {name for name in instances if re.match(r"^hold\d+$", name)}
+    heads = []
+    for name in sorted(hold):
+        source = instances[name][1]["A"][0]
+        fed_by = driver.get(source)
+        if not (fed_by and fed_by[0] in hold):
+            heads.append(name)
+    classes = collections.defaultdict(lambda: {"chains": 0, "buffers": 0, "loads": 0})
+    origins = collections.defaultdict(lambda: {"chains": 0, "buffers": 0})
+    counted = 0
+    for head in heads:
+        source = instances[head][1]["A"][0]
+        fed_by = driver.get(source)
+        if fed_by is None:
+            origin = port_group(source) if ports.get(source.split("[")[0]) == "input" else "undriven net"
+        elif instances[fed_by[0]][0] == LEVELS["host"]:
+            origin = "partition output"
+        elif re.match(r"^input\d+$", fed_by[0]):
+            # the port, through any hold buffers ahead of its buffer
+            bit = instances[fed_by[0]][1]["A"][0]
+            while driver.get(bit) and driver[bit][0] in hold:
+                bit = instances[driver[bit][0]][1]["A"][0]
+            origin = port_group(bit) + " (its buffer)"
+        elif REGISTER.match(instances[fed_by[0]][0]):
+            origin = "register"
+        else:
+            origin = "logic"
+        buffers = 0
+        ends = []
+        pending = [head]
+        while pending:
+            name = pending.pop()
+            buffers += 1
+            for bit in instances[name][1]["Y"]:
+                if ports.get(bit.split("[")[0]) == "output":
+                    ends.append("output port")
+                for load, pin in loads[bit]:
+                    if load in hold:
+                        pending.append(load)
+                    elif instances[load][0] == LEVELS["host"]:
+                        ends.append(f"partition input {pin}")
+                    else:
+                        ends.append(endpoint_class(load, pin))
+        counted += buffers
+        group = origin.replace(" (its buffer)", "")
+        origins[group]["chains"] += 1
+        origins[group]["buffers"] += buffers
+        for end in set(ends):
+            key = (end, origin)
+            classes[key]["chains"] += 1
+            classes[key]["loads"] += ends.count(end)
+            classes[key]["buffers"] += buffers
+    if counted != len(hold):
+        raise ReportError(f"{path}: {len(hold)} hold buffers, {counted} of them on chains from a first buffer")
+    return len(hold), len(heads), classes, origins
+
+
 def report(build, lefs, out):
     if out:
         Path(out).unlink(missing_ok=True)
@@ -244,6 +339,18 @@ def report(build, lefs, out):
         if unknown:
             lines.append(f"other: {', '.join(unknown[:10])}" + (f" and {len(unknown) - 10} more" if len(unknown) > 10 else ""))
             failed.append(f"instances of no known class in {def_path}: {len(unknown)}")
+
+        netlist = Path(build) / level / "final.v"
+        count, heads, classes, origins = hold_chains(netlist, top, directions, partition_ports)
+        lines += [f"{top}: hold buffers by what feeds each chain, {netlist}", f"{count} hold buffers on {heads} chains", "",
+                  f"{'fed by':40} {'chains':>6} {'buffers':>7}"]
+        for origin, row in sorted(origins.items(), key=lambda item: (-item[1]["buffers"], item[0])):
+            lines.append(f"{origin:40} {row['chains']:>6} {row['buffers']:>7}")
+        lines += ["", f"{top}: hold buffers by the loads at the end of each chain and what feeds it; a chain whose end fans out to several classes counts in each", "",
+                  f"{'load at the end of the chain':56} {'fed by':34} {'chains':>6} {'loads':>6} {'buffers':>7}"]
+        for (end, origin), row in sorted(classes.items(), key=lambda item: (-item[1]["buffers"], item[0])):
+            lines.append(f"{end:56} {origin:34} {row['chains']:>6} {row['loads']:>6} {row['buffers']:>7}")
+        lines.append("")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if out:
