@@ -86,6 +86,27 @@ closing run's build folder, so that no layout stage ran again:
 - ``make cell-report`` in the closing run's clone: its report equals the run at 66a9954 byte for
   byte (top 70,358 instances without decap and fill).
 
+Release runs (de8d0c5)
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the closing run's clone after the closing run, one after the other, with nothing else on the
+machine: ``signoff run -j 14 --release signoff/rre_top.toml`` on top-33 ended in SIGNOFF FAIL with
+28 checks passed, the levels check against host-22's report and the record against the
+runs/signoff.csv that the closing run wrote among them, and the mutants failed on the pending
+row that a release run does not admit (3,909 s):
+
+::
+
+    SIGNOFF FAIL rre_top (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside) [open: tool: ...]
+
+``signoff run -j 14 --release signoff/rre_host.toml`` on host-22 then ended in SIGNOFF PASS with 28
+checks passed, the record among them (1,528 s):
+
+::
+
+    SIGNOFF PASS rre_host: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Closing run (66a9954)
 ---------------------
 
