@@ -135,3 +135,23 @@ undecided survivors was tried on a clone of the repository at 6e4b454 with
   reach the proofs that decide a survivor.
 
 The setting is therefore not kept, and the mutants' 'tool:' row stays in signoff/pending.
+
+The top's mutants tried again at 8534258
+----------------------------------------
+
+The 'tool:' row of the top's mutants was tried again on a fresh checkout of 8534258 with the
+installed sign-off (1.6d): ``signoff run -j 14 signoff/rre_top.toml --only mutants`` with its own
+output folder, 458 s.
+
+- The result is that of the closing run: 25 of 30 caught over all modules (bar 26), 19 of 20 in
+  control logic, the same survivors 1, 8, 10, 14 and 17 and control survivor 108, and 16 mutants
+  set aside by rule, so the row stays.
+- Whether a second bench of the top (the configuration's ``[[extra_bench]]``, which counts for the
+  mutants outside a release) could catch survivor 14 by flipping a stored payload parity bit of
+  host 4's header buffer, as tests/host_parity.sh does on the partition, was read from the same
+  run's mutated design (mutants/mutated.v). The command simulates the top flattened into one
+  module, and of the partitions' registers only the reorder buffer's status arrays keep their
+  names; the header buffer's entries and parity bits have generated names, so no bench can reach
+  them by name. The memories keep their models, but the translation table's word feeds both the
+  stored segment and its parity, so a flipped bit in a table read gives no parity error either.
+  No such bench was written.
