@@ -115,6 +115,18 @@ other ports are within 9.7 ps, the clk ports within 7.0 ps (setup -6.5 ps at the
 inputs, hold +6.1 ps at SS). The failure stands as a listed miss of the hand-off; the tolerance of
 the check was not changed.
 
+The partition's views by corner
+-------------------------------
+
+With several corners loaded in one session, a view of the fast corner can take the slow corner's
+clock-to-output and hide hold misses at the top. The partition's views are written one corner a
+session (flow/host/views.tcl, one run of the timer for each of SS, TT and FF). Read on the views
+built from a fresh checkout of 8534258 (``make views-host``, whose layout is that of host-22), the
+first entry of the rising delay table from ``clk`` to ``host_cpl_valid`` is 324.1 ps at SS,
+238.9 ps at TT and 191.7 ps at FF, and the mean clock arrival at the partition's registers that
+the top's tree allows for is 171.9, 127.5 and 102.6 ps, so each view carries its own corner's
+delays.
+
 Not checked
 -----------
 
