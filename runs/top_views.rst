@@ -121,7 +121,7 @@ The partition's views by corner
 With several corners loaded in one session, a view of the fast corner can take the slow corner's
 clock-to-output and hide hold misses at the top. The partition's views are written one corner a
 session (flow/host/views.tcl, one run of the timer for each of SS, TT and FF). Read on the views
-built from a fresh checkout of 8534258 (``make views-host``, whose layout is that of host-22), the
+built from a fresh checkout of 8534258 (``make views-host``, from the same RTL, constraints and flow as host-22; its layout was not compared with host-22's), the
 first entry of the rising delay table from ``clk`` to ``host_cpl_valid`` is 324.1 ps at SS,
 238.9 ps at TT and 191.7 ps at FF, and the mean clock arrival at the partition's registers that
 the top's tree allows for is 171.9, 127.5 and 102.6 ps, so each view carries its own corner's
