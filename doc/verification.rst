@@ -642,7 +642,7 @@ The top's survivors of the landing check, numbered as in build/tb-mut2/top, buil
      - host 4's payload parity completion, and its lane's drop state
      - not reachable: payload parity errors only (below)
 
-Mutants 14 and 108 act only on a payload parity error. The sign-off's rules let a bench drive the design at its ports and plusargs, without reaching inside it, and let a configuration name a simulation model for a macro (``[[macro]]``, ``model``), which the bench, gate-level and mutant runs then use in place of the kit's. A model of the table's SRAM could be told to return a flipped bit, but the partition computes the payload parity of a header from the table read and the address together, at the header write, so a flipped table bit gives a header with another segment and good parity, which the model and partner see as a misrouted request. The parity bits and the fields that they cover are flops of the header buffer, which no macro model reaches, and the register files hold data without parity. No model that the rules allow therefore gives a payload parity error, and none was written: the memories' models stay those of rtl/models, which every run and the gate-level check share. The partition parity test covers both mutants' logic by forcing a stored parity bit, outside the sign-off.
+Mutants 14 and 108 act only on a payload parity error. The sign-off's rules let a bench drive the design at its ports and plusargs, without reaching inside it, and let a configuration name a simulation model for a macro (``[[macro]]``, ``model``), which the bench, gate-level and mutant runs then use in place of the kit's. A model of the table's SRAM could be told to return a flipped bit, but the partition computes the payload parity of a header from the table read and the address together, at the header write, so a flipped table bit gives a header with another segment and good parity, which the model and partner see as a misrouted request. The parity bits and the fields that they cover are flops of the header buffer, which no macro model reaches, and the register files hold data without parity. No model that the rules allow therefore gives a payload parity error, and none was written: the memories' models stay those of rtl/models, which every run and the gate-level check share. The partition parity test covers both mutants' logic by forcing a stored parity bit, outside the sign-off. A second bench of the top (``[[extra_bench]]``, which counts for the mutants outside a release) cannot force that bit either: the command simulates each mutant on the top flattened into one module, in which only the reorder buffer's status arrays keep their names among the partitions' registers (read from the mutated design of the run at 8534258, runs/bench_stimulus_order.rst).
 
 Equivalence of the undecided survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
