@@ -390,7 +390,7 @@ A parity error is injected by flipping one stored bit in the header buffer. The 
    * - core reset after the fatal error
      - ``host_fatal`` falls, and a read and a write on every lane complete
 
-The test takes 0.6 s in the simulator and 34 s in Verilator, most of it building. It fails on the current RTL on one check. The lane drops ``pending`` when ``host_fatal`` rises, where the interface specification, section Errors, keeps a pending packet pending until it is granted and then sends it. At cycle 262 the bench sees ``host_fatal`` at 1 while ``host_req_ready`` and ``lane2_req_pending`` are still 1, and from cycle 263 on both are 0, so lane 2's packet is never granted and never sent. On a scratch copy whose lane keeps a staged packet's level under a fatal error and raises no new one, both simulators pass.
+The test takes 0.6 s in the simulator and 34 s in Verilator, most of it building; at 928aef1 both ran in 23 s and passed on the current RTL. It first failed on one check: the lane dropped ``pending`` when ``host_fatal`` rose, where the interface specification, section Errors, keeps a pending packet pending until it is granted and then sends it. At cycle 262 the bench saw ``host_fatal`` at 1 while ``host_req_ready`` and ``lane2_req_pending`` were still 1, and from cycle 263 on both were 0, so lane 2's packet was never granted and never sent. Commit 2b97b4e, before the RTL freeze, made the lane keep a staged packet's level under a fatal error and raise no new one.
 
 Four-state reset simulation
 ---------------------------
@@ -400,7 +400,7 @@ Four-state reset simulation
 Checks seen to fail
 -------------------
 
-Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted in a copy that also keeps the pending level under a fatal error, so that only the planted fault fails. The rows on the latency limits and the lane lists use a mutant of the partition from the sign-off's mutated netlist instead of a scratch copy, the rows on the exact request latency, the held heads, the full reorder buffers and the listed writes use mutants of the top from build/tb-mut2/top, and the rows on the exact completion cycles use those of build/mut-2.
+Each new check was run once on a scratch copy of the RTL with one fault planted, kept under build/ and never committed, and failed there. The testbench runs were made in Verilator, the partition parity test in both simulators and the reset simulation in the simulator. The two parity faults were planted, before commit 2b97b4e, in a copy that also kept the pending level under a fatal error, as the RTL now does, so that only the planted fault failed. The rows on the latency limits and the lane lists use a mutant of the partition from the sign-off's mutated netlist instead of a scratch copy, the rows on the exact request latency, the held heads, the full reorder buffers and the listed writes use mutants of the top from build/tb-mut2/top, and the rows on the exact completion cycles use those of build/mut-2.
 
 .. list-table::
    :header-rows: 1
