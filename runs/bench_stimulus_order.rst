@@ -155,3 +155,9 @@ output folder, 458 s.
   them by name. The memories keep their models, but the translation table's word feeds both the
   stored segment and its parity, so a flipped bit in a table read gives no parity error either.
   No such bench was written.
+
+The row was tried once more at 928aef1 with the same command and sign-off (1.6d), 585 s with 14
+jobs: 25 of 30 caught, control 19 of 20, the same survivors and control survivor 108, so the row
+stays. The survivor note names mutant 14 as ``u_host4.parity_valid`` stuck at 0, the register that
+raises the payload parity completion; it only acts when the header buffer's payload parity check
+fires, which needs the stored bit flipped, as above.
