@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan. Each worked concrete cases through it and reported only faults that it could show with a failing case. A second review of the plan added the cases C1 to C4, each of which held for the plan and is fixed in the specification and the RTL. The table keeps each finding, the fix taken into the plan and the specification, and the test or run that covers it. The runs named ``bench:NAME`` are runs of the top-level testbench (doc/verification.rst).
+The plan was reviewed before design work by reviews that had only the requirements and the plan. Each worked concrete cases through it and reported only faults that it could show with a failing case. A second review of the plan added the cases C1 to C4, each of which held for the plan and is fixed in the specification and the RTL. The table keeps each finding, the fix taken into the plan and the specification, and the test or run that covers it. The runs named ``bench:NAME`` are runs of the top-level testbench (Top-level testbench).
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - Four lanes start read completions for one host in the same cycle. With one write per bank per cycle the lanes fall into a stagger, a lane queue grows past its depth and read data is dropped, so the host hangs on an entry that never completes.
      - high
      - 8-beat completion queue per lane, a bank scheduler that writes any queued beat whose bank is free with the reorder head first, and a per-lane completion credit from partition to top, so a conflict stalls the channel instead of dropping a beat.
-     - ``bench:bursts`` (staggered releases to the reorder head); the pipeline model with the lane credit removed fails (doc/models.rst)
+     - ``bench:bursts`` (staggered releases to the reorder head); the pipeline model with the lane credit removed fails (Protocol models)
    * - R2
      - The packet-ready level carried no length, so the arbiter could not tell a one-beat read from a four-beat write, and either overlapped beats and overdrew credits or capped writes at one line per ten cycles.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - ``ROB_ENTRIES`` above 64 does not fit the eight 64 x 64 macros; at 80 the 6-bit row aliases entry 64 onto entry 0.
      - medium
      - The 104-macro count caps this build at 64; elaboration fails outside 48 to 64.
-     - tests/rob_entries.sh (48 to 64 elaborate, 47, 65, 80 and 96 are refused)
+     - tests/rob_entries.sh (48, 56 and 64 elaborate, 47, 65, 80 and 96 are refused)
    * - R8
      - The spine carried about 2,112 crossbar wires across its worst cut against about 1,419 derated horizontal tracks.
      - high

@@ -73,7 +73,7 @@ The grid was designed for bumps on a square grid of 30 um pitch with 15 um pads,
    :start-after: .. begin bumps
    :end-before: .. end bumps
 
-The specification's 3% of static drop per rail is shared between the levels, 1.0% inside a partition from its M6 pins and 2.0% in the top from the feed points. The partition's sign-off measured 0.67% (4.7 mV on VDD) at 99.7 mW on the sustained workload (runs host-21 and host-22). The top's sign-off counts each partition at that 99.7 mW and puts the whole block at 825.4 mW. With the feed points above, on the closing run's layout (top-32), it read 1.22 to 1.59% on VDD and 0.70 to 0.95% on VSS at the partitions' pins, and at most 1.25% (VDD) and 1.19% (VSS) at the top's own cells, within the top's 2.0%; the chip's grid above the bumps adds to these. Each partition has three more VSS straps on M7 over its west edge, centre and east edge than the regular 10.8 um pitch gives, which the drop needed (doc/plan.rst, section Power). These power figures rest on the memories' estimated 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
+The specification's 3% of static drop per rail is shared between the levels, 1.0% inside a partition from its M6 pins and 2.0% in the top from the feed points. The partition's sign-off measured 0.67% (4.7 mV on VDD) at 99.7 mW on the sustained workload (runs host-21 and host-22). The top's sign-off counts each partition at that 99.7 mW and puts the whole block at 825.4 mW. With the feed points above, on the closing runs' layout (top-32 and top-33), it read 1.22 to 1.59% on VDD and 0.70 to 0.95% on VSS at the partitions' pins, and at most 1.25% (VDD) and 1.19% (VSS) at the top's own cells, within the top's 2.0%; the chip's grid above the bumps adds to these. Each partition has three more VSS straps on M7 over its west edge, centre and east edge than the regular 10.8 um pitch gives, which the drop needed (Implementation plan, section Power). These power figures rest on the memories' estimated 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
 
 Clocks
 ------
@@ -94,7 +94,7 @@ Clocks
      - 100 MHz, in phase with ``clk``
      - the APB block and the APB side of the reset synchronizers
 
-Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV. The top's tree starts at the ``clk`` pin on the south edge and is balanced to the partitions' own insertion delay, which from the partition's ``clk`` pin to its registers is on average 171.9 ps at SS, 127.5 ps at TT and 102.6 ps at FF (runs host-21 and host-22). With the constraints' ``BUFx4_ASAP7_75t_R`` driving the block's ``clk`` pin, the top's own registers are clocked on average 565.5 ps after the pin at SS and 348.7 ps at FF, read flat (runs top-32 and host-21). Each partition's registers are clocked on average between 20 ps before and 44 ps after the top's own (late arrivals at SS without derate: the top's registers 572.0 ps, ``u_host0`` and ``u_host1`` 552 and 553 ps, ``u_host6`` and ``u_host7`` 608 and 616 ps; in the first closing run, top-29, 6 ps before to 31 ps after). The top's own registers:
+Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV. The top's tree starts at the ``clk`` pin on the south edge and is balanced to the partitions' own insertion delay, which from the partition's ``clk`` pin to its registers is on average 171.9 ps at SS, 127.5 ps at TT and 102.6 ps at FF (runs host-21 and host-22). With the constraints' ``BUFx4_ASAP7_75t_R`` driving the block's ``clk`` pin, the top's own registers are clocked on average 565.5 ps after the pin at SS and 348.7 ps at FF, read flat (runs top-32 and top-33 with host-21 and host-22, whose netlists and parasitics are the same files). Each partition's registers are clocked on average between 20 ps before and 44 ps after the top's own (late arrivals at SS without derate: the top's registers 572.0 ps, ``u_host0`` and ``u_host1`` 552 and 553 ps, ``u_host6`` and ``u_host7`` 608 and 616 ps; in the first closing run, top-29, 6 ps before to 31 ps after). The top's own registers:
 
 .. include:: integration_layout.rst
    :start-after: .. begin clocks
@@ -149,7 +149,7 @@ Every input and output delay counts from the clock arrival at one register of th
 
 The host ports connect straight to the partitions, which register them. The partition gives each host port 600 ps (680 ps for ``host_cpl_ready``), which leaves the top 200 ps for the unbuffered wire over the south row and the spine. Every other data port is registered in the top.
 
-The worst slack at each group of ports, read flat from the final netlists and wires of both levels and on the top's timing views, is below. Flat, the host inputs' +33.6 ps at SS is the setup figure of ``make flat-timing`` on the same runs. The worst hold of the block there, +30.5 ps at SS and +11.1 ps at FF, lies inside a partition and is not seen at the ports.
+The worst slack at each group of ports, read flat from the final netlists and wires of both levels and on the top's timing views, is below. Flat, the worst setup of ``make flat-timing`` on the same runs, +13.0 ps at SS, is channel 2's completion broadcast into ``u_host0`` and is not seen at the ports. Its worst hold, +23.6 ps at SS and +6.5 ps at FF, lies on scan links inside the top's request trees.
 
 .. include:: integration_layout.rst
    :start-after: .. begin port slack
@@ -158,7 +158,7 @@ The worst slack at each group of ports, read flat from the final netlists and wi
 Timing views
 ------------
 
-The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view at SS with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give. The area of a view is that of its cells and memories (93,694 um2 for ``rre_top``, run top-32, and 10,554 um2 for ``rre_host``, run host-21), not of its outline.
+The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view at SS with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give. The area of a view is that of its cells and memories (93,694 um2 for ``rre_top``, runs top-32 and top-33, and 10,554 um2 for ``rre_host``, runs host-21 and host-22), not of its outline.
 
 ``make check-top-views`` times one wrapper of ``rre_top`` at SS and FF twice, once on the views and once flat, with the port budgets above, and compares the slack of every port. It fails when a port differs by more than 10 ps, and did so when the TT view was given as the FF view (gaps of up to 150 ps at 3,709 ports). On runs top-31, top-32 and top-33, whose layouts are the same, it fails at 10 inputs, by up to 4.0 ps over that tolerance, and stands among the open items. Nine are setup gaps, the views reading worse than flat: ``ch0_cpl_data[6]``, ``[20]`` and ``[34]`` and six ``host6_req_data`` and ``host7_req_data`` bits, from 10.0 to 14.0 ps. One is a hold gap, the views reading better than flat: ``ch0_cpl_data[20]``, 11.0 ps at SS (6.1 ps at FF). These inputs cross a partition on M7 to their first cell in the spine, and a view gives each pin one lumped capacitance where the flat timing drives the port's wire: ``ch0_cpl_data[20]`` drives 34.2 fF of wire straight to its input buffer, 40.3 ps of wire delay at SS, where the repair of run top-29 had put an inverter pair 14.8 fF from the pin and that port's gap was 0.4 ps. On top-29 only ``apb_pwdata[1]`` failed, by 1.0 ps (on top-20 ``apb_pwdata[20]``, by 0.6 ps). On the views of top-32 and top-33, setup reads up to 14.0 ps worse than flat at the clk ports and hold up to 11.0 ps better, the largest gaps at inputs. The chip should keep 11 ps of hold margin at the block's inputs when it times against the views.
 

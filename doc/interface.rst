@@ -1,7 +1,7 @@
 Interface specification
 =======================
 
-The remote request executor (RRE) takes memory requests from eight host ports, translates and checks each one against its host's table, and issues it on one of four address-interleaved channel ports. Completions come back from the channels and leave on the host port in request order, with the host's tag. This document gives what is seen at the ports and registers of ``rre_top`` and of the partition ``rre_host``. The plan (doc/plan.rst) gives the structure, floorplan and budgets.
+The remote request executor (RRE) takes memory requests from eight host ports, translates and checks each one against its host's table, and issues it on one of four address-interleaved channel ports. Completions come back from the channels and leave on the host port in request order, with the host's tag. This document gives what is seen at the ports and registers of ``rre_top`` and of the partition ``rre_host``. The Implementation plan gives the structure, floorplan and budgets.
 
 All ports of ``rre_top`` except the APB ports are synchronous to ``clk``. The APB ports are synchronous to ``apb_clk``. Every data port of both levels is registered inside that level, except that the host ports of ``rre_top`` connect straight to the partitions, which register them.
 

@@ -229,7 +229,7 @@ Lane queue overflow (variant ``credit``, design review case R1). Three reads on 
 
 Stale pending level (variant ``mask``). A read is pending from cycle 1. The top's registered view rises in cycle 2 and the top grants. The partition sees the grant in cycle 3 and drops pending in cycle 4, but the top's view in cycle 4 still shows cycle 3, so with a one-cycle mask the top grants again and the partition sees a grant in cycle 5 with nothing pending. Test: one host sends back-to-back reads to one channel, and each request must appear on the channel exactly once.
 
-The variants ``order``, ``ownership``, ``data``, ``pipe-ownership`` and ``pipe-order`` stop within a few steps of their first request and show that those checks are live. Their tests are the bench's existing checks of order, data and reuse of entries. The variants ``deadlock`` and ``pipe-deadlock`` need a control parity error, which the ports cannot cause, so their test is a partition-level one: a control parity error on one host while completions for it are queued on a channel that another host also uses, after which the other host's completions and the channel's completion credits must go on. The variant ``reset`` breaks the integration rule on the partner side. Its test is a core reset while completions wait in the top and the lanes (``host_cpl_ready`` low), followed at once by a read that takes reorder entry 0 again, whose completion must carry only its own beats.
+The variants ``order``, ``ownership``, ``data``, ``pipe-ownership`` and ``pipe-order`` stop within a few steps of their first request and show that those checks are live. Their tests are the bench's existing checks of order, data and reuse of entries. The variants ``deadlock`` and ``pipe-deadlock`` need a control parity error, which the ports cannot cause, so their test is at the partition's ports (Top-level testbench, section Partition parity test): after a control parity error the partition keeps taking lane beats, returns every completion credit and sends the packet that was pending. Another host sharing the channel with the fatal one is not simulated, so the other host's completions going on are not tested. The variant ``reset`` breaks the integration rule on the partner side. Its test is a core reset while completions wait in the top and the lanes (``host_cpl_ready`` low), followed at once by a read that takes reorder entry 0 again, whose completion must carry only its own beats.
 
 Decisions made for the models
 -----------------------------

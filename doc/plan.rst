@@ -1,7 +1,7 @@
 Implementation plan
 ===================
 
-The remote request executor (RRE) of the memory-pooling expander takes memory requests from eight host ports, translates and checks each one against its host's table, and issues it on one of four address-interleaved channel ports. Completions come back from the channels and leave on the host port in request order. The block is built in ASAP7 at 1.0 GHz as eight identical hardened partitions (``rre_host``, instances ``u_host0`` to ``u_host7``) and a top (``rre_top``) that holds the channel arbiters, the crossbars and the APB register block. The ports, registers and rules seen from outside are in the interface specification (doc/interface.rst).
+The remote request executor (RRE) of the memory-pooling expander takes memory requests from eight host ports, translates and checks each one against its host's table, and issues it on one of four address-interleaved channel ports. Completions come back from the channels and leave on the host port in request order. The block is built in ASAP7 at 1.0 GHz as eight identical hardened partitions (``rre_host``, instances ``u_host0`` to ``u_host7``) and a top (``rre_top``) that holds the channel arbiters, the crossbars and the APB register block. The ports, registers and rules seen from outside are in the interface specification (Interface specification).
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ With all eight hosts busy, a channel moves one line every four cycles for reads 
 Verification
 ------------
 
-The specification and a reference model come before the RTL. Two small Murphi models check the lane, credit and reorder protocol (doc/models.rst). The self-checking testbench at the top's ports is written from the specification by an engineer who did not write the RTL (doc/verification.rst). Its sustained workload measures the line rate and gives the activity for power.
+The specification and a reference model come before the RTL. Two small Murphi models check the lane, credit and reorder protocol (Protocol models). The self-checking testbench at the top's ports is written from the specification apart from the RTL (Top-level testbench). Its sustained workload measures the line rate and gives the activity for power.
 
 Size
 ----

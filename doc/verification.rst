@@ -1,7 +1,7 @@
 Top-level testbench
 ===================
 
-The testbench ``rre_tb`` drives ``rre_top`` at its ports only, as ``dut`` with no parameter override, and checks every completion, channel packet and APB answer against a reference model written from the interface specification (doc/interface.rst). It uses no DPI, writes no files and does not look inside the design. The only file it shares with the RTL is the size package, from which it takes ``ROB_ENTRIES``.
+The testbench ``rre_tb`` drives ``rre_top`` at its ports only, as ``dut`` with no parameter override, and checks every completion, channel packet and APB answer against a reference model written from the Interface specification. It uses no DPI, writes no files and does not look inside the design. The only file it shares with the RTL is the size package, from which it takes ``ROB_ENTRIES``.
 
 Structure
 ---------
@@ -158,7 +158,7 @@ Figures
      - for information: largest over all beats for the host's oldest request with ``host<h>_cpl_ready`` at 1, queued beats ahead included
      - 12 in ``bursts``, 7 in the other runs
 
-A run prints each latency for which it has samples, so the sign-off takes the largest over all runs. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take about 31 s together when run one after another in Verilator, the APB table run about 9 s and ``bursts`` about 6 s of it. In the simulator they take 36 s, building included.
+A run prints each latency for which it has samples. The sign-off takes each figure from the workload run and adds its least and largest over all runs as ``bench_min_`` and ``bench_max_`` figures, and the latency limits are judged on the largest. In the partition's bench check at 2d1eecb, ``bench_cpl_latency_queued_cycles`` is the workload run's 7, which runs/signoff.csv records, and ``bench_max_cpl_latency_queued_cycles`` is 12. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take about 31 s together when run one after another in Verilator, the APB table run about 9 s and ``bursts`` about 6 s of it. In the simulator they take 36 s, building included.
 
 The idle-path condition holds for enough beats to make the completion figure a measurement. The runs give these sample counts, and the largest idle-path latency is 7 in every run that has samples:
 
@@ -348,7 +348,7 @@ Design review cases
    * - Case
      - Coverage in this testbench
    * - R1
-     - ``bursts``: one line per channel released with lanes 1 and 2 in one cycle and the head's lane 0 a cycle later (the case of the protocol models, doc/models.rst), then all four together, each also with a write completion among the reads; then bursts released on all channels to one host and to all hosts, with and without interleaving and writes. Every beat is checked in order and nothing may be lost. A lane beat without a credit is caught inside the design, by the lane queue's overflow assertion, which fails the run.
+     - ``bursts``: one line per channel released with lanes 1 and 2 in one cycle and the head's lane 0 a cycle later (the case of the Protocol models), then all four together, each also with a write completion among the reads; then bursts released on all channels to one host and to all hosts, with and without interleaving and writes. Every beat is checked in order and nothing may be lost. A lane beat without a credit is caught inside the design, by the lane queue's overflow assertion, which fails the run.
    * - R2
      - ``mix``: read and write mix at full load, line rate checked; the credit probe shows the request credits back at exactly 16 when idle.
    * - R3
@@ -463,7 +463,7 @@ The protocol models' stale-level case does not occur in this RTL. The lane's ``p
 Mutants
 -------
 
-The sign-off draws mutants from the RTL and runs the twelve runs with each one. The partition's configuration (``signoff/rre_host.toml``) mutates ``rre_host``, and the top's (``signoff/rre_top.toml``) mutates the top's own modules and each partition instance on its own. The bars are 26 of 30 mutants over all modules and 14 of 20 in control logic. The runs below were made with ``signoff run -j 4 CONFIG --only lock,design,bench,mutants --out DIR``, the last three with ``-j 3``.
+The sign-off draws mutants from the RTL and runs the twelve runs with each one. The partition's configuration (``signoff/rre_host.toml``) mutates ``rre_host``, and the top's (``signoff/rre_top.toml``) mutates the top's own modules and each partition instance on its own. The bars are 26 of 30 mutants over all modules and 14 of 20 in control logic. The runs from build/signoff-fn-host to build/tb-mut2/top below were made with ``signoff run -j 4 CONFIG --only lock,design,bench,mutants --out DIR``, and build/mut-1, build/mut-2 and build/mut-host-1 with ``-j 3``. The function checks of the present testbench also ran coverage (partition ``-j 3``, top ``-j 4``), and the closing runs are whole runs of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +649,7 @@ Equivalence of the undecided survivors
 
 ``make mutant-equiv`` checks each mutant in tests/cases/mutants against the frozen RTL with the equivalence checker. A case is a patch of the RTL that makes the mutant as the sign-off describes it, one instance alone where the sign-off mutates one (a parameter or a generate condition selects it), and its first lines name the top, the modules that both designs take as black boxes and the outcome that passes. The script (tools/mutant_equiv.sh) writes the frozen RTL as the checker's word-level reference, reads the patched copy into gate-level cells, and compares them at the top's ports and the black boxes' pins, registers free, from any start after every reset of the top has been held for 8 cycles, with ``scan_en`` at 0. Only a proof passes a case that expects equality, and only a trace of a difference passes one that expects a difference, so a time-out or an undecided search fails either. A black box leaves its outputs free and compares its inputs, so equality with boxes holds for every partition and every block that they stand for. Equality at a block's own ports holds wherever the block is placed, the top's ports included.
 
-The cases and their results (build/mutant-equiv, on this commit's RTL and scripts). Two mutants that the testbench catches show that the same setup finds a difference: partition mutant 18 of build/tb-mut2/host (bit 3 of a write-data read address held at 0) and top mutant 102 (the reset stretch's counter adds 0).
+The cases and their results (build/mutant-equiv, on this commit's RTL and scripts). Two mutants that the testbench catches show that the same setup finds a difference: top mutant 18, which lies in host 2's partition (bit 3 of a write-data read address held at 0, caught in ``fairness``, case host-18) and top mutant 102 (the reset stretch's counter adds 0).
 
 .. list-table::
    :header-rows: 1

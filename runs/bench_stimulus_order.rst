@@ -9,7 +9,7 @@ Queued completion figure: the bench's traffic parts, not the designs
 
 In both closing runs the figure for information ``cpl_latency_queued_cycles`` of the ``bursts``
 test read 8 cycles on the RTL, 12 on the top's synthesized netlist and 7 on its final netlist,
-while the three handed-over figures were equal on every design (doc/verification.rst, section
+while the three handed-over figures were equal on every design (Top-level testbench, section
 Hand-over latencies). The earlier reading found that the printed events first parted at the wait
 after the burst with host 0's completion ready at 50%, but not which beat.
 
@@ -110,7 +110,7 @@ run: bench and coverage pass (partition 97.3% of lines and 97.0% of branches, to
 97.2%), the partition's mutants 27 of 30 and 16 of 20, and the top's 25 of 30 and 19 of 20 with
 survivors 1, 8, 10, 14, 17 and 108. The partition's survivors were not the same: the command
 proved mutant 18 equivalent this time and drew mutant 31, which ``core_reset`` catches, and mutant
-23, which ``errors`` had caught, survived (doc/verification.rst, section Mutants). That was not
+23, which ``errors`` had caught, survived (Top-level testbench, section Mutants). That was not
 seen before the closing run at this testbench, whose partition check shows the same. A stream drawn before the run's seed
 is set fails the run: a bench built with one such draw ahead of the seed failed ``basic`` with
 "random stream 99 drawn before the run's seed was set" at cycle 0.
@@ -144,7 +144,7 @@ installed sign-off (1.6d): ``signoff run -j 14 signoff/rre_top.toml --only mutan
 output folder, 458 s.
 
 - The result is that of the closing run: 25 of 30 caught over all modules (bar 26), 19 of 20 in
-  control logic, the same survivors 1, 8, 10, 14 and 17 and control survivor 108, and 16 mutants
+  control logic, the same survivors 1, 8, 10, 14 and 17 and control survivor 108, and mutant 16
   set aside by rule, so the row stays.
 - Whether a second bench of the top (the configuration's ``[[extra_bench]]``, which counts for the
   mutants outside a release) could catch survivor 14 by flipping a stored payload parity bit of

@@ -60,7 +60,7 @@ and the build folder's path. They differ only in these:
 
 - The partition's mutants catch 28 of 30 (27 at 66a9954): mutant 23 is caught in ``errors``, as
   the function checks after release 1.2 had found; control stays 16 of 20. The remaining
-  survivors are 12, 21 (payload parity only), 90, 92, 93 and 107, answered in doc/verification.rst,
+  survivors are 12, 21 (payload parity only), 90, 92, 93 and 107, answered in the Top-level testbench,
   section Mutants.
 - The top's mutants: the same 25 of 30 and 19 of 20 with the same survivors (1, 8, 10, 14, 17
   and 108); the 'tool:' row was tried again by this run and stays as it was.
@@ -218,7 +218,7 @@ checks passed, the record among them (1,805 s, beside the gate-level checks belo
 After the release: the failing reads of ``errors``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The closing run's partition check let mutant 23 survive (doc/verification.rst, section Mutants),
+The closing run's partition check let mutant 23 survive (Top-level testbench, section Mutants),
 since none of the six failing reads of the new traffic failed on beat 1. The ``errors`` run now
 sets the failing beat of host 1's reads by channel, so that they fail on beats 0 to 3 and host 6's
 on beats 0 and 1. Only that run's traffic changes; the power workload and the layouts do not. On

@@ -39,7 +39,7 @@ Fix
 ---
 
 The partition's host ports take 600 ps, ``host_cpl_ready`` 680 ps, and its lane, configuration,
-reset and scan ports leave the top 60% of the period (constraints/rre_host.sdc, doc/plan.rst,
+reset and scan ports leave the top 60% of the period (constraints/rre_host.sdc, Implementation plan,
 section Port budgets). The partition's repair then shortened its side of each path.
 
 .. list-table::

@@ -90,7 +90,7 @@ Power and IR drop stopped with an error:
 The locked limits give the two memories' power at the top, where they sit inside the hardened
 partitions, and the command takes only macros of the layout. Both checks stand in
 signoff/pending with a reason that starts 'tool:', and the flow's own analysis stands in
-(doc/plan.rst, section Power).
+(Implementation plan, section Power).
 
 Not checked
 -----------
