@@ -30,7 +30,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0.099
      - not routed
      - not recorded
-     - :doc:`host_placed_repair`
+     - `host_placed_repair <host_placed_repair.rst>`__
    * - host-2, pin groups over the units they serve
      - placement
      - -172.4
@@ -39,7 +39,7 @@ area is the cell and memory area of ``report_design_area``.
      - not recorded
      - not routed
      - not recorded
-     - :doc:`host_placed_repair`
+     - `host_placed_repair <host_placed_repair.rst>`__
    * - host-3, setup repair before the tree
      - placement
      - +21.7
@@ -48,7 +48,7 @@ area is the cell and memory area of ``report_design_area``.
      - not recorded
      - not routed
      - not recorded
-     - :doc:`host_placed_repair`
+     - `host_placed_repair <host_placed_repair.rst>`__
    * - host-4, rows kept off the pin edge, memory rails joined
      - placement
      - +22.4
@@ -57,7 +57,7 @@ area is the cell and memory area of ``report_design_area``.
      - not recorded
      - not routed
      - not recorded
-     - :doc:`host_supply_edges`
+     - `host_supply_edges <host_supply_edges.rst>`__
    * - host-5, clean rebuild from the platform set-up on
      - placement
      - +62.7
@@ -84,7 +84,7 @@ area is the cell and memory area of ``report_design_area``.
      - not recorded
      - not routed
      - not recorded
-     - :doc:`host_outline`
+     - `host_outline <host_outline.rst>`__
    * - host-8, first route
      - detailed route, stopped
      - +5.9
@@ -93,7 +93,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - no access to 1,248 memory pins
      - not recorded
-     - :doc:`host_routing`
+     - `host_routing <host_routing.rst>`__
    * - host-9, memories on the M4 track pitch, 48 reorder entries
      - detailed route
      - +54.3
@@ -102,7 +102,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 18
      - not recorded
-     - :doc:`host_routing`
+     - `host_routing <host_routing.rst>`__
    * - host-10, memory blockages apart, repair on extracted routes
      - GDS
      - +16.9
@@ -111,7 +111,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - 10,511
-     - :doc:`host_routing`
+     - `host_routing <host_routing.rst>`__
    * - host-11, buffers on the ports, no reserve on M6, RTL of 32,305 cells
      - GDS
      - +19.7
@@ -120,7 +120,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - 10,643
-     - :doc:`host_routing`
+     - `host_routing <host_routing.rst>`__
    * - host-12, soft blockages above the memory columns, RTL of 32,501 cells
      - GDS
      - +26.0
@@ -129,7 +129,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - 10,669
-     - :doc:`host_routing`
+     - `host_routing <host_routing.rst>`__
    * - host-13, slew of the scan_en tree repaired, RTL of 32,371 cells
      - GDS
      - +40.0
@@ -138,7 +138,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - 10,639
-     - :doc:`host_routing`, :doc:`host_clock_tree`
+     - `host_routing <host_routing.rst>`__, `host_clock_tree <host_clock_tree.rst>`__
    * - host-14, clean rebuild of the final RTL (32,673 cells), column-top strips 2 um wider
      - GDS
      - +45.2
@@ -147,7 +147,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 1
      - 10,645
-     - :doc:`host_rebuild`
+     - `host_rebuild <host_rebuild.rst>`__
    * - host-15, host ports at 600 ps
      - GDS
      - +33.9
@@ -156,7 +156,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - not recorded
-     - :doc:`port_budgets`
+     - `port_budgets <port_budgets.rst>`__
    * - host-16, completion ready at 680 ps, spine ports at 40%
      - GDS
      - +28.4
@@ -165,7 +165,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - 10,705
-     - :doc:`port_budgets`
+     - `port_budgets <port_budgets.rst>`__
    * - host-17, rebuilt from a clean checkout at 584a09a for the first closing run
      - GDS
      - +28.4
@@ -174,7 +174,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - host-18, rebuilt from a clean checkout at 341853c
      - GDS
      - +28.4
@@ -183,7 +183,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - host-19, the first closing run's partition, from a clean checkout at 5505acd
      - GDS
      - +28.4
@@ -192,7 +192,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - host-20, the closing run's partition, from a clean checkout at e46909b; equal to host-19
      - GDS
      - +28.4
@@ -201,7 +201,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - host-21, the closing run's partition, from a clean checkout at 66a9954 (testbench changed); equal to host-20
      - GDS
      - +28.4
@@ -210,7 +210,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - host-22, the closing run's partition, from a clean checkout at de8d0c5 (testbench changed); equal to host-21
      - GDS
      - +28.4
@@ -219,7 +219,7 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
 
 Top
 ---
@@ -250,7 +250,7 @@ router's, in tracks, for routed ones.
      - 2,306
      - not routed
      - not recorded
-     - :doc:`top_first_placement`
+     - `top_first_placement <top_first_placement.rst>`__
    * - top-6a, scan chains, APB flops split by the strip cut
      - placement
      - -46.1
@@ -259,7 +259,7 @@ router's, in tracks, for routed ones.
      - not recorded
      - not routed
      - 163,631
-     - :doc:`top_scan`
+     - `top_scan <top_scan.rst>`__
    * - top-6b, APB flops in one chain
      - placement
      - -60.4
@@ -268,7 +268,7 @@ router's, in tracks, for routed ones.
      - not recorded
      - not routed
      - not recorded
-     - :doc:`top_scan`
+     - `top_scan <top_scan.rst>`__
    * - top-6, ready ports of the north row moved
      - placement
      - -17.3
@@ -277,7 +277,7 @@ router's, in tracks, for routed ones.
      - 0.099
      - not routed
      - 163,218
-     - :doc:`top_scan`
+     - `top_scan <top_scan.rst>`__
    * - top-7, the top's tool settings
      - placement
      - -3.3
@@ -286,7 +286,7 @@ router's, in tracks, for routed ones.
      - 0.099
      - not routed
      - 162,521
-     - :doc:`top_scan`
+     - `top_scan <top_scan.rst>`__
    * - top-8, clock tree balanced to the partitions' insertion delay
      - clock tree
      - -79.4
@@ -295,7 +295,7 @@ router's, in tracks, for routed ones.
      - not measured
      - not routed
      - 163,074
-     - :doc:`top_clock_tree`
+     - `top_clock_tree <top_clock_tree.rst>`__
    * - top-9, routed, spine straps kept off the partitions' pin edge
      - GDS
      - -92.3
@@ -304,7 +304,7 @@ router's, in tracks, for routed ones.
      - 67
      - 0
      - 164,045
-     - :doc:`top_routing`
+     - `top_routing <top_routing.rst>`__
    * - top-10, hold repaired on extracted wires
      - GDS
      - -92.3
@@ -313,7 +313,7 @@ router's, in tracks, for routed ones.
      - 67
      - 0
      - 164,134
-     - :doc:`top_routing`
+     - `top_routing <top_routing.rst>`__
    * - top-11, 12 ps of hold and slew repair on extracted wires
      - GDS
      - -92.3
@@ -322,7 +322,7 @@ router's, in tracks, for routed ones.
      - 67
      - 0
      - 164,284
-     - :doc:`top_routing`
+     - `top_routing <top_routing.rst>`__
    * - top-12, on the views of host-15
      - GDS
      - -60.7
@@ -331,7 +331,7 @@ router's, in tracks, for routed ones.
      - 75
      - 0
      - 164,064
-     - :doc:`port_budgets`
+     - `port_budgets <port_budgets.rst>`__
    * - top-13, on the views of host-16
      - GDS
      - +28.9
@@ -340,7 +340,7 @@ router's, in tracks, for routed ones.
      - 70
      - 0
      - 164,132
-     - :doc:`port_budgets`
+     - `port_budgets <port_budgets.rst>`__
    * - top-14, ECO stage on the routed database for the scan enable tree's slew
      - GDS
      - +28.9
@@ -349,7 +349,7 @@ router's, in tracks, for routed ones.
      - 70
      - 0
      - 164,133
-     - :doc:`port_budgets`, :doc:`top_signoff`
+     - `port_budgets <port_budgets.rst>`__, `top_signoff <top_signoff.rst>`__
    * - top-15, notch snapped down, partitions' clocks aligned, hold repair of missing ends only
      - global route, stopped
      - -206.1 before repair
@@ -358,7 +358,7 @@ router's, in tracks, for routed ones.
      - 18 edges after repair
      - not routed
      - not recorded
-     - :doc:`top_spine_overflow`, :doc:`top_hold_buffers`
+     - `top_spine_overflow <top_spine_overflow.rst>`__, `top_hold_buffers <top_hold_buffers.rst>`__
    * - top-16, spine straps at 10.8 um with every other rail's stack
      - global route, stopped
      - -143.3 before repair
@@ -367,7 +367,7 @@ router's, in tracks, for routed ones.
      - 9 edges, vertical
      - not routed
      - not recorded
-     - :doc:`top_spine_overflow`
+     - `top_spine_overflow <top_spine_overflow.rst>`__
    * - top-17, stacks three cuts wide
      - GDS
      - +59.8
@@ -376,7 +376,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - 163,187
-     - :doc:`top_spine_overflow`, :doc:`top_hold_buffers`, :doc:`top_repeaters`
+     - `top_spine_overflow <top_spine_overflow.rst>`__, `top_hold_buffers <top_hold_buffers.rst>`__, `top_repeaters <top_repeaters.rst>`__
    * - top-18, scan chains by clock gate
      - global route, stopped
      - -102.9 before repair
@@ -385,7 +385,7 @@ router's, in tracks, for routed ones.
      - 2 edges after repair
      - not routed
      - not recorded
-     - :doc:`top_hold_buffers`
+     - `top_hold_buffers <top_hold_buffers.rst>`__
    * - top-19, stacks two cuts wide
      - global route, stopped
      - -123.4 before repair
@@ -394,7 +394,7 @@ router's, in tracks, for routed ones.
      - 1 edge after repair
      - not routed
      - not recorded
-     - :doc:`top_spine_overflow`
+     - `top_spine_overflow <top_spine_overflow.rst>`__
    * - top-20, stacks every fourth rail in the crossbar's densest span, 10 ps of further port hold, output transitions limited
      - GDS, ECO stage without repair
      - +18.8
@@ -403,7 +403,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - 163,365
-     - :doc:`top_spine_overflow`, :doc:`top_hold_buffers`, :doc:`top_signoff`
+     - `top_spine_overflow <top_spine_overflow.rst>`__, `top_hold_buffers <top_hold_buffers.rst>`__, `top_signoff <top_signoff.rst>`__
    * - top-21, every other rail's stack in the whole spine again
      - global route, stopped
      - -121.6 before repair
@@ -412,7 +412,7 @@ router's, in tracks, for routed ones.
      - 1 edge after repair
      - not routed
      - not recorded
-     - :doc:`top_spine_overflow`
+     - `top_spine_overflow <top_spine_overflow.rst>`__
    * - top-22, first closing attempt (af77258), nets spanning over 100 um kept to M4-M7
      - detailed route, stopped
      - -27.2 at global route
@@ -421,7 +421,7 @@ router's, in tracks, for routed ones.
      - 0
      - 1,084 from the third round to the eleventh
      - not recorded
-     - :doc:`top_spine_overflow`
+     - `top_spine_overflow <top_spine_overflow.rst>`__
    * - top-23, second closing attempt (0bcf990), the restriction taken back
      - GDS, ECO stage without repair
      - +9.9
@@ -430,7 +430,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`top_spine_overflow`, :doc:`top_power_grid`
+     - `top_spine_overflow <top_spine_overflow.rst>`__, `top_power_grid <top_power_grid.rst>`__
    * - top-24, third closing attempt (88d9d22), every rail's stack in its row's end columns
      - global route, stopped
      - -11.8 at global route (trial on its database)
@@ -439,7 +439,7 @@ router's, in tracks, for routed ones.
      - 2 edges after repair
      - not routed
      - not recorded
-     - :doc:`top_spine_overflow`
+     - `top_spine_overflow <top_spine_overflow.rst>`__
    * - top-25, as top-24 with the strap columns of two spans kept clear of cells
      - detailed route and repair
      - +25.5
@@ -448,7 +448,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`top_spine_overflow`
+     - `top_spine_overflow <top_spine_overflow.rst>`__
    * - top-26, as top-24 with every strap column of the spine kept clear
      - detailed route and repair
      - +16.1
@@ -457,7 +457,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`top_spine_overflow`
+     - `top_spine_overflow <top_spine_overflow.rst>`__
    * - top-27, first closing run (584a09a, the flow of top-25), on host-17
      - GDS, ECO stage without repair; its sign-off was ended by a machine restart
      - +25.5
@@ -466,7 +466,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - top-28, second closing start (341853c), on host-18
      - GDS; its sign-off stopped after the crossing check failed
      - +25.5
@@ -475,7 +475,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - top-29, the first closing run (5505acd), on host-19
      - GDS, ECO stage without repair
      - +25.5
@@ -484,7 +484,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - top-30, three VSS straps added over each partition (on 5345514), on host-19
      - GDS, ECO stage without repair
      - +13.6
@@ -493,7 +493,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`top_power_grid`, :doc:`top_signoff`
+     - `top_power_grid <top_power_grid.rst>`__, `top_signoff <top_signoff.rst>`__
    * - top-31, the closing run (e46909b), on host-20
      - GDS, ECO stage repairing the scan enable tree
      - +13.6
@@ -502,7 +502,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - top-32, the closing run (66a9954, testbench changed), on host-21; equal to top-31
      - GDS, ECO stage repairing the scan enable tree
      - +13.6
@@ -511,7 +511,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - top-33, the closing run (de8d0c5, testbench changed), on host-22; equal to top-32
      - GDS, ECO stage repairing the scan enable tree
      - +13.6
@@ -520,7 +520,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`closing_signoff`
+     - `closing_signoff <closing_signoff.rst>`__
    * - top-34, trunk nets of the tree on M6 and M7 with double width and spacing (trial on the placement of top-32 and top-33)
      - route stage
      - -41.6
@@ -529,7 +529,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`top_hold_buffers`
+     - `top_hold_buffers <top_hold_buffers.rst>`__
    * - top-35, trunk nets on M6 and M7 without a rule (trial)
      - route stage
      - +14.5
@@ -538,7 +538,7 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`top_hold_buffers`
+     - `top_hold_buffers <top_hold_buffers.rst>`__
    * - top-36, trunk nets on M6 and M7 at 64 nm width (trial)
      - route stage
      - -30.9
@@ -547,20 +547,20 @@ router's, in tracks, for routed ones.
      - 0
      - 0
      - not recorded
-     - :doc:`top_hold_buffers`
+     - `top_hold_buffers <top_hold_buffers.rst>`__
 
 Checks on these runs
 --------------------
 
-- :doc:`host_equivalence`: the placed partition of host-6 proved equal to its RTL, and the proof failing on a netlist with one gate changed.
-- :doc:`host_signoff_first`: the first whole sign-off run, on host-13.
-- :doc:`host_rebuild`: the clean rebuild of host-14 on the final RTL.
-- :doc:`port_budgets`: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
-- :doc:`host_signoff`: the whole sign-off run of host-16.
-- :doc:`closing_signoff`: the closing ``make signoff`` from a clean checkout (host-22 and top-33), recorded in runs/signoff.csv, and the three before it (host-21 and top-32, host-20 and top-31, host-19 and top-29).
-- :doc:`bench_stimulus_order`: the closing run's bench traffic traced port by port on the RTL and both netlists of the top, where the queued completion figure parts, and the top's mutants with ``patience = 4``.
-- :doc:`flat_timing`: flat timing of top-14 and of top-17 with host-16 in both modes at SS and FF.
-- :doc:`top_hold_buffers`: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay.
-- :doc:`top_repeaters`: the repeater count that the top's routed wires need, against what the flow inserts.
-- :doc:`top_spine_overflow`: the via stacks of the spine's straps and the global route's overflow.
-- :doc:`top_views`: the top's timing views of top-14 against flat timing of the same wrapper at SS and FF.
+- `host_equivalence <host_equivalence.rst>`__: the placed partition of host-6 proved equal to its RTL, and the proof failing on a netlist with one gate changed.
+- `host_signoff_first <host_signoff_first.rst>`__: the first whole sign-off run, on host-13.
+- `host_rebuild <host_rebuild.rst>`__: the clean rebuild of host-14 on the final RTL.
+- `port_budgets <port_budgets.rst>`__: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
+- `host_signoff <host_signoff.rst>`__: the whole sign-off run of host-16.
+- `closing_signoff <closing_signoff.rst>`__: the closing ``make signoff`` from a clean checkout (host-22 and top-33), recorded in runs/signoff.csv, and the three before it (host-21 and top-32, host-20 and top-31, host-19 and top-29).
+- `bench_stimulus_order <bench_stimulus_order.rst>`__: the closing run's bench traffic traced port by port on the RTL and both netlists of the top, where the queued completion figure parts, and the top's mutants with ``patience = 4``.
+- `flat_timing <flat_timing.rst>`__: flat timing of top-14 and of top-17 with host-16 in both modes at SS and FF.
+- `top_hold_buffers <top_hold_buffers.rst>`__: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay.
+- `top_repeaters <top_repeaters.rst>`__: the repeater count that the top's routed wires need, against what the flow inserts.
+- `top_spine_overflow <top_spine_overflow.rst>`__: the via stacks of the spine's straps and the global route's overflow.
+- `top_views <top_views.rst>`__: the top's timing views of top-14 against flat timing of the same wrapper at SS and FF.
