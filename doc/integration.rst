@@ -167,7 +167,7 @@ A wrapper that registers every port on both sides, with its registers clocked at
 Resets
 ------
 
-``rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must be held for at least 8 cycles of its clock with the clock running, because each passes a two-flop synchronizer on its own clock and then acts as a synchronous reset. The core reset is held inside for a further 64 ``clk`` cycles after ``rst_n`` rises, so that the APB side always sees it, and reaches the partitions through one register in the top and one in each partition. The interface specification (section Resets) gives the outcome of each reset in full. The rules that the chip must follow are these.
+``rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must be held for at least 8 cycles of its clock with the clock running, because each passes a two-flop synchronizer on its own clock and then acts as a synchronous reset. The core reset is held inside for 64 more ``clk`` cycles after the synchronized ``rst_n`` rises (67 ``clk`` edges after ``rst_n`` at the top's logic), so that the APB side always sees it, and reaches the partitions through one register in the top and one in each partition. The interface specification (section Resets) gives the outcome of each reset in full. The rules that the chip must follow are these.
 
 .. list-table::
    :header-rows: 1

@@ -415,7 +415,7 @@ Unused register bits read as 0 and ignore writes. An access to any other address
 Resets
 ------
 
-``rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must be held for at least 8 cycles of its clock. Inside, each passes a two-flop synchronizer on its own clock, so ``STATUS.CORE_RESET`` follows ``rst_n`` up to three ``apb_clk`` cycles late, and ``apb_pready`` falls from the third ``apb_clk`` edge after ``apb_rst_n`` falls. The core reset is then held for a further 64 ``clk`` cycles after ``rst_n`` has risen, so that the APB side always sees it. It reaches the partitions through one more register.
+``rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must be held for at least 8 cycles of its clock. Inside, each passes a two-flop synchronizer on its own clock, and ``apb_pready`` falls from the third ``apb_clk`` edge after ``apb_rst_n`` falls. The core reset is held for 64 more ``clk`` cycles after the synchronized ``rst_n`` rises, so that the APB side always sees it. It reaches the top's logic through one register, 67 ``clk`` edges after ``rst_n`` rises when the synchronizer takes the first edge, and the partitions through one more. ``STATUS.CORE_RESET`` is the core reset seen through a two-flop synchronizer on ``apb_clk``, so it reads 1 within three ``apb_clk`` cycles after ``rst_n`` falls and 0 within three ``apb_clk`` cycles after the held core reset ends.
 
 .. list-table::
    :header-rows: 1

@@ -229,6 +229,9 @@ up to the stage that it reached. Slack and hold are read as for the partition. B
 tree the partitions' clock pins are ideal, and the timing view's own insertion delay stands in for
 the top's tree. Overflow is the global placer's final overflow for placed runs and the global
 router's, in tracks, for routed ones.
+The grid runs top-1 to top-4 (`top_spine_straps <top_spine_straps.rst>`__) and the placement
+trials top-4a and top-5a (`top_first_placement <top_first_placement.rst>`__) stand only in their
+records.
 
 .. list-table::
    :header-rows: 1
@@ -559,8 +562,10 @@ Checks on these runs
 - `host_signoff <host_signoff.rst>`__: the whole sign-off run of host-16.
 - `closing_signoff <closing_signoff.rst>`__: the closing ``make signoff`` from a clean checkout (host-22 and top-33), recorded in runs/signoff.csv, and the three before it (host-21 and top-32, host-20 and top-31, host-19 and top-29).
 - `bench_stimulus_order <bench_stimulus_order.rst>`__: the closing run's bench traffic traced port by port on the RTL and both netlists of the top, where the queued completion figure parts, and the top's mutants with ``patience = 4``.
-- `flat_timing <flat_timing.rst>`__: flat timing of top-14 and of top-17 with host-16 in both modes at SS and FF.
-- `top_hold_buffers <top_hold_buffers.rst>`__: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay.
+- `flat_timing <flat_timing.rst>`__: flat timing of top-14, top-17 and top-20 with host-16, and of the closing layouts top-29 and top-31 to top-33 with host-19 to host-22, in both modes at SS and FF.
+- `top_hold_buffers <top_hold_buffers.rst>`__: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay, the 3,365 hold buffers of the closing layout by class, and the trunk trials top-34 to top-36.
 - `top_repeaters <top_repeaters.rst>`__: the repeater count that the top's routed wires need, against what the flow inserts.
+- `top_spine_straps <top_spine_straps.rst>`__: the wires across the spine's vertical cuts and the M7 strap columns, runs top-1 to top-4.
+- `top_floorplan_check <top_floorplan_check.rst>`__: the floorplan check of the top, seen failing and passing on the placements of top-6 and top-10.
 - `top_spine_overflow <top_spine_overflow.rst>`__: the via stacks of the spine's straps and the global route's overflow.
-- `top_views <top_views.rst>`__: the top's timing views of top-14 against flat timing of the same wrapper at SS and FF.
+- `top_views <top_views.rst>`__: the top's timing views of top-14 and top-20 against flat timing of the same wrapper at SS and FF, and the partition's views by corner.

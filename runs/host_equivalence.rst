@@ -19,4 +19,4 @@ Equivalence of the placed partition
      - not equivalent, exit 1
      - 152 s
 
-The check was run on the RTL and placement of run host-6. Scan mode itself is not compared here, and the routed netlist has not been proved yet.
+The check was run on the RTL and placement of run host-6. Scan mode itself is not compared here, and the routed netlist was not compared in this check; the sign-off runs from host-16 on prove it equal to the RTL (runs/host_signoff.rst).

@@ -166,4 +166,5 @@ Not checked
 
 The rows start at the die's south edge, so the VSS rail there and its vias reach 23 nm below the
 die, and the abstract's blockages start at y = -0.023 um. DRC and LVS of the GDS, the static drop
-of the rebuilt supply pins and the equivalence of the routed netlist have not been run.
+of the rebuilt supply pins and the equivalence of the routed netlist were not run here; the
+sign-off runs from host-13 on ran them (runs/host_signoff_first.rst, runs/host_signoff.rst).

@@ -81,6 +81,7 @@ port, the eight scan outputs included, which the tie cells had driven before (``
 Not checked
 -----------
 
-The slack is on ideal clocks at SS. The flow times the functional mode only, where ``scan_en`` is
-held at 0, so the shift paths between chained flops get no hold repair in the flow. No shift
-simulation has run through the top's chains.
+The slack is on ideal clocks at SS. The flow of this run timed the functional mode only, where
+``scan_en`` is held at 0, so the shift paths between chained flops got no hold repair. The tree
+stage repairs hold in the shift mode from top-8 on (runs/top_clock_tree.rst), and the closing
+runs shift a pattern through every chain of the top (runs/closing_signoff.rst).

@@ -88,14 +88,18 @@ Power and IR drop stopped with an error:
     error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
 The locked limits give the two memories' power at the top, where they sit inside the hardened
-partitions, and the command takes only macros of the layout. Both checks stand in
-signoff/pending with a reason that starts 'tool:', and the flow's own analysis stands in
-(Implementation plan, section Power).
+partitions, and the command takes only macros of the layout. Both checks stood in
+signoff/pending with a reason that started 'tool:', and the flow's own analysis stood in
+(Implementation plan, section Power), until the limits counted each partition at the power of
+its own whole run: the power check passed on top-20 (below), and the drop row was removed after
+top-30 (runs/top_power_grid.rst).
 
 Not checked
 -----------
 
-No whole run of the top has ended without a failure, so the top has no SIGNOFF PASS. The timing
+No whole run of the top up to this one ended without a failure. The closing runs top-31 to top-33
+end in SIGNOFF OPEN on the mutants row alone (runs/closing_signoff.rst), and the top has no
+SIGNOFF PASS. The timing
 of the partitions rests on their views, and their memories on typical-only models, so the figures
 are estimates; flat timing (runs/flat_timing.rst) reads the partitions' netlists instead.
 

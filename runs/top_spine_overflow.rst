@@ -152,8 +152,9 @@ spine's cells need for their own short wires beside the strap columns' stacks. K
 M2 demand falls little over the die (807,631 to 811,696 tracks, since repair buffers now sit
 elsewhere) but moves out of the strap columns, and both routes end without overflow. The 100 um
 bound is kept: at 50 um the bound also takes the nets of the local trees, M4 and M6 fill to 33%,
-and setup repair then inserts 3,591 buffers (35 in the other two trials) and still misses by 54 ps. The route stage keeps the
-nets whose pins span more than 100 um to M4-M7 from its first global route on. This was run on
+and setup repair then inserts 3,591 buffers (35 in the other two trials) and still misses by 54 ps. The route stage then kept the
+nets whose pins span more than 100 um to M4-M7 from its first global route on, until the first
+closing attempt (below). This was run on
 top-21's database only; the closing run routes a new placement with it.
 
 The restriction taken back (placement of the first closing attempt)
