@@ -21,6 +21,7 @@ module rre_apb_agent
   int waits = 0;
   int reset_cycles = 0;
   int max_wait = 400;
+  realtime started = 0.0;
 
   initial begin
     phase = IDLE;
@@ -49,13 +50,16 @@ module rre_apb_agent
     paddr <= command.addr;
     pwdata <= command.write ? command.wdata : apb_random32();
     waits = 0;
+    started = $realtime;
     phase = SETUP;
     if ((command.write && command.addr == REG_TBL_DATA_HI) || (!command.write && command.addr == REG_TBL_READ_LO))
       table_access_busy = 1;
   endfunction
 
   function automatic void finish(logic [31:0] rdata, logic error, logic cut);
-    apb_results.push_back({rdata, error, cut, 32'(waits)});
+    realtime finished;
+    finished = $realtime;
+    apb_results.push_back('{rdata, error, cut, 32'(waits), started, finished});
     apb_served++;
     phase = IDLE;
     if (table_access_busy) begin
@@ -105,11 +109,13 @@ module rre_apb_agent
   end
 
   // prdata only in the cycle that completes a read, pready low in reset
+  // pready must be 0 from the third edge that sees apb_rst_n low, and this process sees the value
+  // from before each edge, so it checks from the fourth
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       reset_cycles++;
-      if (reset_cycles > 4 && pready !== 1'b0)
-        fail($sformatf("apb: pready is %b during APB reset", pready));
+      if (reset_cycles > 3 && pready !== 1'b0)
+        fail($sformatf("apb: pready is %b at apb_clk edge %0d of an APB reset", pready, reset_cycles));
     end else begin
       reset_cycles = 0;
       if (!(psel && penable && !pwrite && pready === 1'b1) && prdata !== 32'h0)

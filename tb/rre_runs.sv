@@ -11,6 +11,9 @@ package rre_runs_pkg;
     static logic [31:0] table_low;
     // fewest wait cycles of a STATUS read, the APB block's own answer time
     static int status_waits;
+    // last edges of rst_n
+    static realtime core_reset_fell;
+    static realtime core_reset_rose;
 
     static task run();
       void'($value$plusargs("test=%s", test_name));
@@ -179,10 +182,51 @@ package rre_runs_pkg;
 
     static task core_reset_begin();
       core_reset_n = 1'b0;
+      core_reset_fell = $realtime;
       model.core_reset();
       flush_hosts();
       table_low = 32'h0;
     endtask
+
+    static function void core_reset_end();
+      core_reset_n = 1'b1;
+      core_reset_rose = $realtime;
+    endfunction
+
+    // STATUS.CORE_RESET bounds after an rst_n edge, in ns, from the three apb_clk cycles and the 2 + 64
+    // clk cycles of the held core reset. Each synchronizer on the way is given one cycle more than the
+    // specification counts, since an asynchronous input can miss its first edge.
+    static function real status_set_ns();
+      return (3 + 1) * APB_PERIOD_NS + period_ns;
+    endfunction
+
+    static function real status_clear_ns();
+      return (2 + CORE_RESET_STRETCH + 1) * period_ns + (3 + 1) * APB_PERIOD_NS;
+    endfunction
+
+    // the held core reset ends no earlier than 64 cycles after the second clk edge past the rise
+    static function real status_held_ns();
+      return (1 + CORE_RESET_STRETCH) * period_ns;
+    endfunction
+
+    static function void check_status_time(apb_result_t result);
+      bit settled;
+      if (result.cut)
+        return;
+      settled = result.finished >= core_reset_fell + status_set_ns();
+      if (core_reset_rose <= core_reset_fell) begin
+        if (settled && result.rdata !== 32'h1)
+          fail($sformatf("apb: STATUS read ending %0.2f ns after rst_n fell returns %h, expected 1 from %0.2f ns",
+                         result.finished - core_reset_fell, result.rdata, status_set_ns()));
+      end else begin
+        if (settled && result.finished < core_reset_rose + status_held_ns() && result.rdata !== 32'h1)
+          fail($sformatf("apb: STATUS read ending %0.2f ns after rst_n rose returns %h, expected 1 until %0.2f ns",
+                         result.finished - core_reset_rose, result.rdata, status_held_ns()));
+        if (result.started > core_reset_rose + status_clear_ns() && result.rdata !== 32'h0)
+          fail($sformatf("apb: STATUS read starting %0.2f ns after rst_n rose returns %h, expected 0 from %0.2f ns",
+                         result.started - core_reset_rose, result.rdata, status_clear_ns()));
+      end
+    endfunction
 
     // APB, through the agent's queue
 
@@ -204,6 +248,8 @@ package rre_runs_pkg;
         fail($sformatf("apb: transfer to %h cut", addr));
       if (!write && addr == REG_STATUS && int'(result.waits) < status_waits)
         status_waits = int'(result.waits);
+      if (!write && addr == REG_STATUS)
+        check_status_time(result);
     endtask
 
     static task apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
@@ -338,6 +384,7 @@ package rre_runs_pkg;
     static task start_up();
       apb_result_t result;
       core_reset_n = 1'b0;
+      core_reset_fell = $realtime;
       apb_reset_n = 1'b0;
       table_low = 32'h0;
       repeat (12) apb_edge();
@@ -345,8 +392,9 @@ package rre_runs_pkg;
       apb_post(0, REG_STATUS, 32'h0);
       apb_reset_n = 1'b1;
       between_edges();
-      core_reset_n = 1'b1;
+      core_reset_end();
       apb_collect(result);
+      check_status_time(result);
       if (result.cut || result.error || (result.rdata !== 32'h0 && result.rdata !== 32'h1))
         fail($sformatf("apb: STATUS read in the first cycle after power-up returns %h with pslverr %0d", result.rdata,
                        result.error));
@@ -610,7 +658,7 @@ package rre_runs_pkg;
       wait_core_reset(1, 6);
       apb_refused(1, REG_HOST_ENABLE);
       between_edges();
-      core_reset_n = 1'b1;
+      core_reset_end();
       apb_refused(0, REG_WEIGHT);
       wait_core_reset(0);
       wait_quiet(2000, "requests at the end of the core reset");
@@ -768,7 +816,7 @@ package rre_runs_pkg;
       end
       apb_check(REG_STATUS, 32'h1, "STATUS during core reset");
       between_edges();
-      core_reset_n = 1'b1;
+      core_reset_end();
       wait_core_reset(0);
       apb_check(REG_HOST_ENABLE, 32'h0, "HOST_ENABLE after writes refused in reset");
       apb_check(REG_WEIGHT, 32'h1111_1111, "WEIGHT after writes refused in reset");
@@ -854,7 +902,7 @@ package rre_runs_pkg;
         #(offsets[k] + 0.37 * k);
         core_reset_begin();
         #(8.0 * period_ns);
-        core_reset_n = 1'b1;
+        core_reset_end();
         apb_collect(result);
         if (result.cut)
           fail("apb: table write cut without an APB reset");

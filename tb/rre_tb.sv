@@ -58,7 +58,7 @@ module rre_tb;
 
   initial begin
     #2.25;
-    forever #5.0 apb_clk = ~apb_clk;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
   end
 
   always @(posedge clk) begin

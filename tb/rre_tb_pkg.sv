@@ -6,6 +6,7 @@ package rre_tb_pkg;
   localparam int CH_REQ_CREDITS = 16;
   localparam int CH_CPL_CREDITS = 8;
   localparam int CORE_RESET_STRETCH = 64;
+  localparam real APB_PERIOD_NS = 10.0;
   localparam int REQ_LATENCY_LIMIT = 10;
   localparam int REQ_LATENCY_DESIGN = 9;
   localparam int CPL_LATENCY_LIMIT = 7;
@@ -58,11 +59,13 @@ package rre_tb_pkg;
     logic [31:0] wdata;
   } apb_command_t;
 
-  typedef struct packed {
+  typedef struct {
     logic [31:0] rdata;
     logic        error;
     logic        cut;
     logic [31:0] waits;
+    realtime     started;
+    realtime     finished;
   } apb_result_t;
 
   // run state
