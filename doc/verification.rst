@@ -86,7 +86,7 @@ Checks at the ports
    * - channel completion
      - no more than 8 completion credits returned, and all 8 back when idle
    * - APB
-     - ``apb_prdata`` is 0 except in the cycle that completes a read; ``apb_pready`` is 0 during an APB reset; ``pslverr`` and read data of every transfer as the register map gives them; no transfer waits more than 400 cycles
+     - ``apb_prdata`` is 0 except in the cycle that completes a read; ``apb_pready`` is 0 from the third ``apb_clk`` edge after ``apb_rst_n`` falls (seen at the fourth edge, since the check samples before the edge's update); ``pslverr`` and read data of every transfer as the register map gives them; no transfer waits more than 400 cycles
    * - channel and host completion, timed phase
      - every completion beat of the timed host leaves the host port, and every ``ch<c>_cpl_credit`` pulse comes, in exactly the cycle that the completion path gives (under Completion timing), and none comes that it does not give
    * - end of run
@@ -95,6 +95,8 @@ Checks at the ports
      - a request that met an idle lane and channel reaches the channel port within 10 cycles, and a completion beat that met an idle completion path leaves the host port within 7 cycles, the specification's limits (both as defined under Figures); such a request must take exactly the 9 cycles of the specification's request path, unless an APB transfer that writes or reads a table (``TBL_DATA_HI``, ``TBL_READ_LO``) was in progress less than 16 cycles before it was taken, since a table access delays a lookup by one cycle
 
 The bench treats an access refused during a core reset as answered at once when it takes no more wait cycles than a read of ``STATUS``, the APB block's own register. The design answers both after one wait cycle.
+
+Every read of ``STATUS`` is also held to the last edges of ``rst_n``. A read that ends from 41 ns after ``rst_n`` falls (three ``apb_clk`` cycles, one more for the phase of the input at the synchronizer and one ``clk`` cycle) until 65 ``clk`` cycles after ``rst_n`` rises must read 1, and a read that starts later than 67 ``clk`` and 4 ``apb_clk`` cycles after the rise (107 ns at 1 GHz) must read 0. Each synchronizer on the way is given one cycle more than the Interface specification (section Resets) counts, since an asynchronous input can miss its first edge. The bench polls ``STATUS`` about every 30 ns, so a stretch anywhere from about 60 to 100 cycles passes these bounds.
 
 Memory partner
 --------------
@@ -454,6 +456,15 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
    * - ``bursts``, exact completion cycles of host 3
      - host 3 lane 0 loses a credit when its queue sends while a credit is still owed (top mutant 105)
      - ``channel 0: no completion credit at cycle 25772, where the completion path gives one`` in cycle 25773, and ``channel 0: completion credit at cycle 25783, the completion path gives none``
+   * - APB agent, ``apb_pready`` in an APB reset
+     - the APB reset delayed by one more register in the reset block, so that ``apb_pready`` falls at the fourth edge
+     - ``apb: pready is 1 at apb_clk edge 4 of an APB reset`` in ``apb_reset`` at cycles 3377, 4107 and 4947; the bench before this check passed
+   * - ``STATUS`` timing, bit held to 1
+     - ``STATUS.CORE_RESET`` taken from the synchronized ``rst_n`` without the 64-cycle stretch
+     - ``apb: STATUS read ending 36.50 ns after rst_n rose returns 00000000, expected 1 until 65.00 ns`` in all twelve runs at cycle 157
+   * - ``STATUS`` timing, bit back to 0
+     - the stretch made 128 cycles
+     - ``apb: STATUS read starting 136.50 ns after rst_n rose returns 00000001, expected 0 from 107.00 ns`` in every run at cycle 277; the bench before this check passed
    * - four-state reset simulation
      - the reset of the APB block's ``pslverr`` register removed
      - ``apb_pslverr is x after reset`` from the first checked cycle; the reset of the completion output's tag, status and ``last`` register removed gives ``host<h>_cpl_last is x``
