@@ -220,6 +220,15 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - not recorded
      - `closing_signoff <closing_signoff.rst>`__
+   * - host-23, the closing run's partition, from a clean checkout at 3f44902 (reset timing checks in the testbench); same figures as host-22
+     - GDS
+     - +28.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not recorded
+     - `closing_signoff <closing_signoff.rst>`__
 
 Top
 ---
@@ -551,6 +560,15 @@ records.
      - 0
      - not recorded
      - `top_hold_buffers <top_hold_buffers.rst>`__
+   * - top-37, the closing run (3f44902, reset timing checks in the testbench), on host-23; same figures and picture as top-33
+     - GDS, ECO stage repairing the scan enable tree
+     - +13.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - `closing_signoff <closing_signoff.rst>`__
 
 Checks on these runs
 --------------------
@@ -560,7 +578,7 @@ Checks on these runs
 - `host_rebuild <host_rebuild.rst>`__: the clean rebuild of host-14 on the final RTL.
 - `port_budgets <port_budgets.rst>`__: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
 - `host_signoff <host_signoff.rst>`__: the whole sign-off run of host-16.
-- `closing_signoff <closing_signoff.rst>`__: the closing ``make signoff`` from a clean checkout (host-22 and top-33), recorded in runs/signoff.csv, and the three before it (host-21 and top-32, host-20 and top-31, host-19 and top-29).
+- `closing_signoff <closing_signoff.rst>`__: the closing ``make signoff`` from a clean checkout (host-23 and top-37), recorded in runs/signoff.csv, and the four before it (host-22 and top-33, host-21 and top-32, host-20 and top-31, host-19 and top-29).
 - `bench_stimulus_order <bench_stimulus_order.rst>`__: the closing run's bench traffic traced port by port on the RTL and both netlists of the top, where the queued completion figure parts, and the top's mutants with ``patience = 4``.
 - `flat_timing <flat_timing.rst>`__: flat timing of top-14, top-17 and top-20 with host-16, and of the closing layouts top-29 and top-31 to top-33 with host-19 to host-22, in both modes at SS and FF.
 - `top_hold_buffers <top_hold_buffers.rst>`__: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay, the 3,365 hold buffers of the closing layout by class, and the trunk trials top-34 to top-36.

@@ -1,6 +1,72 @@
 Closing sign-off from a clean checkout
 ======================================
 
+Closing run (3f44902)
+---------------------
+
+The closing run was made again after the testbench gained its reset timing checks of
+``apb_pready`` and ``STATUS.CORE_RESET`` (commit 757efbe), one ``make signoff`` from a fresh clone
+with an empty build folder at commit 3f44902:
+
+::
+
+    SIGNOFF_JOBS=9 SIGNOFF_JOBS_TOP=13 SIGNOFF_RECORD=1 make signoff
+
+The RTL, constraints and flows are those of de8d0c5. The whole command took 6,237 s (104 minutes)
+and passed all 9 of its steps; nothing else ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition to GDS and views (host-23)
+     - passed
+     - 213 s
+   * - top to GDS through its ECO stage (top-37)
+     - passed; the picture drawn from it (``make picture-top``) equals the committed one of top-32
+       pixel for pixel
+     - 629 s
+   * - sign-off of ``rre_host``
+     - SIGNOFF PASS, 27 checks passed
+     - 1,686 s
+   * - sign-off of ``rre_top``
+     - SIGNOFF OPEN, 27 checks passed; mutants open on their pending row
+     - 4,089 s
+   * - ``make check-targets``, ``make check-floorplan-top``, ``tests/reset_xcheck.sh``
+     - passed
+     - 15, 10 and 0 s
+   * - ``make flat-timing``
+     - passed, setup +13.0 ps, hold +23.6 ps at SS and +6.5 ps at FF, both modes
+     - 212 s
+   * - ``tests/scan_shift.sh``
+     - passed, all 6 chains of the partition and 56 of the top
+     - 12 s
+
+::
+
+    SIGNOFF PASS rre_host: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rre_top (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside) [open: tool: ...]
+
+Every figure that the command writes to runs/signoff.csv is unchanged (``git diff`` of the clone's
+file is empty): the partition's setup +32.3 ps and hold +8.4 ps, 99.697 mW, the top's setup
++24.9 ps and hold +1.6 ps, 825.36 mW, and the bench figures 9, 7, 7 and 8 cycles. The top's static
+drop reads 1.591% on VDD (11.1 mV at ``u_host7``) and 1.191% on VSS, as on top-33. The top's
+mutants give the same 25 of 30 and the same survivors (1, 8, 10, 14, 17 and control 108), and the
+partition's pass. The gate-level check passed 24 of 24 items on each level, so the new reset
+checks hold on the synthesized and final netlists too.
+
+In the same clone after the run, ``make handoff RUN=top-37 HOST_RUN=host-23`` wrote 22 files and
+the manifest (commit ``v1.3-14-g3f44902``) in 55 s, and ``make check-top-views RUN=top-37
+HOST_RUN=host-23`` failed as on top-33, at 10 ports by up to 4.0 ps over its 10 ps tolerance
+(largest gap ``ch0_cpl_data[20]``, -14.0 ps of setup and +11.0 ps of hold at SS), in 31 s.
+
+Not compared here: the layouts with those of de8d0c5 file by file, since no build of that run was
+kept; the equal figures, reports and picture are what was compared. The release runs and
+``make cell-report`` were not run again.
+
 Closing run (de8d0c5)
 ---------------------
 
