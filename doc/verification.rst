@@ -17,7 +17,7 @@ Structure
    * - ``tb/rre_tb_pkg.sv``
      - sizes, register map, packet types, the controls that runs set for the agents, the random generators (one for the runs' sequence and a stream for each agent process, so that no draw depends on the order in which the simulator runs the processes of one clock edge), the contents of unwritten memory, and the request and table builders
    * - ``tb/rre_ref_model.sv``
-     - reference model: tables, enables and weights as software set them, a memory image, expected completions per host in request order, expected channel packets per host and channel, and the figures
+     - reference model: tables, enables and weights as software set them, a memory image, expected completions per host in request order, expected channel packets per host and channel, a log of one channel's packets for the arbitration checks, and the figures
    * - ``tb/rre_runs.sv``
      - the runs, selected by ``+test=NAME`` and ``+seed=N``
    * - ``tb/rre_host_agent.sv``
@@ -82,7 +82,7 @@ Checks at the ports
    * - channel request
      - a beat only with a credit (16 preloaded at reset, one more for each credit pulse of a beat taken after reset); a read is one beat with ``last`` and data 0; a write is four beats on consecutive cycles with ``last`` on the fourth; ``op``, ``addr``, ``host`` and ``entry`` constant over a packet; address bits 5 to 0 zero and bits 7 to 6 equal to the channel
    * - channel request, arbitration
-     - no host takes more packets in a row than its weight (0 counts as 1) while another host's packet has waited at least 24 cycles, judged at the grant of the previous packet; the channel is never idle while credits have stayed at 12 or more for 8 cycles and a packet has waited 24 cycles from a host that sent nothing on that channel for 16 cycles
+     - no host takes more packets in a row than its weight (0 counts as 1) while another host's packet has waited at least 24 cycles, judged at the grant of the previous packet; the channel is never idle while credits have stayed at 12 or more for 8 cycles and a packet has waited 24 cycles from a host that sent nothing on that channel for 16 cycles. With every lane of a channel backlogged, each host takes exactly its weight between two packets of a host at weight 1. A packet starts 4 cycles after its lane's previous packet when it was taken at the host port at least 10 cycles (the request limit) before that slot. Both are judged in ``fairness`` and ``mix`` as described under Runs
    * - channel completion
      - no more than 8 completion credits returned, and all 8 back when idle
    * - APB
@@ -92,7 +92,7 @@ Checks at the ports
    * - end of run
      - nothing outstanding, nothing left unsent, every partner idle with its 16 request and 8 completion credits back
    * - latency
-     - a request that met an idle lane and channel reaches the channel port within 10 cycles, and a completion beat that met an idle completion path leaves the host port within 7 cycles, the specification's limits (both as defined under Figures); such a request must take exactly the 9 cycles of the specification's request path, unless an APB transfer that writes or reads a table (``TBL_DATA_HI``, ``TBL_READ_LO``) was in progress less than 16 cycles before it was taken, since a table access delays a lookup by one cycle
+     - a request whose own lane and channel were idle reaches the channel port within 10 cycles, whatever its host's other lanes held, and a completion beat that met an idle completion path leaves the host port within 7 cycles, the specification's limits (both as defined under Figures); such a request of a host with no other request waiting for any channel must take exactly the 9 cycles of the specification's request path, unless an APB transfer that writes or reads a table (``TBL_DATA_HI``, ``TBL_READ_LO``) was in progress less than 16 cycles before it was taken, since a table access delays a lookup by one cycle
 
 The bench treats an access refused during a core reset as answered at once when it takes no more wait cycles than a read of ``STATUS``, the APB block's own register. The design answers both after one wait cycle.
 
@@ -129,11 +129,11 @@ Runs
    * - ``bursts``
      - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Then ``ROB_ENTRIES`` writes of host 0 released together, whose single beats all go to reorder bank 0, so the lane queues fill to their 8 credits. Then held reorder heads on all hosts at once: each host sends 11 reads spread over the four channels, the partners hold back the third one's completion until the other ten have completed, and then send its beats four cycles apart. In 48 steps the held request takes every reorder entry, so each entry waits as the head while the entry eight rows on is written. Then full reorder buffers: each host's next request is brought to entry 21, 42, 10 and 5 in turn, and that head is held while the 47 requests after it complete, four times for each head with the channels of the later requests rotated by one. Each head then sees a beat of every entry whose row differs from its own in one bit arrive on every lane. Requires the partners to run out of completion credits. Last, the timed phase (Completion timing), first for host 5 and then for host 3. Each host sends a read to channel 1 and a later read to channel 0, which completes first and puts every bank's turn at lane 1. Host 5 then holds its reorder head, a read on channel 0, while 12 writes on each of channels 2 and 3 complete, so lanes 2 and 3 take bank 0 in turn and the last beats of both channels wait for lane credits. Host 3 sends its head and the read after it to channel 0 and a read to channel 1, and the head is held until the next read's first beat has left the partner, so the head's beats pass lane 0's express register while lane 1 takes the banks first and lane 0 pops its queue. ``ROB_ENTRIES`` writes of host 3 on all four channels then run the lanes on their credits.
    * - ``mix``
-     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then lane lists three deep, for hosts 0, 1 and 4 in turn: with every partner paused and its 16 credits spent by four other hosts, the host sends 29 requests, which take header entries 0 to 28 in order because none is released. Lane 1 stages entry 0 and lists 23, 26 and 27 (host 1: 23, the write 25, and 26), lanes 0 and 2 list 11 and 9 entries. After entry 12, the newest header at that point, a ``TBL_READ_LO`` read of another entry of the same host runs while the headers wait. Then two hosts at weights 3 and 1 share a channel with writes.
+     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then lane lists three deep, for hosts 0, 1 and 4 in turn: with every partner paused and its 16 credits spent by four other hosts, the host sends 29 requests, which take header entries 0 to 28 in order because none is released. Lane 1 stages entry 0 and lists 23, 26 and 27 (host 1: 23, the write 25, and 26), lanes 0 and 2 list 11 and 9 entries. After entry 12, the newest header at that point, a ``TBL_READ_LO`` read of another entry of the same host runs while the headers wait. Then two hosts at weights 3 and 1 share a channel with writes. Then back-to-back writes: host 5 sends 30 writes to lane 3 while the partner is paused, so that four go out and the rest wait in the lane, and once the partner runs again every staged write must start 4 cycles after the one before. Last, a write beside restaging lanes, eight times: host 6 sends six writes to each of lanes 0, 1 and 3 while their partners take no beats, so four go out on each channel and two wait in each lane. 60 cycles later the three partners run again and return their credits one a cycle, and 5 to 12 cycles after that host 6 sends a write to lane 2, whose partner holds all 16 credits. The write meets an idle lane and channel and is held to the 10-cycle limit.
    * - ``fairness``
-     - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0. Then a held winner: with weights 1, 2, 4 and 4 for hosts 0 to 3 and two request credits left at a paused partner, hosts 0 and 1 each send a read to channel 0, host 1 a write and a read after it, host 0 a write, and hosts 2 and 3 twelve reads each; the partner then takes a beat every 4 cycles. Host 1 may send at most 2 packets on the channel between host 0's read and host 0's write.
+     - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0. Then a held winner: with weights 1, 2, 4 and 4 for hosts 0 to 3 and two request credits left at a paused partner, hosts 0 and 1 each send a read to channel 0, host 1 a write and a read after it, host 0 a write, and hosts 2 and 3 twelve reads each; the partner then takes a beat every 4 cycles. Host 1 may send at most 2 packets on the channel between host 0's read and host 0's write. Last, whole weights per round, with every partner taking a beat every cycle and answering 2 cycles after the last beat. At ``WEIGHT`` 0x1111F111 every host sends 40 reads to channel 2, and while every host has a read staged, host 3 must take at least 0.21 of the packets and at least three quarters of its reads must start 4 cycles after its previous one. At 0x01A07F0F every host writes to channel 1, and at 0x11F13A1F hosts 0, 3 and 5 write and the others read on channel 3. Between two packets of host 1, in a stretch in which every host has a request staged, each host must take exactly its weight, in at least two such stretches. The first stretch is not judged, since the host after which the rounds start can still move. After six packets of host 1 the weights change to 0x21212121 while the traffic flows.
    * - ``workload``
-     - The sustained workload: every host reads 320 consecutive lines, weights 1, ``cpl_ready`` high, round trip 8 x ``ROB_ENTRIES`` - 64 cycles (320). Prints the line interval and the window for power.
+     - The sustained workload: every host reads 320 consecutive lines, weights 1, ``cpl_ready`` high, round trip 8 x ``ROB_ENTRIES`` cycles (384), or N cycles with ``+round_trip=N``. Prints the line interval, the round trip and the window for power. The run fails on an interval above 8.0 only with ``+line_rate_check``, since the sign-off judges the figure against its goal and a failing workload run would stop its gate-level and mutant checks.
 
 Each run starts from both resets at power-up, released apart, with an APB access in the first cycle after ``apb_rst_n`` rises, and programs only the table entries it uses. A run fails on its first check's message (``ERROR cycle N: ...``), ends with ``BENCH FAIL`` and ``$error``, or else prints ``BENCH PASS`` last. A watchdog ends a run that passes its cycle limit, and a run stops early after 12 errors (``+error_limit=N`` changes this, ``+verbose`` traces every request).
 
@@ -151,8 +151,8 @@ Figures
      - workload: for each host, cycles from the completion of its 64th line to that of its 256th, over 192; the worst host
      - 8.00
    * - ``req_latency_cycles``
-     - largest over requests that met an idle lane and channel: when taken, no request of any host waited for that channel, the partner held all 16 credits, nothing went out on the channel for 8 cycles, the host had no request waiting for any channel and three reorder entries free; and no other packet went out on the channel before it
-     - 9
+     - largest over requests whose own lane and channel were idle, whatever the host's other lanes held. When the request was taken, no request of any host waited for its channel, the partner held all 16 credits, nothing had gone out on the channel for 8 cycles, and the host had three reorder entries and three header entries free. No other packet went out on the channel before it.
+     - 9, and 12 in ``mix``
    * - ``cpl_latency_cycles``
      - largest over beats for the host's oldest request that met an idle completion path: when the partner sent the beat it held all 8 completion credits of its channel, every earlier beat of that channel for the same host had left the host port in an earlier cycle, and ``host<h>_cpl_ready`` stayed 1 from the channel beat to the host beat
      - 7
@@ -160,7 +160,7 @@ Figures
      - for information: largest over all beats for the host's oldest request with ``host<h>_cpl_ready`` at 1, queued beats ahead included
      - 12 in ``bursts``, 7 in the other runs
 
-A run prints each latency for which it has samples. The sign-off takes each figure from the workload run and adds its least and largest over all runs as ``bench_min_`` and ``bench_max_`` figures, and the latency limits are judged on the largest. In the partition's bench check at 2d1eecb, ``bench_cpl_latency_queued_cycles`` is the workload run's 7, which runs/signoff.csv records, and ``bench_max_cpl_latency_queued_cycles`` is 12. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take about 31 s together when run one after another in Verilator, the APB table run about 9 s and ``bursts`` about 6 s of it. In the simulator they take 36 s, building included.
+A run prints each latency for which it has samples. The sign-off takes each figure from the workload run and adds its least and largest over all runs as ``bench_min_`` and ``bench_max_`` figures, and the latency limits are judged on the largest. In the partition's bench check at 2d1eecb, ``bench_cpl_latency_queued_cycles`` is the workload run's 7, which runs/signoff.csv records, and ``bench_max_cpl_latency_queued_cycles`` is 12. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The 12 cycles come from the write beside restaging lanes in ``mix`` (Checks that the current RTL fails). With the earlier condition, which also required the host to have no other request waiting for any channel, the runs gave 9 on fewer samples (28 instead of 189 in ``bursts``, 5 instead of 22 in ``errors``). No run that existed before fails on the wider condition. The twelve runs take 23 s together when run one after another in Verilator on an otherwise idle machine (22 s before the arbitration checks, the write beside restaging lanes and the longer workload round trip were added) and about 30 s under load, the APB table run nearly a third and ``bursts`` nearly a quarter of it. In the simulator they took 36 s, building included, before the arbitration checks and the write beside restaging lanes were added.
 
 The idle-path condition holds for enough beats to make the completion figure a measurement. The runs give these sample counts, and the largest idle-path latency is 7 in every run that has samples:
 
@@ -399,6 +399,13 @@ Four-state reset simulation
 
 ``tests/reset_xcheck.sh`` runs ``tests/reset_xcheck_tb.sv`` in the simulator in four states and exits non-zero unless it prints ``RESET XCHECK PASS``. The bench holds every valid, ready and credit input of ``rre_top`` idle, leaves every data input unknown and starts the design and the memories unknown. It holds both resets from power-up, releases ``apb_rst_n`` after 12 ``apb_clk`` cycles and ``rst_n`` 20 ``clk`` cycles later, and checks for 400 ``clk`` cycles from the release of ``rst_n`` that none of these outputs is unknown: ``host<h>_req_ready``, ``host<h>_cpl_valid``, ``host<h>_cpl_last``, ``ch<c>_req_valid``, ``ch<c>_req_last``, ``ch<c>_cpl_credit``, ``apb_pready``, ``apb_pslverr`` and ``scan_out``. It fails at once if ``host0_req_ready`` is known before the first clock edge, which shows a simulator that does not run in four states. The run takes 1 s and passes on the current RTL.
 
+Line rate test
+--------------
+
+``tests/line_rate.sh`` builds the testbench in Verilator and runs the workload at the round trip that the requirements name, 8 cycles per reorder entry (384 at 48 entries, taken from the size package), with ``+line_rate_check``. It prints the measured interval and round trip, and exits 0 when the run passes, 1 when the run fails on the line rate alone, and 2 when anything else goes wrong (a build failure, a crash, no ``BENCH`` line, no interval, another failure). Its work folder is its argument, build/tests/line_rate by default. The exits 2 were seen with a missing size package, a broken RTL file, and a stand-in bench that crashed or reported a second failure beside the miss.
+
+On the RTL at 1b63194 the script exits 1 with an interval of 8.33 cycles at 384 cycles. With ``+round_trip`` the workload gives 8.00 up to a round trip of 368 cycles and 8.02 at 369, 8.04 at 370, 8.15 at 375 and 8.25 at 380. The partner's round trip was traced once on this run. In the measuring window every response started exactly 384 cycles after the partner took the request's last beat, and the 380 responses that started later all did so before cycle 2,094, where the hosts' first requests meet at the completion links.
+
 Checks seen to fail
 -------------------
 
@@ -470,6 +477,40 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
      - ``apb_pslverr is x after reset`` from the first checked cycle; the reset of the completion output's tag, status and ``last`` register removed gives ``host<h>_cpl_last is x``
 
 The protocol models' stale-level case does not occur in this RTL. The lane's ``pending`` register is the only delay on the level, so the arbiter's second mask cycle changes nothing, and removing it passes every run. Removing the first mask cycle instead gives stray grants, which the lane ignores because no packet is staged, so they show as lost credits and not as a repeated packet. A repeated packet fails the reference model's match of channel packets against requests, as a scratch copy whose lane also takes a stray grant showed in ``mix`` at cycle 1971. Likewise, the arbiter that skips a winner that does not fit fails the C1 check in ``fairness`` but passes the held-winner check, because the reads of hosts 2 and 3, which fit, then go ahead of both writes.
+
+Checks that the current RTL fails
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks below follow the sections Arbitration and Latency and throughput of the Interface specification, which the RTL at 1b63194 does not yet meet, so ``fairness`` and ``mix`` end with ``BENCH FAIL`` on it. Each row gives the check's first message in Verilator. No RTL that meets those sections has run them yet. Their pass side was worked through on a cycle model of the round rule outside the repository, with either reading of the host after which a filled cycle starts the next turn. There host 3 takes 39 of 168 reads (0.232) in the window, 36 of its 38 gaps are 4 cycles, and every judged stretch gives exactly the weights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Check
+     - Run
+     - Failure on the RTL at 1b63194
+   * - host 3's share at ``WEIGHT`` 0x1111F111
+     - ``fairness``
+     - ``channel 2: host 3 at weight 15 took 39 of 310 reads (0.126) while every host had one staged, the round rule gives about one in four`` in cycle 4315, where the packets follow host order 0 to 7
+   * - host 3's 4-cycle spacing
+     - ``fairness``
+     - ``channel 2: only 0 of 38 reads of host 3 at weight 15 started 4 cycles after its previous one, with the read staged in time`` in cycle 4315
+   * - whole weights, writes
+     - ``fairness``
+     - ``channel 1: weighted writes at WEIGHT 01a07f0f: 4 of 4 rounds differ, first between the packets of host 1 at cycles 4575 and 4739, hosts 0 to 7 took 10 1 10 7 1 10 1 1 where the weights give 15 1 15 7 1 10 1 1`` in cycle 5885
+   * - whole weights, mix
+     - ``fairness``
+     - ``channel 3: weighted mix at WEIGHT 11f13a1f: 3 of 3 rounds differ, first between the packets of host 1 at cycles 6059 and 6102, hosts 0 to 7 took 3 1 3 3 1 3 1 1 where the weights give 15 1 10 3 1 15 1 1`` in cycle 7054
+   * - back-to-back writes of one lane
+     - ``mix``
+     - ``channel 3: 25 of 25 staged writes of host 5 did not start 4 cycles after the write before, first at cycle 7701, 10 cycles after the write before`` in cycle 8015
+   * - request limit beside restaging lanes
+     - ``mix``
+     - ``request 223 of host 6 taken at cycle 8430 reached idle channel 2 at cycle 8442, above the limit of 10`` in cycle 8445, 12 cycles with the write queued 6 cycles after the partners restart. The offsets 7 to 11 give 11 cycles and fail the same way, 5 gives 9 and 12 gives 10
+   * - line rate at 384 cycles
+     - ``tests/line_rate.sh``
+     - ``workload: line rate missed, host 0 completes a line every 8.33 cycles at a round trip of 384 cycles, above 8.0``, exit 1
 
 Mutants
 -------
@@ -729,4 +770,4 @@ Three scripts of the project check what the sign-off command does not measure, o
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The lower bound of the weighted round robin is not checked: the specification lets a host take up to its weight, and in ``mix`` two hosts writing to one channel at weights 3 and 1 alternate packet by packet, so only the upper bound is a check. The no-gap rule is checked only for a waiting host whose lane has been quiet for 16 cycles, because a lane stages one packet at a time. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for one lane's staged packets, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.

@@ -30,6 +30,7 @@ package rre_ref_pkg;
     line_t       data;
     logic [63:0] accept_cycle;
     logic        idle;
+    logic        alone;
     logic        exact;
     logic        either;
     logic        entered;
@@ -45,6 +46,16 @@ package rre_ref_pkg;
     logic [6:0] entry;
     logic [2:0] beats;
   } order_t;
+
+  // a packet of a logged channel, with the hosts that still had a request for the channel taken at
+  // least REQ_LATENCY_LIMIT cycles before its first beat
+  typedef struct packed {
+    logic [2:0]  host;
+    logic        write;
+    logic [63:0] start;
+    logic [63:0] accept;
+    logic [7:0]  ready;
+  } grant_t;
 
   // Completion path of one host, cycle by cycle. A lane that loses two beats in one cycle returns
   // the second credit in the first later cycle in which it loses none, and a bank that no express
@@ -351,6 +362,11 @@ package rre_ref_pkg;
     int last_latency [HOSTS];
     // host and op of the latest packets of each channel, as 2 x host + op
     int channel_order [CHANNELS][$];
+    bit grant_logging [CHANNELS];
+    grant_t grant_log [CHANNELS][$];
+    // latency of each host's latest packet on each channel, and whether it met an idle lane and channel
+    int channel_latency [HOSTS][CHANNELS];
+    bit channel_latency_idle [HOSTS][CHANNELS];
     rre_cpl_timing timing;
 
     function new();
@@ -371,6 +387,7 @@ package rre_ref_pkg;
       end
       for (int c = 0; c < CHANNELS; c++) begin
         raw_run[c] = 0;
+        grant_logging[c] = 0;
         for (int h = 0; h < HOSTS; h++)
           longest_run[c][h] = 0;
       end
@@ -394,6 +411,8 @@ package rre_ref_pkg;
           channel_beats_sent[h][c] = 0;
           host_beats_left[h][c] = 0;
           left_cycle[h][c].delete();
+          channel_latency[h][c] = -1;
+          channel_latency_idle[h][c] = 0;
         end
         beat_index[h] = 0;
         head_since[h] = 0;
@@ -520,7 +539,8 @@ package rre_ref_pkg;
       r.data = packet.write ? packet.data : '0;
       r.accept_cycle = now;
       r.either = e.either;
-      r.idle = channel_idle(channel, now) && host_idle(host, now);
+      r.idle = channel_idle(channel, now) && host_room(host, channel);
+      r.alone = host_idle(host, now);
       // Of requests for one channel taken in the same cycle, the arbiter chooses which goes first,
       // and the simulator the order in which the host agents report them, so none counts as idle.
       for (int g = 0; g < HOSTS; g++) begin
@@ -621,12 +641,19 @@ package rre_ref_pkg;
       if (channel_order[channel].size() > 64)
         void'(channel_order[channel].pop_front());
       last_latency[host] = int'(now - r.accept_cycle);
+      channel_latency[host][channel] = last_latency[host];
+      channel_latency_idle[host][channel] = 0;
+      if (grant_logging[channel])
+        log_grant(channel, host, write, now, r.accept_cycle);
+      // A request on an idle lane and channel is held to the limit whatever its host's other lanes
+      // hold, and to the design's exact path only when its host has nothing else waiting.
       if (r.idle && last_issue_cycle[channel] < r.accept_cycle) begin
         latency = int'(now - r.accept_cycle);
+        channel_latency_idle[host][channel] = 1;
         if (latency > REQ_LATENCY_LIMIT)
           fail($sformatf("request %0d of host %0d taken at cycle %0d reached idle channel %0d at cycle %0d, above the limit of %0d",
                          r.seq, host, r.accept_cycle, channel, now, REQ_LATENCY_LIMIT));
-        else if (latency != REQ_LATENCY_DESIGN && r.exact)
+        else if (latency != REQ_LATENCY_DESIGN && r.exact && r.alone)
           fail($sformatf("request %0d of host %0d taken at cycle %0d reached idle channel %0d after %0d cycles, the design's path has %0d",
                          r.seq, host, r.accept_cycle, channel, latency, REQ_LATENCY_DESIGN));
         req_latency_samples++;
@@ -637,6 +664,29 @@ package rre_ref_pkg;
       last_issue_cycle[channel] = now;
       host_issue_cycle[host][channel] = now;
       host_issue_reported[host][channel] = cycle;
+    endfunction
+
+    function void start_grant_log(int channel);
+      grant_log[channel].delete();
+      grant_logging[channel] = 1;
+    endfunction
+
+    function void stop_grant_log(int channel);
+      grant_logging[channel] = 0;
+    endfunction
+
+    function void log_grant(int channel, int host, bit write, longint now, longint accept);
+      grant_t g;
+      g.host = 3'(host);
+      g.write = write;
+      g.start = now;
+      g.accept = accept;
+      g.ready = '0;
+      for (int h = 0; h < HOSTS; h++)
+        foreach (issues[h][channel][i])
+          if (issues[h][channel][i].accept_cycle + REQ_LATENCY_LIMIT <= now)
+            g.ready[h] = 1;
+      grant_log[channel].push_back(g);
     endfunction
 
     // no host takes more than its weight of packets in a row while another waits

@@ -1289,6 +1289,84 @@ package rre_runs_pkg;
       end
       wait_quiet(4000, "weighted writes");
       note($sformatf("weighted writes: longest run of host 2 on channel 1 is %0d packets", model.longest_run[1][2]));
+
+      back_to_back_writes(5, 3);
+      for (int offset = 5; offset <= 12; offset++)
+        restage_latency(6, offset);
+    endtask
+
+    // A backlog of writes builds in one lane behind a stopped partner. Once the partner runs again
+    // it returns a credit every cycle, as fast as the writes spend them, so each staged write starts
+    // 4 cycles after the one before.
+    static task back_to_back_writes(input int host, input int channel);
+      longint resumed;
+      int checked;
+      int late;
+      string first_late;
+      grant_t earlier;
+      grant_t later;
+      take_pause[channel] = 1;
+      model.start_grant_log(channel);
+      for (int k = 0; k < 30; k++)
+        rre_stimulus::send(host, 1, IDX_PRIVATE, 4 * (1280 + k) + channel);
+      wait_cycles(200);
+      resumed = cycle;
+      take_pause[channel] = 0;
+      wait_quiet(2000, "back-to-back writes");
+      model.stop_grant_log(channel);
+
+      checked = 0;
+      late = 0;
+      for (int i = 1; i < model.grant_log[channel].size(); i++) begin
+        earlier = model.grant_log[channel][i - 1];
+        later = model.grant_log[channel][i];
+        if (earlier.start <= resumed || later.accept + REQ_LATENCY_LIMIT > earlier.start + 4)
+          continue;
+        checked++;
+        if (later.start != earlier.start + 4) begin
+          if (late == 0)
+            first_late = $sformatf("cycle %0d, %0d cycles after the write before", later.start, later.start - earlier.start);
+          late++;
+        end
+      end
+      note($sformatf("back-to-back writes: %0d of %0d staged writes of host %0d late on channel %0d", late, checked, host,
+                     channel));
+      if (checked < 16)
+        fail($sformatf("bench: only %0d writes of host %0d staged behind another on channel %0d", checked, host, channel));
+      else if (late > 0)
+        fail($sformatf("channel %0d: %0d of %0d staged writes of host %0d did not start 4 cycles after the write before, first at %s",
+                       channel, late, checked, host, first_late));
+    endtask
+
+    // Writes of one host wait on lanes 0, 1 and 3 behind partners that take no beats. The partners
+    // then return their credits one a cycle and the lanes restage, and offset cycles later a write
+    // to lane 2, whose lane and channel are idle, is held to the request limit by the model.
+    static task restage_latency(input int host, input int offset);
+      int lanes [3];
+      lanes = '{0, 1, 3};
+      foreach (lanes[i])
+        take_pause[lanes[i]] = 1;
+      for (int k = 0; k < 6; k++)
+        foreach (lanes[i])
+          rre_stimulus::send(host, 1, IDX_PRIVATE, 4 * random_range(1536, 2047) + lanes[i]);
+      for (int i = 0; i < 400 && !hosts_sent_all(); i++)
+        tick();
+      wait_cycles(60);
+      foreach (lanes[i])
+        if (model.unissued(host, lanes[i]) != 2)
+          fail($sformatf("bench: host %0d has %0d writes waiting for channel %0d behind the stopped partner, expected 2",
+                         host, model.unissued(host, lanes[i]), lanes[i]));
+
+      foreach (lanes[i])
+        take_pause[lanes[i]] = 0;
+      wait_cycles(offset);
+      model.channel_latency[host][2] = -1;
+      rre_stimulus::send(host, 1, IDX_PRIVATE, 4 * random_range(1536, 2047) + 2);
+      wait_quiet(1000, "write beside restaging lanes");
+      note($sformatf("restaging lanes: write of host %0d queued %0d cycles after the release reached idle channel 2 after %0d cycles",
+                     host, offset, model.channel_latency[host][2]));
+      if (!model.channel_latency_idle[host][2])
+        fail($sformatf("bench: the write of host %0d to lane 2 did not meet an idle lane and channel", host));
     endtask
 
     // Lane lists three deep. Every partner is stopped and other hosts spend its 16 credits, so no
@@ -1405,6 +1483,13 @@ package rre_runs_pkg;
       wait_quiet(3000, "held write in a round");
       take_interval[0] = 1;
       check_held_turn();
+
+      // whole weights per round, with reads, writes and a mix
+      for (int c = 0; c < CHANNELS; c++)
+        round_trip[c] = 2;
+      weight_share();
+      weighted_rounds(1, 32'h01A0_7F0F, 8'hFF, 1, "weighted writes");
+      weighted_rounds(3, 32'h11F1_3A1F, 8'h29, 1, "weighted mix");
     endtask
 
     // host 1's packets between host 0's read and write, at most its weight
@@ -1438,10 +1523,160 @@ package rre_runs_pkg;
                        order));
     endfunction
 
+    // Every host sends 40 reads to channel 2 at once, host 3 at weight 15 and the others at 1. The
+    // round rule gives host 3 its 15 packets at 4-cycle spacing, but the round's first pass and the
+    // change of round cost it a few cycles, so its share is about 15 in 64 and the bound 0.21.
+    static task weight_share();
+      int channel;
+      int first;
+      int last;
+      int packets;
+      int heavy;
+      int spaced;
+      int staged;
+      int previous;
+      real share;
+      grant_t g;
+      channel = 2;
+      set_weights(32'h1111_F111);
+      model.start_grant_log(channel);
+      for (int k = 0; k < 40; k++)
+        for (int h = 0; h < HOSTS; h++)
+          rre_stimulus::send(h, 0, IDX_PRIVATE, 4 * (512 + k) + channel);
+      wait_quiet(4000, "reads at weight 15 and 1");
+      model.stop_grant_log(channel);
+
+      // the window in which every host has a read staged
+      first = -1;
+      last = -1;
+      for (int i = 0; i < model.grant_log[channel].size(); i++) begin
+        if (model.grant_log[channel][i].ready == 8'hFF) begin
+          if (first < 0)
+            first = i;
+          last = i;
+        end else if (first >= 0) begin
+          break;
+        end
+      end
+      packets = (first < 0) ? 0 : last - first + 1;
+      if (packets < 64) begin
+        fail($sformatf("bench: channel %0d carried %0d reads while every host had one staged, too few to judge", channel,
+                       packets));
+        return;
+      end
+
+      heavy = 0;
+      spaced = 0;
+      staged = 0;
+      previous = -1;
+      for (int i = first; i <= last; i++) begin
+        g = model.grant_log[channel][i];
+        if (g.host != 3)
+          continue;
+        heavy++;
+        if (previous >= 0 && g.accept + REQ_LATENCY_LIMIT <= model.grant_log[channel][previous].start + 4) begin
+          staged++;
+          if (g.start == model.grant_log[channel][previous].start + 4)
+            spaced++;
+        end
+        previous = i;
+      end
+      share = real'(heavy) / real'(packets);
+      note($sformatf("weight share: host 3 took %0d of %0d reads on channel %0d (%0.3f), %0d of %0d of them 4 cycles after its last",
+                     heavy, packets, channel, share, spaced, staged));
+      if (share < 0.21)
+        fail($sformatf("channel %0d: host 3 at weight 15 took %0d of %0d reads (%0.3f) while every host had one staged, the round rule gives about one in four",
+                       channel, heavy, packets, share));
+      if (staged < 20)
+        fail($sformatf("bench: host 3 had only %0d reads staged in time for its lane's next slot", staged));
+      else if (4 * spaced < 3 * staged)
+        fail($sformatf("channel %0d: only %0d of %0d reads of host 3 at weight 15 started 4 cycles after its previous one, with the read staged in time",
+                       channel, spaced, staged));
+    endtask
+
+    // Every host streams to one channel, the writers with writes and the others with reads. Once
+    // every lane holds a backlog, no lane of the round runs dry and the round leaves no cycle to fill,
+    // so between two packets of the marker, a host at weight 1, every host takes exactly its weight.
+    // The first such stretch is not judged, since the host after which the rounds start may still move.
+    static task weighted_rounds(input int channel, input logic [31:0] weights, input logic [7:0] writers,
+                                input int marker, input string what);
+      int marks [$];
+      int taken [HOSTS];
+      int checked;
+      int differing;
+      bit settled;
+      bit backlogged;
+      string counts;
+      string expected;
+      string first_difference;
+      set_weights(weights);
+      model.start_grant_log(channel);
+      for (int h = 0; h < HOSTS; h++)
+        for (int k = 0; k < 6 * model.host_weight(weights, h) + 6; k++)
+          rre_stimulus::send(h, writers[h], IDX_PRIVATE, 4 * (1024 + k) + channel);
+
+      // six packets of the marker, then a weight change in mid-stream
+      for (int i = 0; i < 4000 && marks.size() < 6; i++) begin
+        tick();
+        marks.delete();
+        foreach (model.grant_log[channel][j])
+          if (int'(model.grant_log[channel][j].host) == marker)
+            marks.push_back(j);
+      end
+      model.stop_grant_log(channel);
+      set_weights(32'h2121_2121);
+      wait_quiet(8000, what);
+
+      checked = 0;
+      differing = 0;
+      settled = 0;
+      for (int m = 0; m + 1 < marks.size(); m++) begin
+        backlogged = 1;
+        for (int i = marks[m]; i <= marks[m + 1]; i++)
+          if (model.grant_log[channel][i].ready != 8'hFF)
+            backlogged = 0;
+        if (!backlogged)
+          continue;
+        if (!settled) begin
+          settled = 1;
+          continue;
+        end
+        taken = '{default: 0};
+        for (int i = marks[m] + 1; i < marks[m + 1]; i++)
+          taken[model.grant_log[channel][i].host]++;
+        taken[marker] = 1;
+        checked++;
+        counts = "";
+        expected = "";
+        for (int h = 0; h < HOSTS; h++) begin
+          counts = {counts, $sformatf(" %0d", taken[h])};
+          expected = {expected, $sformatf(" %0d", model.host_weight(weights, h))};
+        end
+        if (counts != expected) begin
+          if (differing == 0)
+            first_difference = $sformatf("between the packets of host %0d at cycles %0d and %0d, hosts 0 to 7 took%s",
+                                         marker, model.grant_log[channel][marks[m]].start,
+                                         model.grant_log[channel][marks[m + 1]].start, counts);
+          differing++;
+        end
+      end
+      note($sformatf("%s: %0d rounds judged on channel %0d, %0d differ from the weights", what, checked, channel,
+                     differing));
+      if (checked < 2)
+        fail($sformatf("bench: %s: only %0d rounds with every lane backlogged", what, checked));
+      else if (differing > 0)
+        fail($sformatf("channel %0d: %s at WEIGHT %h: %0d of %0d rounds differ, first %s where the weights give%s",
+                       channel, what, weights, differing, checked, first_difference, expected));
+    endtask
+
+    // +round_trip=N sets the memory round trip. The sign-off judges the line interval against its
+    // goal, so the run fails on it only with +line_rate_check.
     static task test_workload();
       int lines;
       int first;
       int last;
+      int trip;
+      bit rate_check;
       real interval;
       real worst;
       int worst_host;
@@ -1451,11 +1686,15 @@ package rre_runs_pkg;
       lines = 320;
       first = 64;
       last = 256;
+      trip = 8 * ROB_ENTRIES;
+      void'($value$plusargs("round_trip=%d", trip));
+      rate_check = $test$plusargs("line_rate_check");
       start_up();
       program_standard(IDX_PRIVATE, 8'hFF);
       set_enable(8'hFF);
       for (int c = 0; c < CHANNELS; c++)
-        round_trip[c] = 8 * ROB_ENTRIES - 64;
+        round_trip[c] = trip;
+      note($sformatf("workload: round trip %0d cycles", trip));
 
       for (int h = 0; h < HOSTS; h++)
         for (int k = 0; k < lines; k++)
@@ -1493,6 +1732,9 @@ package rre_runs_pkg;
       $display("FIGURE line_interval_cycles %0.2f", worst);
       $display("FIGURE workload_start_ns %0d", longint'(window_start));
       $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      if (rate_check && worst > 8.0)
+        fail($sformatf("workload: line rate missed, host %0d completes a line every %0.2f cycles at a round trip of %0d cycles, above 8.0",
+                       worst_host, worst, trip));
       wait_quiet(8000, "workload");
       for (int h = 0; h < HOSTS; h++)
         require(cover_req_stall[h] > 0, $sformatf("request stall of host %0d", h));
