@@ -152,7 +152,7 @@ Figures
      - 8.00
    * - ``req_latency_cycles``
      - largest over requests whose own lane and channel were idle, whatever the host's other lanes held. When the request was taken, no request of any host waited for its channel, the partner held all 16 credits, nothing had gone out on the channel for 8 cycles, and the host had three reorder entries and three header entries free. No other packet went out on the channel before it.
-     - 9, and 12 in ``mix``
+     - 9
    * - ``cpl_latency_cycles``
      - largest over beats for the host's oldest request that met an idle completion path: when the partner sent the beat it held all 8 completion credits of its channel, every earlier beat of that channel for the same host had left the host port in an earlier cycle, and ``host<h>_cpl_ready`` stayed 1 from the channel beat to the host beat
      - 7
@@ -160,7 +160,7 @@ Figures
      - for information: largest over all beats for the host's oldest request with ``host<h>_cpl_ready`` at 1, queued beats ahead included
      - 12 in ``bursts``, 7 in the other runs
 
-A run prints each latency for which it has samples. The sign-off takes each figure from the workload run and adds its least and largest over all runs as ``bench_min_`` and ``bench_max_`` figures, and the latency limits are judged on the largest. In the partition's bench check at 2d1eecb, ``bench_cpl_latency_queued_cycles`` is the workload run's 7, which runs/signoff.csv records, and ``bench_max_cpl_latency_queued_cycles`` is 12. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The 12 cycles come from the write beside restaging lanes in ``mix`` (Checks that the current RTL fails). With the earlier condition, which also required the host to have no other request waiting for any channel, the runs gave 9 on fewer samples (28 instead of 189 in ``bursts``, 5 instead of 22 in ``errors``). No run that existed before fails on the wider condition. The twelve runs take 23 s together when run one after another in Verilator on an otherwise idle machine (22 s before the arbitration checks, the write beside restaging lanes and the longer workload round trip were added) and about 30 s under load, the APB table run nearly a third and ``bursts`` nearly a quarter of it. In the simulator they took 36 s, building included, before the arbitration checks and the write beside restaging lanes were added.
+A run prints each latency for which it has samples. The sign-off takes each figure from the workload run and adds its least and largest over all runs as ``bench_min_`` and ``bench_max_`` figures, and the latency limits are judged on the largest. In the partition's bench check at 2d1eecb, ``bench_cpl_latency_queued_cycles`` is the workload run's 7, which runs/signoff.csv records, and ``bench_max_cpl_latency_queued_cycles`` is 12. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take about 23 s together when run one after another in Verilator on an otherwise idle machine and about 30 s under load, the APB table run nearly a third and ``bursts`` nearly a quarter of it.
 
 The idle-path condition holds for enough beats to make the completion figure a measurement. The runs give these sample counts, and the largest idle-path latency is 7 in every run that has samples:
 
@@ -404,7 +404,7 @@ Line rate test
 
 ``tests/line_rate.sh`` builds the testbench in Verilator and runs the workload at the round trip that the requirements name, 8 cycles per reorder entry (384 at 48 entries, taken from the size package), with ``+line_rate_check``. It prints the measured interval and round trip, and exits 0 when the run passes, 1 when the run fails on the line rate alone, and 2 when anything else goes wrong (a build failure, a crash, no ``BENCH`` line, no interval, another failure). Its work folder is its argument, build/tests/line_rate by default. The exits 2 were seen with a missing size package, a broken RTL file, and a stand-in bench that crashed or reported a second failure beside the miss.
 
-On the RTL at 1b63194 the script exits 1 with an interval of 8.33 cycles at 384 cycles. With ``+round_trip`` the workload gives 8.00 up to a round trip of 368 cycles and 8.02 at 369, 8.04 at 370, 8.15 at 375 and 8.25 at 380. The partner's round trip was traced once on this run. In the measuring window every response started exactly 384 cycles after the partner took the request's last beat, and the 380 responses that started later all did so before cycle 2,094, where the hosts' first requests meet at the completion links.
+On the current RTL the script exits 1 with an interval of 8.33 cycles at 384 cycles, a miss that stands in signoff/pending (row ``line_rate``). With ``+round_trip`` the workload gives 8.00 up to a round trip of 368 cycles and 8.02 at 369, 8.04 at 370, 8.08 at 372, 8.15 at 375 and 8.25 at 380. The partner's round trip was traced once, on the RTL before the arbitration repairs. In the measuring window every response started exactly 384 cycles after the partner took the request's last beat, and the 380 responses that started later all did so before cycle 2,094, where the hosts' first requests meet at the completion links.
 
 Checks seen to fail
 -------------------
@@ -418,6 +418,21 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
    * - Check
      - Fault in the scratch copy
      - Outcome
+   * - ``fairness``, weight share and whole weights per round
+     - the committed RTL at 1b63194, whose arbiter starts a new round while a host with weight left restages
+     - ``channel 2: host 3 at weight 15 took 39 of 310 reads (0.126) while every host had one staged`` in cycle 4315; at 0x01A07F0F hosts 0 to 7 took 10 1 10 7 1 10 1 1 where the weights give 15 1 15 7 1 10 1 1
+   * - ``mix``, back-to-back writes of one lane
+     - the committed RTL at 1b63194, whose lane stages a write only after the last beat of the packet before
+     - ``25 of 25 staged writes of host 5 did not start 4 cycles after the write before, first at cycle 7701, 10 cycles after the write before``
+   * - ``mix``, request limit beside restaging lanes
+     - the committed RTL at 1b63194, whose write-data buffer serves the lane granted least recently first
+     - ``request 223 of host 6 taken at cycle 8430 reached idle channel 2 at cycle 8442, above the limit of 10``
+   * - the lane's assertion that a write offered on its first pair has its second pair read by its grant (``second_pair_late``)
+     - the write-data buffer without its class of second pairs
+     - fires in ``mix`` at 7,988 ns in host 6 lane 0; the other runs pass
+   * - ``tests/line_rate.sh``
+     - the committed RTL at 1b63194, and the current RTL, both of which miss the line rate at 384 cycles
+     - exit 1 with 8.33 cycles a line; a missing size package, a broken RTL file and a crashing stand-in bench give exit 2
    * - ``bursts``, staggered release
      - lane queues of 3 beats (``CPL_QUEUE_DEPTH``), with which the run passes, and the top's completion tree sending a lane beat without the lane's credit
      - the lane queue's overflow assertion fires on host 0 lane 2 at 1,346 ns, in the first staggered release with the head on channel 0, as in the protocol models' case
@@ -477,40 +492,6 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
      - ``apb_pslverr is x after reset`` from the first checked cycle; the reset of the completion output's tag, status and ``last`` register removed gives ``host<h>_cpl_last is x``
 
 The protocol models' stale-level case does not occur in this RTL. The lane's ``pending`` register is the only delay on the level, so the arbiter's second mask cycle changes nothing, and removing it passes every run. Removing the first mask cycle instead gives stray grants, which the lane ignores because no packet is staged, so they show as lost credits and not as a repeated packet. A repeated packet fails the reference model's match of channel packets against requests, as a scratch copy whose lane also takes a stray grant showed in ``mix`` at cycle 1971. Likewise, the arbiter that skips a winner that does not fit fails the C1 check in ``fairness`` but passes the held-winner check, because the reads of hosts 2 and 3, which fit, then go ahead of both writes.
-
-Checks that the current RTL fails
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The checks below follow the sections Arbitration and Latency and throughput of the Interface specification, which the RTL at 1b63194 does not yet meet, so ``fairness`` and ``mix`` end with ``BENCH FAIL`` on it. Each row gives the check's first message in Verilator. No RTL that meets those sections has run them yet. Their pass side was worked through on a cycle model of the round rule outside the repository, with either reading of the host after which a filled cycle starts the next turn. There host 3 takes 39 of 168 reads (0.232) in the window, 36 of its 38 gaps are 4 cycles, and every judged stretch gives exactly the weights.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 12 64
-
-   * - Check
-     - Run
-     - Failure on the RTL at 1b63194
-   * - host 3's share at ``WEIGHT`` 0x1111F111
-     - ``fairness``
-     - ``channel 2: host 3 at weight 15 took 39 of 310 reads (0.126) while every host had one staged, the round rule gives about one in four`` in cycle 4315, where the packets follow host order 0 to 7
-   * - host 3's 4-cycle spacing
-     - ``fairness``
-     - ``channel 2: only 0 of 38 reads of host 3 at weight 15 started 4 cycles after its previous one, with the read staged in time`` in cycle 4315
-   * - whole weights, writes
-     - ``fairness``
-     - ``channel 1: weighted writes at WEIGHT 01a07f0f: 4 of 4 rounds differ, first between the packets of host 1 at cycles 4575 and 4739, hosts 0 to 7 took 10 1 10 7 1 10 1 1 where the weights give 15 1 15 7 1 10 1 1`` in cycle 5885
-   * - whole weights, mix
-     - ``fairness``
-     - ``channel 3: weighted mix at WEIGHT 11f13a1f: 3 of 3 rounds differ, first between the packets of host 1 at cycles 6059 and 6102, hosts 0 to 7 took 3 1 3 3 1 3 1 1 where the weights give 15 1 10 3 1 15 1 1`` in cycle 7054
-   * - back-to-back writes of one lane
-     - ``mix``
-     - ``channel 3: 25 of 25 staged writes of host 5 did not start 4 cycles after the write before, first at cycle 7701, 10 cycles after the write before`` in cycle 8015
-   * - request limit beside restaging lanes
-     - ``mix``
-     - ``request 223 of host 6 taken at cycle 8430 reached idle channel 2 at cycle 8442, above the limit of 10`` in cycle 8445, 12 cycles with the write queued 6 cycles after the partners restart. The offsets 7 to 11 give 11 cycles and fail the same way, 5 gives 9 and 12 gives 10
-   * - line rate at 384 cycles
-     - ``tests/line_rate.sh``
-     - ``workload: line rate missed, host 0 completes a line every 8.33 cycles at a round trip of 384 cycles, above 8.0``, exit 1
 
 Mutants
 -------

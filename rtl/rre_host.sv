@@ -383,6 +383,7 @@ module rre_host
   logic [LANES-1:0]               read_request;
   logic [LANES-1:0][HDR_BITS-1:0] read_line;
   logic [LANES-1:0]               read_pair;
+  logic [LANES-1:0]               read_urgent;
   logic [LANES-1:0]               read_grant;
   logic [2*BEAT_BITS-1:0]         read_data;
 
@@ -396,6 +397,7 @@ module rre_host
     .read_request (read_request),
     .read_line    (read_line),
     .read_pair    (read_pair),
+    .read_urgent  (read_urgent),
     .read_grant   (read_grant),
     .read_data    (read_data)
   );
@@ -428,6 +430,7 @@ module rre_host
       .read_request       (read_request[l]),
       .read_line          (read_line[l]),
       .read_pair          (read_pair[l]),
+      .read_urgent        (read_urgent[l]),
       .read_grant         (read_grant[l]),
       .read_data          (read_data),
       .error_request      (error_request[l]),

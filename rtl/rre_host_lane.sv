@@ -28,6 +28,7 @@ module rre_host_lane
   output logic                    read_request,
   output logic [HDR_BITS-1:0]     read_line,
   output logic                    read_pair,
+  output logic                    read_urgent,
   input  logic                    read_grant,
   input  logic [2*BEAT_BITS-1:0]  read_data,
 
@@ -68,8 +69,12 @@ module rre_host_lane
   logic [ENTRY_BITS-1:0] stage_rob;
   logic [27:0]           stage_address;
   logic                  stage_op;
+  logic                  read_granted;
 
-  assign pop = state == EMPTY && head_valid && !fatal;
+  // The stage is free from the cycle after a grant, and a write is staged then, while the beats
+  // of the packet before it still leave. A read waits one more cycle, so that its level rises
+  // when a write's would.
+  assign pop = state == EMPTY && head_valid && !fatal && !(read_granted && !head_op);
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -101,6 +106,13 @@ module rre_host_lane
 
   assign full_ready = !line_filling;
   assign abandon = full_ready && line_dropped;
+
+  // a line staged while it was still being written goes ahead at the write-data buffer
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      read_urgent <= head_filling && !line_done;
+    end
+  end
 
   // line fetch, beats 0 and 1 once both are written, beats 2 and 3 once the line is complete
   logic       want_first;
@@ -151,13 +163,17 @@ module rre_host_lane
   assign error_request = state == DROP && full_ready && !line_dropped;
   assign error_entry = stage_rob;
 
-  // state; the packet leaves the stage once its last beat is on the lane output
+  // state; the packet leaves the stage at its grant
+  // A write whose line is complete is offered as soon as its first pair is read, since the
+  // buffer reads its second pair in one of the next two cycles, before the grant can come.
+  logic load_first;
   logic enter_ready;
   logic finish;
 
   assign enter_ready = (pop && !head_control_error && !head_payload_error && !head_op)
+                       || (state == FETCH && want_first && read_grant && !line_filling)
                        || (state == FETCH && pair_arriving[1]);
-  assign finish = (state == READY && req_last)
+  assign finish = (state == READY && load_first)
                   || (state == FETCH && abandon)
                   || (state == DROP && full_ready && (line_dropped || error_grant));
 
@@ -182,7 +198,7 @@ module rre_host_lane
         FETCH: begin
           if (abandon) begin
             state <= EMPTY;
-          end else if (pair_arriving[1]) begin
+          end else if (enter_ready) begin
             state <= READY;
           end
         end
@@ -200,12 +216,23 @@ module rre_host_lane
 
   // the grant arrives late from the top, so it only drives the last gate of the registers below
   logic       packet_ready;
-  logic       load_first;
   logic [3:0] beat_select;
+  logic [3:0] beat_shifted;
+  logic       first_arriving;
   logic       sending;
 
   assign load_first = packet_ready && req_grant;
   assign sending = beat_select[3:1] != '0;
+  assign beat_shifted = (load_first || sending) ? {beat_select[2:0], 1'b0} : beat_select;
+  assign first_arriving = pair_arriving[0] && !(state == FETCH && abandon);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_granted <= 1'b0;
+    end else begin
+      read_granted <= load_first && !stage_op;
+    end
+  end
 
   // a packet staged after a fatal error is never offered; one offered before stays offered until granted
   always_ff @(posedge clk) begin
@@ -216,14 +243,14 @@ module rre_host_lane
     end
   end
 
-  // one-hot select of the beat that the output register loads next; it stays 0 for a read, whose data is 0
+  // One-hot select of the beat that the output register loads next. It stays 0 for a read, whose
+  // data is 0. A staged write's first pair arrives after the last beat of the packet before it
+  // has been selected, so its beat 0 is selected behind that packet's beats.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_select <= '0;
-    end else if (state == FETCH && pair_arriving[1]) begin
-      beat_select <= 4'b0001;
-    end else if (load_first || sending) begin
-      beat_select <= {beat_select[2:0], 1'b0};
+    end else begin
+      beat_select <= {beat_shifted[3:1], first_arriving || (beat_shifted[0] && !(state == FETCH && abandon))};
     end
   end
 
@@ -256,19 +283,20 @@ module rre_host_lane
     end else begin
       req_valid <= load_first || sending;
       req_last <= (load_first && !stage_op) || beat_select[3];
-      if (packet_ready) begin
+      if (packet_ready && !sending) begin
         req_op <= stage_op;
       end
     end
   end
 
+  // the header fields hold over the beats of the packet before
   logic [27:0] out_address;
 
   always_ff @(posedge clk) begin
     if (packet_ready || sending) begin
       req_data <= beat_data;
     end
-    if (packet_ready) begin
+    if (packet_ready && !sending) begin
       out_address <= stage_address;
       req_entry <= stage_rob;
     end
@@ -276,7 +304,7 @@ module rre_host_lane
 
   assign req_addr = {out_address, 6'b000000};
 
-  // release after the packet leaves; the staged entry holds until the next pop, a cycle later at the earliest
+  // release at the grant; the staged entry holds until the next pop, a cycle later at the earliest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
@@ -288,5 +316,19 @@ module rre_host_lane
   end
 
   assign release_entry = stage_entry;
+
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // a write offered on its first pair must have its second pair read by its grant
+  second_pair_late : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(load_first && want_second && !read_grant));
+`endif
 
 endmodule

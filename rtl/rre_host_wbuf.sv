@@ -14,6 +14,7 @@ module rre_host_wbuf
   input  logic [LANES-1:0]               read_request,
   input  logic [LANES-1:0][HDR_BITS-1:0] read_line,
   input  logic [LANES-1:0]               read_pair,
+  input  logic [LANES-1:0]               read_urgent,
   output logic [LANES-1:0]               read_grant,
   output logic [2*BEAT_BITS-1:0]         read_data
 );
@@ -21,8 +22,24 @@ module rre_host_wbuf
   localparam int BANKS = 2;
   localparam int HALF_BITS = BEAT_BITS / 2;
 
-  // least recently granted lane first; one bit per pair of lanes i < j, set while lane i goes first
+  // A line that the host is still writing is on the request path, so its reads go first, and a
+  // second pair goes before any first pair, which lets a lane offer a write once its first pair
+  // is read. Within a class the lane granted least recently goes first, with one bit per pair of
+  // lanes i < j, set while lane i goes first.
   localparam int PAIRS = LANES * (LANES - 1) / 2;
+
+  logic [LANES-1:0] urgent_second;
+  logic [LANES-1:0] any_second;
+  logic [LANES-1:0] urgent_first;
+  logic [LANES-1:0] contender;
+
+  assign urgent_second = read_request & read_pair & read_urgent;
+  assign any_second = read_request & read_pair;
+  assign urgent_first = read_request & read_urgent;
+  assign contender = urgent_second != '0 ? urgent_second
+                   : any_second != '0 ? any_second
+                   : urgent_first != '0 ? urgent_first
+                   : read_request;
 
   function automatic int pair(input int i, input int j);
     pair = i * LANES - i * (i + 1) / 2 + j - i - 1;
@@ -32,12 +49,12 @@ module rre_host_wbuf
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      read_grant[l] = read_request[l];
+      read_grant[l] = contender[l];
       for (int j = 0; j < LANES; j++) begin
-        if (j < l && ahead[pair(j, l)] && read_request[j]) begin
+        if (j < l && ahead[pair(j, l)] && contender[j]) begin
           read_grant[l] = 1'b0;
         end
-        if (j > l && !ahead[pair(l, j)] && read_request[j]) begin
+        if (j > l && !ahead[pair(l, j)] && contender[j]) begin
           read_grant[l] = 1'b0;
         end
       end

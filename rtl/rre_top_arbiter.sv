@@ -17,6 +17,7 @@ module rre_top_arbiter
   logic [HOSTS-1:0]       grant_q;
   logic [HOSTS-1:0]       grant_write_q;
   logic [HOSTS-1:0]       grant_old_q;
+  logic [HOSTS-1:0]       grant_older_q;
   logic [1:0]             write_tail;
   logic                   hold_valid;
   logic [HOSTS-1:0]       hold_q;
@@ -49,6 +50,7 @@ module rre_top_arbiter
   logic [HOSTS-1:0]            eligible;
   logic [HOSTS-1:0]            quota_left;
   logic [HOSTS-1:0]            in_round;
+  logic [HOSTS-1:0]            restaging;
   logic [HOSTS-1:0]            pick_in_round;
   logic [HOSTS-1:0]            pick_new_round;
   logic                        round_open;
@@ -83,12 +85,16 @@ module rre_top_arbiter
   assign eligible = pending & ~grant_q & ~grant_old_q;
   assign in_round = eligible & quota_left;
 
+  // a lane shows its next packet three cycles after its grant, and keeps its host in the round until then
+  assign restaging = (grant_q | grant_old_q | grant_older_q) & ~eligible & quota_left;
+
   for (genvar i = 0; i < HOSTS; i++) begin : gen_rotate
     assign pick_in_round[i] = in_round[i] && !(|(in_round & ahead[i]));
     assign pick_new_round[i] = eligible[i] && !(|(eligible & ahead[i]));
   end
 
-  // when no eligible host has weight left, a new round starts
+  // when no eligible host has weight left, the cycle goes to another eligible host, and a new
+  // round starts unless a host with weight left is restaging
   assign round_open = |in_round;
   assign pick = round_open ? pick_in_round : pick_new_round;
   assign decide = !hold_valid && !busy && |eligible;
@@ -123,6 +129,7 @@ module rre_top_arbiter
       grant_q <= '0;
       grant_write_q <= '0;
       grant_old_q <= '0;
+      grant_older_q <= '0;
       write_tail <= 2'd0;
       hold_valid <= 1'b0;
       // host 0 is first after reset
@@ -133,6 +140,7 @@ module rre_top_arbiter
       grant_q <= grant_next;
       grant_write_q <= grant_next & write;
       grant_old_q <= grant_q;
+      grant_older_q <= grant_old_q;
       hold_valid <= hold_next;
 
       // credits
@@ -155,10 +163,12 @@ module rre_top_arbiter
       if (decide) begin
         current <= pick;
         for (int h = 0; h < HOSTS; h++) begin
-          if (pick[h]) begin
-            used[h] <= round_open ? used[h] + 4'd1 : 4'd1;
-          end else if (!round_open) begin
-            used[h] <= 4'd0;
+          if (round_open) begin
+            if (pick[h]) begin
+              used[h] <= used[h] + 4'd1;
+            end
+          end else if (!(|restaging)) begin
+            used[h] <= pick[h] ? 4'd1 : 4'd0;
           end
         end
       end
