@@ -27,8 +27,11 @@ HOST_UTILIZATION := 0.52
 # W = 3 H, W = 5 w + 48 + 10, H = 2 h + 70 + 10 and w h = A, the placed outline of host-6
 # (A = 19,578 um2 at 52%) gives h = 113.5 um and w = 172.6 um, which leaves a spine of
 # 0.6 H - h - 5 = 65 um under the notch. The height is the nearest multiple of the 0.27 um row
-# (420 rows), and the width still follows from the utilization.
+# (420 rows).
 HOST_DIE_HEIGHT := 113.40
+# The width is the one that 52% utilization gave at the RTL freeze, which the top's outline and the
+# locked die area hold. A later netlist keeps it, and its utilization is checked instead.
+HOST_DIE_WIDTH := 169.938
 HOST_SCAN_CHAINS := 6
 HOST_SCAN_CHAIN_LIMIT := 2000
 HOST_ROUTING_LAYERS := M1-M6

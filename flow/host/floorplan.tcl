@@ -29,16 +29,18 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The height is that of a partition row in the top, and the width gives the target utilization
-# over the core. The rows stop four rows short of the pin edge, so that the top rail reaches the
-# straps between the pins and the pins have room to enter.
+# The height is that of a partition row in the top, and the width is the frozen one. The rows stop
+# four rows short of the pin edge, so that the top rail reaches the straps between the pins and the
+# pins have room to enter.
 set site_width 0.054
 set height [setting DIE_HEIGHT]
+set width [format %.3f [setting DIE_WIDTH]]
 set core_height [expr {$height - 4 * 0.27}]
-set utilization [setting UTILIZATION]
-set needed [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set width [expr {ceil($needed / $core_height / $site_width) * $site_width}]
-set width [format %.3f $width]
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($width * $core_height)}]
+if {abs($utilization - [setting UTILIZATION]) > 0.005} {
+    error [format "the netlist fills %.2f%% of the frozen outline, against %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * [setting UTILIZATION]}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $core_height] -site asap7sc7p5t
 source [file join [setting PLATFORM_DIR] openRoad make_tracks.tcl]
@@ -50,11 +52,11 @@ puts $channel "set outline(core_height) $core_height"
 puts $channel "set outline(cell_area) [format %.2f $cell_area]"
 puts $channel "set outline(scan_area) [format %.2f $scan_area]"
 puts $channel "set outline(macro_area) [format %.2f $macro_area]"
-puts $channel "set outline(utilization) $utilization"
+puts $channel "set outline(utilization) [format %.4f $utilization]"
 puts $channel "set outline(flops) $flops"
 close $channel
-puts [format "outline %.3f x %.3f um: cells %.1f um2, scan %.1f um2, macros %.1f um2, %d flops" \
-    $width $height $cell_area $scan_area $macro_area $flops]
+puts [format "outline %.3f x %.3f um: cells %.1f um2, scan %.1f um2, macros %.1f um2, %d flops, %.2f%% utilization" \
+    $width $height $cell_area $scan_area $macro_area $flops [expr {100 * $utilization}]]
 
 # memories
 # Along the south edge, west to east: the four reorder banks, the two write-data columns and the
