@@ -33,17 +33,41 @@ puts "eco: $violations limit violations on extracted wires with scan_en free"
 # narrowly, and in top-20 put two BUFx2 on a partition output's path, 69 ps over setup. Setup is
 # repaired after it on the same wires.
 remove_fillers
+global_route -start_incremental
 if {$violations} {
-    global_route -start_incremental
     repair_design {*}[tool_options repair_design]
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -skip_remap
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
-} else {
-    set_case_analysis 0 [get_ports scan_en]
 }
+set_case_analysis 0 [get_ports scan_en]
+if {$violations} {
+    repair_timing -setup -skip_remap
+}
+
+# hold at the ports, read from the FF corner's own reference
+# Sign-off times each corner in a session of its own, where the port budgets count from the
+# register nearest that corner's mean arrival. This session holds both corners and takes the
+# register nearest both means, and in top-39 sign-off read the scan input of u_host7's chain 3
+# 0.8 ps short of hold at FF where this session read 7.0 ps to spare. The ports are read once more
+# from the FF register, and the ends that then miss the margins are repaired.
+set ff_sinks [dict get [::clock_arrival::sinks clk] ff]
+set ff_mean [::clock_arrival::mean $ff_sinks]
+set ff_reference ""
+set ff_offset 1e9
+dict for {pin arrival} $ff_sinks {
+    if {abs($arrival - $ff_mean) < $ff_offset} {
+        set ff_offset [expr {abs($arrival - $ff_mean)}]
+        set ff_reference $pin
+    }
+}
+puts "eco: ports read from [get_full_name $ff_reference] for hold at FF"
+set ::port_reference_pin $ff_reference
+read_built_constraints
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_timing_hold]
+unset ::port_reference_pin
+read_built_constraints
+
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $drc
 
 place_fillers
 global_connect
