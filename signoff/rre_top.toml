@@ -65,13 +65,13 @@ name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # The top's chain 54 ends on one of the 80 registers of apb_clk, which drives scan_out[54] straight.
-# The stitcher orders them by placement: in the closing layout the last is the second stage of the
-# core reset's synchronizer into the APB side (in earlier layouts it was u_apb.wdata_q), and the
-# scan report names it. The port has no function outside shift, where the tester drives clk and
-# apb_clk in phase.
+# The stitcher orders them by placement, so which one is last follows the layout, and the scan
+# report names it: u_apb.prdata_q[30] in this layout, u_apb.wdata_q or the second stage of the core
+# reset's synchronizer into the APB side in earlier ones, where the entry named that stage. The port
+# has no function outside shift, where the tester drives clk and apb_clk in phase.
 [[crossing]]
 scheme = "other"
-from = ["u_reset.u_apb_sync.stage2"]
+from = ["u_apb.*"]
 to = ["scan_out[54]"]
 reason = "scan output of the chain that ends in the APB clock's registers; it carries no function outside shift"
 
