@@ -433,6 +433,9 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
    * - ``tests/line_rate.sh``
      - the committed RTL at 1b63194, and the current RTL, both of which miss the line rate at 384 cycles
      - exit 1 with 8.33 cycles a line; a missing size package, a broken RTL file and a crashing stand-in bench give exit 2
+   * - the landing and sign-off scripts' step for a listed miss (``listed`` in scripts/steps.sh)
+     - commands that exit 1 under a key that signoff/pending lists, exit 1 under a key that it lacks, and exit 2 under a listed key
+     - the first is counted open, and the other two fail the step and the summary
    * - ``bursts``, staggered release
      - lane queues of 3 beats (``CPL_QUEUE_DEPTH``), with which the run passes, and the top's completion tree sending a lane beat without the lane's credit
      - the lane queue's overflow assertion fires on host 0 lane 2 at 1,346 ns, in the first staggered release with the head on channel 0, as in the protocol models' case

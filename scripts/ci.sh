@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-rm -f build/ci/*.result build/ci/*.out
+rm -f build/ci/*.result build/ci/*.status build/ci/*.out
 
 step_logs=build/ci
 source scripts/steps.sh
@@ -32,6 +32,7 @@ own_tests() {
     step rob-entries tests/rob_entries.sh build/ci/rob_entries
     step host-parity tests/host_parity.sh build/ci/host_parity
     step reset-xcheck tests/reset_xcheck.sh build/ci/reset_xcheck
+    listed line-rate line_rate tests/line_rate.sh build/ci/line_rate
 }
 
 # partition through placement, its constraints, equivalence with the RTL and floorplan
@@ -66,7 +67,7 @@ cat build/ci/own_tests.out build/ci/flow_checks.out build/ci/host_flow.out build
     build/ci/host_function.out build/ci/top_function.out
 
 # a step whose group ended before it wrote a result fails
-for name in top-function host-function rob-entries host-parity reset-xcheck synthesis place-host early-host \
+for name in top-function host-function rob-entries host-parity reset-xcheck line-rate synthesis place-host early-host \
     equiv-host floorplan-host withdrawn-host early-top; do
     [ -f build/ci/$name.result ] || echo "FAIL $name (no result)" | tee build/ci/$name.result
 done

@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 step_logs=build/signoff
 mkdir -p $step_logs
-rm -f $step_logs/*.result
+rm -f $step_logs/*.result $step_logs/*.status
 source scripts/steps.sh
 
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs. The partition's sign-off runs while the
@@ -26,4 +26,5 @@ step floorplan-top make check-floorplan-top
 step flat-timing make flat-timing
 step scan-shift tests/scan_shift.sh build/signoff/scan_shift
 step reset-xcheck tests/reset_xcheck.sh build/signoff/reset_xcheck
+listed line-rate line_rate tests/line_rate.sh build/signoff/line_rate
 summary

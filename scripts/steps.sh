@@ -10,7 +10,9 @@ step() {
     # times must run in this shell, where the finished commands' processor time is counted
     times > "$step_logs/$name.times"
     echo "== $name: $*"
-    if "$@" > "$step_logs/$name.log" 2>&1; then
+    "$@" > "$step_logs/$name.log" 2>&1
+    echo $? > "$step_logs/$name.status"
+    if [ "$(cat "$step_logs/$name.status")" = 0 ]; then
         result=pass
     else
         result=FAIL
@@ -24,11 +26,26 @@ step() {
     fi
 }
 
-# prints the count of passed and failed steps and fails if any failed
+# listed NAME KEY COMMAND...: a step whose miss stands in signoff/pending under KEY. The command
+# exits 1 for that miss alone, which counts as open, as the sign-off counts a pending row; any
+# other failure, or a miss that is not listed, fails.
+listed() {
+    local name=$1 key=$2
+    shift 2
+    step "$name" "$@"
+    if grep -q "^FAIL" "$step_logs/$name.result" && [ "$(cat "$step_logs/$name.status")" = 1 ] \
+        && grep -q "^$key " signoff/pending; then
+        sed -i "s/^FAIL $name /open $name /; s/)\$/), listed in signoff\/pending as $key/" "$step_logs/$name.result"
+        cat "$step_logs/$name.result"
+    fi
+}
+
+# prints the count of passed, open and failed steps and fails if any failed
 summary() {
-    local passed failed
+    local passed open failed
     passed=$(cat "$step_logs"/*.result | grep -c "^pass")
+    open=$(cat "$step_logs"/*.result | grep -c "^open")
     failed=$(cat "$step_logs"/*.result | grep -c "^FAIL")
-    echo "$passed passed, $failed failed in $(($(date +%s) - steps_start)) s"
+    echo "$passed passed, $open open, $failed failed in $(($(date +%s) - steps_start)) s"
     [ "$failed" -eq 0 ]
 }
