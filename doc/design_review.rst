@@ -80,8 +80,8 @@ The plan was reviewed before design work by reviews that had only the requiremen
    * - P1
      - With the plan's arbiter, a lane cannot restage a read in the two cycles after its grant, so with reads alone every host lost its turn after one packet and the weights had no effect.
      - medium
-     - Interleaved weighted round robin: each host takes up to its weight of packets in a round, in turns, so the weights share the channel for reads as well.
-     - arbiter unit runs (weights 1 to 8 on reads gave grants in proportion up to the lane's own rate); ``bench:fairness``
+     - Interleaved weighted round robin: each host takes up to its weight of packets in a round, in turns, and a host with weight left stays in its round while its lane restages, the cycles between going to the other pending hosts, so the weights share the channel for reads and writes alike.
+     - ``bench:fairness`` (a host of weight 15 among seven of weight 1 takes one read in about four, and with every lane backlogged each host takes exactly its weight a round, for writes and for a mix)
    * - P2
      - A beat for the reorder head could wait in a lane queue behind a younger beat that a bank conflict held, and reach the host after 8 or 9 cycles.
      - medium
@@ -102,3 +102,23 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - low
      - None in the design, since a queue must wait; the specification counts the completion latency on an idle path, as it counts the request latency on an idle lane and channel.
      - the testbench's latency figures (``cpl_latency_cycles`` 7, ``cpl_latency_queued_cycles`` 12 in ``bench:bursts``, 8 with the traffic of the first closing runs)
+   * - P6
+     - The first arbiter dropped a host from its round while its lane restaged, so once the hosts of weight 1 had used theirs a new round reset every count, and a host of weight 15 took one packet in eight, as the others did.
+     - high
+     - A host with weight left stays in its round for the three cycles after its grant, and a cycle that no host of the round can use goes to another pending host without counting against its weight (Interface specification, section Arbitration).
+     - ``bench:fairness`` (weight share and whole weights per round)
+   * - P7
+     - A lane staged its next packet only after the last beat of a write had left, and offered a write only after both pairs of its line had arrived, so one lane's writes started 10 cycles apart and hosts of weight 15 took 10 writes a round.
+     - medium
+     - The lane leaves the stage at its grant and stages the next write in the following cycle, and offers a write whose line is complete once its first pair is read, so one lane's packets start 4 cycles apart.
+     - ``bench:mix`` (back-to-back writes of one lane); the lane's assertion that the second pair is read by the grant
+   * - P8
+     - The lanes shared the write-data buffer's read port by least recent grant, so a write to an idle lane and channel lost its second pair to the fetches of the host's other lanes and took 11 or 12 cycles to its channel port.
+     - medium
+     - Reads of a line that was still being written when its lane staged it go first, then second pairs, then the lane granted least recently.
+     - ``bench:mix`` (a write beside restaging lanes, held to the 10-cycle limit); the reference model holds every request whose own lane and channel are idle to that limit
+   * - P9
+     - The requirements ask for one line per eight cycles at memory round trips of up to 8 cycles per reorder entry, 384 cycles at 48 entries. An entry also lives through the request and completion paths, so by Little's law the rate falls to 8.33 cycles a line there, and to 8.25 at 64 entries and 512 cycles (8.00 up to 496).
+     - medium
+     - None in the design: the latency limits bound the paths from below, and the round trip named grows with the entries. The miss is listed in signoff/pending (rows ``line_rate`` and the top's line interval goal); one line per eight cycles holds up to 368 cycles.
+     - tests/line_rate.sh; ``bench:workload`` at 384 cycles

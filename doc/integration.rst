@@ -180,7 +180,7 @@ Resets
      - The block preloads 16 request credits per channel at the end of the core reset and keeps no credit across it.
    * - A partner sees no transfer and no credit from the block until its core reset ends, at least 64 ``clk`` cycles after ``rst_n`` rises.
      - ``host<h>_req_ready`` is 0 while the core is in reset, and no channel credit is returned then.
-   * - Software waits until ``STATUS.CORE_RESET`` reads 0, writes all 256 table entries of a host and then enables it.
+   * - After power-up, software waits until ``STATUS.CORE_RESET`` reads 0, writes all 256 table entries of a host and then enables it. After a later core reset it only sets the weights and enables its hosts again, since the tables keep their contents.
      - An APB access to a core register while the core is in reset completes at once with ``apb_pslverr``. Every host is disabled and every weight is 1 after a core reset, and the tables keep their contents but are undefined at power-up.
    * - ``apb_rst_n`` may be asserted alone.
      - The bus interface returns to idle with ``apb_pready`` at 0, and the core, its registers and the traffic go on.

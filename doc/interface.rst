@@ -3,7 +3,7 @@ Interface specification
 
 The remote request executor (RRE) takes memory requests from eight host ports, translates and checks each one against its host's table, and issues it on one of four address-interleaved channel ports. Completions come back from the channels and leave on the host port in request order, with the host's tag. This document gives what is seen at the ports and registers of ``rre_top`` and of the partition ``rre_host``. The Implementation plan gives the structure, floorplan and budgets.
 
-All ports of ``rre_top`` except the APB ports are synchronous to ``clk``. The APB ports are synchronous to ``apb_clk``. Every data port of both levels is registered inside that level, except that the host ports of ``rre_top`` connect straight to the partitions, which register them.
+All ports of ``rre_top`` except the APB ports are synchronous to ``clk``. The APB ports are synchronous to ``apb_clk``. Every data port of both levels is registered inside that level, except that the host ports of ``rre_top`` connect straight to the partitions, which register them. Every output of ``rre_top``, the APB outputs included, is driven by a register.
 
 Sizes
 -----
@@ -111,7 +111,7 @@ In the tables ``h`` is 0 to 7 and ``c`` is 0 to 3.
    * - ``host<h>_cpl_data``
      - out
      - 128
-     - read data beat, 0 for a write or an error
+     - read data beat, also on a beat with status 3; 0 for a write, an access error or a parity error
    * - ``host<h>_cpl_tag``
      - out
      - 8
@@ -147,7 +147,7 @@ In the tables ``h`` is 0 to 7 and ``c`` is 0 to 3.
    * - ``ch<c>_req_entry``
      - out
      - 7
-     - reorder entry of the request
+     - reorder entry of the request, 0 to ``ROB_ENTRIES`` - 1
    * - ``ch<c>_req_last``
      - out
      - 1
@@ -171,7 +171,7 @@ In the tables ``h`` is 0 to 7 and ``c`` is 0 to 3.
    * - ``ch<c>_cpl_entry``
      - in
      - 7
-     - reorder entry of the request
+     - reorder entry of the request, 0 to ``ROB_ENTRIES`` - 1
    * - ``ch<c>_cpl_beat``
      - in
      - 2
@@ -290,7 +290,7 @@ Host completion link
      - 0
      - 2
 
-``host<h>_cpl_last`` is 1 on the final beat of each completion, and ``host<h>_cpl_tag`` carries the request's tag on every beat. The completions of one host leave in the order in which their header beats were taken at the host port, whatever the channels return first. ``host<h>_cpl_ready`` may be held low for any time. Beats then wait and no beat is lost. A reorder entry is freed when its last beat has been read out of the reorder buffer, and up to three beats can wait in the output registers beyond it, so a host that holds ``ready`` low can have a few more than ``ROB_ENTRIES`` requests taken.
+``host<h>_cpl_last`` is 1 on the final beat of each completion, and ``host<h>_cpl_tag`` carries the request's tag on every beat. The completions of one host leave in the order in which their header beats were taken at the host port, whatever the channels return first. ``host<h>_cpl_ready`` may be held low for any time. Beats then wait and no beat is lost. A beat with ``host<h>_cpl_valid`` at 1 and ``host<h>_cpl_ready`` at 0 keeps ``valid`` and every field until it is taken. A reorder entry is freed when its last beat has been read out of the reorder buffer, up to three beats can wait in the output registers beyond it, and the decoder holds up to two headers that have no entry yet. A host that holds ``ready`` low can therefore have up to ``ROB_ENTRIES`` + 5 requests taken when one-beat completions (writes and errors) wait in the output registers, and up to ``ROB_ENTRIES`` + 3 when every completion is a four-beat read.
 
 Channel request link
 --------------------
@@ -311,7 +311,9 @@ The memory partner preloads ``CH_CPL_CREDITS`` (8) completion credits per channe
 Arbitration
 -----------
 
-Each channel has an interleaved weighted round-robin arbiter over the eight hosts. Each host has one 4-bit weight, used by all four channels, and a weight of 0 acts as 1. In a round each host may take up to its weight of packets, and the hosts with weight left take turns in host order, starting after the host granted last. A round ends when no host with a pending packet has weight left. A lane cannot restage a packet in the two cycles after its grant, so the weights share a channel among hosts whose lanes stay busy, for reads and writes alike.
+Each channel has an interleaved weighted round-robin arbiter over the eight hosts. Each host has one 4-bit weight, used by all four channels, and a weight of 0 acts as 1. In a round each host may take up to its weight of packets, and the hosts with weight left take turns in host order, starting after the host granted last. One lane's next packet can start on its channel 4 cycles after its previous packet started, for reads and writes alike, so a lane restages for the 3 cycles after each grant. A host with weight left stays in its round while its lane restages, and a cycle that no host of the round can use goes to another pending host, in the same order and without counting against its weight. A round ends when no host with weight left has a pending packet or a restaging lane, and the next round starts with every count at 0.
+
+A host whose lane stays busy therefore takes its whole weight of packets in each round, at up to one packet per 4 cycles of its channel, and the other pending hosts fill the cycles between them. With ``WEIGHT`` at 0x1111F111 and every host reading from one channel, host 3 takes about one packet in four, its lane's own rate, and the seven others share the rest.
 
 The arbiter chooses the winner among the pending packets without looking at credits, and then holds that choice until the packet's beats fit in the credits, so a stream of reads cannot starve a four-beat write.
 
@@ -433,7 +435,7 @@ Resets
    * - APB reset alone (``apb_rst_n`` low)
      - the bus interface and the handshake return to idle and ``apb_pready`` is 0; the core, its registers and the traffic go on; a write that the core had taken stays done, and a cut transfer is never performed later
    * - end of an APB reset
-     - the next transfer is served normally
+     - the next transfer is served normally; one that starts within three ``apb_clk`` edges of the rise waits up to two more cycles for the bus interface to leave reset; ``STATUS.CORE_RESET`` is not reset by ``apb_rst_n``
 
 The host and channel link partners share the core reset. A packet in progress when the core reset comes is abandoned by both sides, and the first beat after the reset is a header. The RRE sends nothing of a packet cut by the reset.
 
@@ -453,11 +455,11 @@ Latency and throughput
      - 7
      - 7
 
-Both paths are counted with nothing queued ahead. For the request path the lane and the channel are idle. For the completion path the memory partner holds all the completion credits of its channel when it sends the beat, so the channel's completion queue is empty, and no earlier beat of that channel for the same host is still to leave the host port, so the lane's completion queue is empty too. A beat that meets queued beats waits for them, as in any queue, and a long bank conflict stalls the channel's completion queue instead of losing data.
+Both paths are counted with nothing queued ahead. For the request path the request's own lane and channel are idle, whatever the host's other lanes hold. For the completion path the memory partner holds all the completion credits of its channel when it sends the beat, so the channel's completion queue is empty, and no earlier beat of that channel for the same host is still to leave the host port, so the lane's completion queue is empty too. A beat that meets queued beats waits for them, as in any queue, and a long bank conflict stalls the channel's completion queue instead of losing data.
 
-With all eight hosts busy, each host sustains one 64-byte line per eight cycles, which is the channels' full rate, for memory round trips of up to 8 x ``ROB_ENTRIES`` cycles per reorder entry.
+With all eight hosts busy, each host sustains one 64-byte line per eight cycles, which is the channels' full rate, for memory round trips of up to 368 cycles, counted at the channel port from the cycle in which the memory partner takes a request's last beat to the cycle of its first completion beat. A reorder entry is held for the round trip and also for about 16 cycles while its request and completion cross the partition and the top, so the 48 entries cannot cover the 384 cycles (8 per reorder entry) that the requirements name. At that round trip a host completes a line every 8.33 cycles, which misses the goal of 8.0.
 
-The testbench measures these figures on the sustained workload and the directed runs. Every host reads consecutive lines, all weights are equal, ``host<h>_cpl_ready`` stays 1, and the memory partner answers each request after a fixed round trip of 320 cycles, counted from the cycle in which it takes the request's last beat to its first completion beat. That round trip is 8 x ``ROB_ENTRIES`` less 64 cycles, and the 64 cycles cover both pipelines (9 and 7 cycles), the four completion beats, arbitration waits and a margin, so a reorder entry lives at most 8 x ``ROB_ENTRIES`` cycles.
+The testbench measures these figures on the sustained workload and the directed runs. Every host reads consecutive lines, all weights are equal, ``host<h>_cpl_ready`` stays 1, and the memory partner answers each request after a fixed round trip of 8 x ``ROB_ENTRIES`` cycles (384), counted as above.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +471,7 @@ The testbench measures these figures on the sustained workload and the directed 
      - the worst host's cycles per completed line over the workload's measuring window
      - at most 8.0
    * - ``req_latency_cycles``
-     - the largest request latency over requests that met an idle lane and channel
+     - the largest request latency over requests whose own lane and channel were idle
      - at most 10
    * - ``cpl_latency_cycles``
      - the largest completion latency over beats for a host's oldest request that met an idle completion path, with ``host<h>_cpl_ready`` at 1

@@ -70,7 +70,7 @@ Partition
    * - header buffer
      - 32 entries in flops shared by four lanes, a free list, a linked list per lane with head and tail pointers, a credit counter per lane, payload and control parity per entry
    * - write-data buffer
-     - 32 lines in four ``fakeregfile_64x64``, line index equal to the header entry index
+     - 32 lines in four ``fakeregfile_64x64``, line index equal to the header entry index, one read port for the four lanes that serves a line still being written first, then second pairs, then the lane granted least recently
    * - lane (four)
      - one staged packet (header and up to four beats in flops), packet-ready level and write bit to the top, grant from it, lane output register
    * - reorder buffer
@@ -85,7 +85,7 @@ Completion beats can arrive on all four lanes in one cycle, and each reorder ban
 Top
 ---
 
-Each channel has a weighted round-robin arbiter over the eight hosts, placed in the spine below its channel's pins. It grants one whole packet in one cycle, holds its choice until the packet's beats fit in the channel's credits, and issues the next grant when the previous packet's last beat is scheduled, so the channel carries back-to-back packets. The packet-ready level and the grant each cross the spine in one cycle.
+Each channel has a weighted round-robin arbiter over the eight hosts, placed in the spine below its channel's pins. It grants one whole packet in one cycle, holds its choice until the packet's beats fit in the channel's credits, and issues the next grant when the previous packet's last beat is scheduled, so the channel carries back-to-back packets. The packet-ready level and the grant each cross the spine in one cycle. A lane stages its next packet in the cycle after its grant, and offers a write as soon as the first pair of its line has been read, so its level shows the next packet three cycles after the grant and one lane's packets start 4 cycles apart, reads and writes alike. The arbiter keeps a host with weight left in its round while its lane restages and gives those cycles to the other pending hosts.
 
 The request crossbar is a registered three-level tree per channel. The column stage joins the two partitions of a column where their pins meet across the spine, the side stage merges the columns on each side of the channel's port, and the channel output register is the last stage. At most one request bus and one completion bus of each channel cross any vertical cut of the spine. Every host has the same number of registers to the port, so the arbiter knows when each granted packet arrives. The completion crossbar is a registered broadcast tree per channel that decodes ``ch<c>_cpl_host`` into one valid per partition and sends a beat only while it holds that partition lane's credit.
 
@@ -161,7 +161,7 @@ The completion path has exactly 7 registers against the limit of 7, so there is 
 Throughput
 ----------
 
-With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 48 entries at one line per eight cycles last 384 cycles. The sustained workload's memory round trip of 320 cycles leaves 64 cycles for the 16 cycles of the two pipelines, the four completion beats, arbitration waits and margin.
+With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 48 entries at one line per eight cycles last 384 cycles. An entry is held for the memory round trip and also for the 16 or so cycles of the request and completion paths, so the line rate holds for round trips of up to 368 cycles, counted at the channel port from the cycle in which the memory partner takes the request's last beat to the cycle of its first completion beat. At the 384 cycles (8 per reorder entry) that the requirements name, a host completes a line every 8.33 cycles. More entries do not close the gap, since the round trip named grows with them by the same 8 cycles an entry.
 
 Verification
 ------------
@@ -293,7 +293,7 @@ Plain flops become the kit's scan flops after the floorplan and are stitched by 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 73faaa3 (everything under ``rtl/`` as of that commit), once both levels had been routed on it and the top met timing on the partition's final budgets. The die outline that 52% partition utilization gives at the freeze is 920.97 by 306.99 um, with the notch 230.26 um wide and 122.58 um high at the north-east corner, and partitions of 169.94 by 113.40 um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with it in runs/.
+The RTL was frozen at commit 73faaa3 (everything under ``rtl/`` as of that commit), once both levels had been routed on it and the top met timing on the partition's final budgets. The die outline that 52% partition utilization gives at the freeze is 920.97 by 306.99 um, with the notch 230.26 um wide and 122.58 um high at the north-east corner, and partitions of 169.94 by 113.40 um. A later netlist keeps this outline and must fill it to within half a point of 52%; the partition of a579c35 fills 52.05%. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with it in runs/.
 
 .. list-table:: Changes after the freeze
    :header-rows: 1
@@ -304,3 +304,6 @@ The RTL was frozen at commit 73faaa3 (everything under ``rtl/`` as of that commi
    * - f000964
      - the lane queue's overflow assertion waits until the partition's reset has been seen; simulation only, the synthesized netlist is unchanged
      - the top's gate-level sign-off failed every run at the first clock edge from random and all-ones starts (runs/top_signoff.rst)
+   * - a579c35
+     - the arbiter keeps a restaging host with weight left in its round; the lane leaves the stage at its grant, stages a write in the next cycle and offers it once its first pair is read; the write-data buffer serves a line that is still being written first, then second pairs
+     - the testbench's weight share, back-to-back write and request limit checks failed on the frozen RTL (runs/arbitration_restage.rst)
