@@ -402,7 +402,7 @@ Four-state reset simulation
 Line rate test
 --------------
 
-``tests/line_rate.sh`` builds the testbench in Verilator and runs the workload at the round trip that the requirements name, 8 cycles per reorder entry (384 at 48 entries, taken from the size package), with ``+line_rate_check``. It prints the measured interval and round trip, and exits 0 when the run passes, 1 when the run fails on the line rate alone, and 2 when anything else goes wrong (a build failure, a crash, no ``BENCH`` line, no interval, another failure). Its work folder is its argument, build/tests/line_rate by default. The exits 2 were seen with a missing size package, a broken RTL file, and a stand-in bench that crashed or reported a second failure beside the miss.
+``tests/line_rate.sh`` runs the testbench's workload in the simulator at the round trip that the requirements name, 8 cycles per reorder entry (384 at 48 entries, taken from the size package), with ``+line_rate_check``. It prints the measured interval and round trip, and exits 0 when the run passes, 1 when the run fails on the line rate alone, and 2 when anything else goes wrong (a build failure, a crash, no ``BENCH`` line, no interval, another failure). It takes about 3 s. Its work folder is its argument, build/tests/line_rate by default. The exit 2 was seen with a broken RTL file and with a simulator command that fails at once.
 
 On the current RTL the script exits 1 with an interval of 8.33 cycles at 384 cycles, a miss that stands in signoff/pending (row ``line_rate``). With ``+round_trip`` the workload gives 8.00 up to a round trip of 368 cycles and 8.02 at 369, 8.04 at 370, 8.08 at 372, 8.15 at 375 and 8.25 at 380. The partner's round trip was traced once, on the RTL before the arbitration repairs. In the measuring window every response started exactly 384 cycles after the partner took the request's last beat, and the 380 responses that started later all did so before cycle 2,094, where the hosts' first requests meet at the completion links.
 
@@ -432,7 +432,7 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
      - fires in ``mix`` at 7,988 ns in host 6 lane 0; the other runs pass
    * - ``tests/line_rate.sh``
      - the committed RTL at 1b63194, and the current RTL, both of which miss the line rate at 384 cycles
-     - exit 1 with 8.33 cycles a line; a missing size package, a broken RTL file and a crashing stand-in bench give exit 2
+     - exit 1 with 8.33 cycles a line; a broken RTL file and a simulator command that fails at once give exit 2
    * - the landing and sign-off scripts' step for a listed miss (``listed`` in scripts/steps.sh)
      - commands that exit 1 under a key that signoff/pending lists, exit 1 under a key that it lacks, and exit 2 under a listed key
      - the first is counted open, and the other two fail the step and the summary
