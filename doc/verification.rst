@@ -129,7 +129,7 @@ Runs
    * - ``bursts``
      - First one read per channel from host 0, the reorder head's first, held at the partners and released in a stagger: the two channels after the head's in one cycle and the head's and the fourth one cycle later. Then the same four released in one cycle, and both again with a write among the reads, with the head on each channel in turn (16 releases, the stagger checked at the partners). Then requests of one host released on all four channels in the same cycle: 16 reads, reads with writes, ``ROB_ENTRIES`` reads, interleaved completions with writes, random ``cpl_ready``, weights 15, and all hosts at once. Then ``ROB_ENTRIES`` writes of host 0 released together, whose single beats all go to reorder bank 0, so the lane queues fill to their 8 credits. Then held reorder heads on all hosts at once: each host sends 11 reads spread over the four channels, the partners hold back the third one's completion until the other ten have completed, and then send its beats four cycles apart. In 48 steps the held request takes every reorder entry, so each entry waits as the head while the entry eight rows on is written. Then full reorder buffers: each host's next request is brought to entry 21, 42, 10 and 5 in turn, and that head is held while the 47 requests after it complete, four times for each head with the channels of the later requests rotated by one. Each head then sees a beat of every entry whose row differs from its own in one bit arrive on every lane. Requires the partners to run out of completion credits. Last, the timed phase (Completion timing), first for host 5 and then for host 3. Each host sends a read to channel 1 and a later read to channel 0, which completes first and puts every bank's turn at lane 1. Host 5 then holds its reorder head, a read on channel 0, while 12 writes on each of channels 2 and 3 complete, so lanes 2 and 3 take bank 0 in turn and the last beats of both channels wait for lane credits. Host 3 sends its head and the read after it to channel 0 and a read to channel 1, and the head is held until the next read's first beat has left the partner, so the head's beats pass lane 0's express register while lane 1 takes the banks first and lane 0 pops its queue. ``ROB_ENTRIES`` writes of host 3 on all four channels then run the lanes on their credits.
    * - ``mix``
-     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then lane lists three deep, for hosts 0, 1 and 4 in turn: with every partner paused and its 16 credits spent by four other hosts, the host sends 29 requests, which take header entries 0 to 28 in order because none is released. Lane 1 stages entry 0 and lists 23, 26 and 27 (host 1: 23, the write 25, and 26), lanes 0 and 2 list 11 and 9 entries. After entry 12, the newest header at that point, a ``TBL_READ_LO`` read of another entry of the same host runs while the headers wait. Then two hosts at weights 3 and 1 share a channel with writes. Then back-to-back writes: host 5 sends 30 writes to lane 3 while the partner is paused, so that four go out and the rest wait in the lane, and once the partner runs again every staged write must start 4 cycles after the one before. Last, a write beside restaging lanes, eight times: host 6 sends six writes to each of lanes 0, 1 and 3 while their partners take no beats, so four go out on each channel and two wait in each lane. 60 cycles later the three partners run again and return their credits one a cycle, and 5 to 12 cycles after that host 6 sends a write to lane 2, whose partner holds all 16 credits. The write meets an idle lane and channel and is held to the 10-cycle limit.
+     - All hosts write four lines and read them back, over and over, at full load with a 64-cycle round trip; the worst host must complete a line every 8 cycles or better. Then, on each channel, 16 back-to-back reads of one host, which must put exactly 16 beats and 16 packets of that host on the channel, followed by a credit probe: with the partner paused, 18 reads and then 5 writes must put exactly 16 beats on the channel. Then lane lists three deep, for hosts 0, 1 and 4 in turn: with every partner paused and its 16 credits spent by four other hosts, the host sends 29 requests, which take header entries 0 to 28 in order because none is released. Lane 1 stages entry 0 and lists 23, 26 and 27 (host 1: 23, the write 25, and 26), lanes 0 and 2 list 11 and 9 entries. After entry 12, the newest header at that point, a ``TBL_READ_LO`` read of another entry of the same host runs while the headers wait. Then two hosts at weights 3 and 1 share a channel with writes. Then back-to-back writes for each host in turn, hosts 0 to 3 on lanes 3, 0, 1 and 2 and hosts 4 to 7 on lanes 2, 3, 0 and 1. The host sends 30 writes to its lane while the partner is paused, so that four go out and the rest wait in the lane, and once the partner runs again every staged write must start 4 cycles after the one before. Last, a write beside restaging lanes, eight times: host 6 sends six writes to each of lanes 0, 1 and 3 while their partners take no beats, so four go out on each channel and two wait in each lane. 60 cycles later the three partners run again and return their credits one a cycle, and 5 to 12 cycles after that host 6 sends a write to lane 2, whose partner holds all 16 credits. The write meets an idle lane and channel and is held to the 10-cycle limit.
    * - ``fairness``
      - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0. Then a held winner: with weights 1, 2, 4 and 4 for hosts 0 to 3 and two request credits left at a paused partner, hosts 0 and 1 each send a read to channel 0, host 1 a write and a read after it, host 0 a write, and hosts 2 and 3 twelve reads each; the partner then takes a beat every 4 cycles. Host 1 may send at most 2 packets on the channel between host 0's read and host 0's write. Last, whole weights per round, with every partner taking a beat every cycle and answering 2 cycles after the last beat. At ``WEIGHT`` 0x1111F111 every host sends 40 reads to channel 2, and while every host has a read staged, host 3 must take at least 0.21 of the packets and at least three quarters of its reads must start 4 cycles after its previous one. At 0x01A07F0F every host writes to channel 1, and at 0x11F13A1F hosts 0, 3 and 5 write and the others read on channel 3. Between two packets of host 1, in a stretch in which every host has a request staged, each host must take exactly its weight, in at least two such stretches. The first stretch is not judged, since the host after which the rounds start can still move. After six packets of host 1 the weights change to 0x21212121 while the traffic flows.
    * - ``workload``
@@ -590,6 +590,8 @@ The closing run at 66a9954 changed the testbench's traffic in every run. Its par
 
 The closing run at de8d0c5, on this testbench and the same RTL and layouts, gave the same counts with the same members: the partition's check (host-22) catches mutant 23 in ``errors`` and leaves 12, 21, 90, 92, 93 and 107, the top's (top-33) leaves 1, 8, 10, 14, 17 and 108.
 
+The back-to-back phase of ``mix`` judges every host, each on one lane. While it judged host 5 alone, a top mutant survived in which host 0's lane 3 never ends a write's fetch at the grant of the first data pair (the term ``!line_filling`` of that condition held at 0), so that the lane offers a write only once both pairs of its line have arrived and its writes start 6 cycles apart. With every host judged, ``mix`` fails on it (``channel 3: 25 of 25 staged writes of host 0 did not start 4 cycles after the write before, first at cycle 7651, 6 cycles after the write before``). The seven added hosts lengthen ``mix`` from 9,865 to 12,602 cycles, and its time in Verilator from 1.9 s to 2.5 s.
+
 The top's second run draws the same mutants as the landing check before it, which caught 21 of 30 and 15 of 20. Its mutant check took 1,351 s with ``-j 4``, and the bench check 140 s, building included. The partition's run build/tb-mut2/host draws the same mutants as build/signoff-mut-host3 and took 404 s. It catches one fewer because mutant 18, proved equivalent before, stayed undecided this time. build/mut-1 and build/mut-2 draw the same mutants as build/tb-mut2/top, and differ from it only in mutants 11 and 105, which the timed phase of ``bursts`` catches (mutant 20 is caught as a hang instead of a failing run in build/mut-1). The mutant check of build/mut-2 took 1,536 s with ``-j 3``. The timed phase adds 721 cycles to ``bursts`` (25,104 to 25,825), 0.6% of the twelve runs' 111,722. The bench check of acbc237 (build/bench-before-2) and of this testbench (build/bench-after), run one after the other with ``-j 3``, took 92 s and 85 s, building included, and their runs 22.2 s and 21.5 s of processor time, so the difference lies within what the machine's load moves. build/mut-host-1 draws the same mutants as build/tb-mut2/host, catches the same 27 and took 560 s; mutant 18 stays undecided there as in build/tb-mut2/host, where build/signoff-mut-host3 had proved it equivalent.
 
 Each survivor of the partition's first run was answered with a port-level case from the specification, or found to be out of reach of the ports. Numbers are those of build/signoff-mut-host2 and build/signoff-mut-host3, which draw the same mutants, except that the second proved 18 equivalent and drew 31 in its place, which ``core_reset`` catches.
@@ -754,4 +756,4 @@ Three scripts of the project check what the sign-off command does not measure, o
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for one lane's staged packets, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for the staged writes of one lane of each host, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.

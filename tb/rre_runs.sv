@@ -1290,7 +1290,9 @@ package rre_runs_pkg;
       wait_quiet(4000, "weighted writes");
       note($sformatf("weighted writes: longest run of host 2 on channel 1 is %0d packets", model.longest_run[1][2]));
 
-      back_to_back_writes(5, 3);
+      // every lane twice, hosts 0 and 5 on lane 3
+      for (int h = 0; h < HOSTS; h++)
+        back_to_back_writes(h, (h + 3 - h / 4) % CHANNELS);
       for (int offset = 5; offset <= 12; offset++)
         restage_latency(6, offset);
     endtask
