@@ -73,7 +73,7 @@ The grid was designed for bumps on a square grid of 30 um pitch with 15 um pads,
    :start-after: .. begin bumps
    :end-before: .. end bumps
 
-The specification's 3% of static drop per rail is shared between the levels, 1.0% inside a partition from its M6 pins and 2.0% in the top from the feed points. The partition's sign-off measured 0.67% (4.7 mV on VDD) at 99.7 mW on the sustained workload (runs host-21 and host-22). The top's sign-off counts each partition at that 99.7 mW and puts the whole block at 825.4 mW. With the feed points above, on the closing runs' layout (top-32 and top-33), it read 1.22 to 1.59% on VDD and 0.70 to 0.95% on VSS at the partitions' pins, and at most 1.25% (VDD) and 1.19% (VSS) at the top's own cells, within the top's 2.0%; the chip's grid above the bumps adds to these. Each partition has three more VSS straps on M7 over its west edge, centre and east edge than the regular 10.8 um pitch gives, which the drop needed (Implementation plan, section Power). These power figures rest on the memories' estimated 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
+The specification's 3% of static drop per rail is shared between the levels, 1.0% inside a partition from its M6 pins and 2.0% in the top from the feed points. The partition's sign-off measured 0.67% on VDD (4.7 mV) and 0.78% on VSS (5.5 mV) at 99.95 mW on the sustained workload (run host-26). The top's sign-off counts each partition at that 99.95 mW and puts the whole block at 827.4 mW. With the feed points above, on the closing run's layout (top-41), it read at most 1.60% on VDD, at ``u_host7``'s pins, and 1.28% on VSS, at a repair buffer of the top in the spine, within the top's 2.0%; the chip's grid above the bumps adds to these. Each partition has three more VSS straps on M7 over its west edge, centre and east edge than the regular 10.8 um pitch gives, which the drop needed (Implementation plan, section Power). These power figures rest on the memories' estimated 3 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
 
 Clocks
 ------
@@ -94,7 +94,7 @@ Clocks
      - 100 MHz, in phase with ``clk``
      - the APB block and the APB side of the reset synchronizers
 
-Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV. The top's tree starts at the ``clk`` pin on the south edge and is balanced to the partitions' own insertion delay, which from the partition's ``clk`` pin to its registers is on average 171.9 ps at SS, 127.5 ps at TT and 102.6 ps at FF (runs host-21 and host-22). With the constraints' ``BUFx4_ASAP7_75t_R`` driving the block's ``clk`` pin, the top's own registers are clocked on average 565.5 ps after the pin at SS and 348.7 ps at FF, read flat (runs top-32 and top-33 with host-21 and host-22, whose netlists and parasitics are the same files). Each partition's registers are clocked on average between 20 ps before and 44 ps after the top's own (late arrivals at SS without derate: the top's registers 572.0 ps, ``u_host0`` and ``u_host1`` 552 and 553 ps, ``u_host6`` and ``u_host7`` 608 and 616 ps; in the first closing run, top-29, 6 ps before to 31 ps after). The top's own registers:
+Both clocks are constrained with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV. The top's tree starts at the ``clk`` pin on the south edge and is balanced to the partitions' own insertion delay, which from the partition's ``clk`` pin to its registers is on average 187.7 ps at SS, 139.3 ps at TT and 112.1 ps at FF (run host-26). With the constraints' ``BUFx4_ASAP7_75t_R`` driving the block's ``clk`` pin, the top's own registers are clocked on average 571.0 ps after the pin at SS and 346.7 ps at FF, read flat (run top-41 with host-26), and the partitions' registers on average 552.0 ps after it at SS, 19 ps before the top's own. The top's own registers:
 
 .. include:: integration_layout.rst
    :start-after: .. begin clocks
@@ -158,9 +158,9 @@ The worst slack at each group of ports, read flat from the final netlists and wi
 Timing views
 ------------
 
-The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view at SS with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give. The area of a view is that of its cells and memories (93,694 um2 for ``rre_top``, runs top-32 and top-33, and 10,554 um2 for ``rre_host``, runs host-21 and host-22), not of its outline.
+The timing views were written by the timer from the final database and wires, one corner a session, from constraints/rre_top.sdc in mode ``func`` without its ``set_driving_cell`` lines, with each partition timed by the partition's own view of the same corner. The timer wrote the same view at SS with and without those lines. A view's setup and hold checks already include the 5% OCV of the constraints, while its delay arcs from ``clk`` to the outputs do not and take the chip's derate like any cell. Neither includes the clock uncertainty, which the chip's constraints give. The area of a view is that of its cells and memories (92,742 um2 for ``rre_top``, run top-41, and 10,462 um2 for ``rre_host``, run host-26), not of its outline.
 
-``make check-top-views`` times one wrapper of ``rre_top`` at SS and FF twice, once on the views and once flat, with the port budgets above, and compares the slack of every port. It fails when a port differs by more than 10 ps, and did so when the TT view was given as the FF view (gaps of up to 150 ps at 3,709 ports). On runs top-31, top-32 and top-33, whose layouts are the same, it fails at 10 inputs, by up to 4.0 ps over that tolerance, and stands among the open items. Nine are setup gaps, the views reading worse than flat: ``ch0_cpl_data[6]``, ``[20]`` and ``[34]`` and six ``host6_req_data`` and ``host7_req_data`` bits, from 10.0 to 14.0 ps. One is a hold gap, the views reading better than flat: ``ch0_cpl_data[20]``, 11.0 ps at SS (6.1 ps at FF). These inputs cross a partition on M7 to their first cell in the spine, and a view gives each pin one lumped capacitance where the flat timing drives the port's wire: ``ch0_cpl_data[20]`` drives 34.2 fF of wire straight to its input buffer, 40.3 ps of wire delay at SS, where the repair of run top-29 had put an inverter pair 14.8 fF from the pin and that port's gap was 0.4 ps. On top-29 only ``apb_pwdata[1]`` failed, by 1.0 ps (on top-20 ``apb_pwdata[20]``, by 0.6 ps). On the views of top-32 and top-33, setup reads up to 14.0 ps worse than flat at the clk ports and hold up to 11.0 ps better, the largest gaps at inputs. The chip should keep 11 ps of hold margin at the block's inputs when it times against the views.
+``make check-top-views`` times one wrapper of ``rre_top`` at SS and FF twice, once on the views and once flat, with the port budgets above, and compares the slack of every port. It fails when a port differs by more than 10 ps, and did so when the TT view was given as the FF view (gaps of up to 150 ps at 3,709 ports). On run top-41 it fails at one input and stands among the open items: ``apb_pwdata[4]``, whose setup reads 12.2 ps worse on the views than flat at SS, 2.2 ps over that tolerance. Such inputs cross a partition on M7 to their first cell in the spine, and a view gives each pin one lumped capacitance where the flat timing drives the port's wire. Over the other groups of ports setup reads up to 8.6 ps worse on the views than flat (``ch2_cpl_data[49]``) and hold up to 7.7 ps better at SS (``apb_pwdata[4]``) and 5.4 ps at FF. On the layouts of the frozen RTL (top-31 to top-33) the check failed at 10 inputs by up to 4.0 ps over its tolerance. The chip should keep 8 ps of hold margin at the block's inputs when it times against the views.
 
 A wrapper that registers every port on both sides, with its registers clocked at the clock pins, is no test of the views. Its registers are clocked 430 to 630 ps (SS) before the block's registers behind the ports, so hold at the inputs fails by up to 330 ps at SS and 252 ps at FF, on the views and flat alike, and setup at the outputs fails by up to 47 ps on the views. Read flat below such a wrapper, the block's port wires also drop out (see Parasitics of the hierarchy), and the views and flat timing then differ by up to 108 ps at the outputs.
 
@@ -194,7 +194,7 @@ The block has 56 chains, six in each partition and eight in the top's own logic,
    :start-after: .. begin scan
    :end-before: .. end scan
 
-``tests/scan_shift.sh`` shifts a pattern through all 56 chains of the routed netlists (runs host-22 and top-33, whose netlists are those of host-21 and top-32). Capture is not simulated.
+``tests/scan_shift.sh`` shifts a pattern through all 56 chains of the routed netlists (runs host-26 and top-41). Capture is not simulated.
 
 Memories
 --------
@@ -234,8 +234,8 @@ scripts/flat_timing.tcl does the same with ``rre_top`` as the top. Below a chip,
 Open items
 ----------
 
-The partition is signed off (host-22) and the top is not (top-33). These items are open on the closing run's layouts, as signoff/pending and the README list them:
+The partition is signed off (host-26) and the top is not (top-41). These items are open on the closing run's layouts, as signoff/pending and the README list them:
 
-- The top's testbench catches 25 of 30 mutants against a bar of 26; survivor 1 is proved equal to the frozen RTL outside the sign-off. This is the only sign-off item of the top that does not pass (SIGNOFF OPEN).
-- Hold at FF keeps +1.6 ps in the top's sign-off on a scan link in the spine, and the views check fails at 10 inputs by up to 4.0 ps over its tolerance (see Timing views).
-- The block has 426,854 cell instances after layout, without decap and fill, against the specification's estimate of 192,000 cells.
+- With all hosts busy and a memory round trip of 8 cycles per reorder entry (384 cycles, counted at the channel port), a host completes a line every 8.33 cycles against the goal of 8.0; one line per eight cycles holds up to 368 cycles. This is the only sign-off item of the top that does not pass (SIGNOFF OPEN).
+- Hold at FF keeps +4.8 ps in the top's sign-off on a scan link in the spine, and the views check fails at one input by 2.2 ps over its tolerance (see Timing views).
+- The block has 411,170 cell instances after layout, without decap and fill, against the specification's estimate of 192,000 cells.

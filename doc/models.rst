@@ -251,6 +251,6 @@ These points were open in the plan, and the models take them as follows.
 Left out
 --------
 
-The message model leaves out the third and later hosts, channels and outstanding requests, host 1 on channel 1, and a full input skid buffer behind a full reorder buffer. The partner executes one request at a time per channel, so beats of two entries do not interleave on a channel (the pipeline model interleaves them on a lane), and it returns a packet's request credits when it takes the packet. The arbiter gives a host up to its weight of grants in a row, as the plan describes it. The interleaved rounds of the specification change only the order of grants between hosts, and the hold is the same. Memory errors, weights other than 1 and 2, the arbiter's packet spacing and lane mask, translation and APB are not in it. A run holds at most one fault and one core reset, and the reset is one step.
+The message model leaves out the third and later hosts, channels and outstanding requests, host 1 on channel 1, and a full input skid buffer behind a full reorder buffer. The partner executes one request at a time per channel, so beats of two entries do not interleave on a channel (the pipeline model interleaves them on a lane), and it returns a packet's request credits when it takes the packet. The arbiter gives a host up to its weight of grants in a row, as the plan describes it. The interleaved rounds of the specification change only the order of grants between hosts, and the hold is the same. Memory errors, weights other than 1 and 2, the arbiter's packet spacing, its lane mask and the round that it keeps open for a restaging host, the lane's early staging of a write, translation and APB are not in it. A run holds at most one fault and one core reset, and the reset is one step.
 
 The pipeline model leaves out requests other than the five sequences, write data beats and the write-data buffer (a write's data is taken as present at accept), the second entry of the input skid buffer, memory errors and reset. The top grants a pending lane as soon as it sees it, and the time an entry waits at memory stands for any delay of the grant. Neither model has cycle timing of the top or a latency bound.

@@ -171,7 +171,7 @@ The specification and a reference model come before the RTL. Two small Murphi mo
 Size
 ----
 
-Synthesis at the slow corner of the final RTL gave the figures below in the closing runs (host-20 and top-31 at e46909b, host-21 and top-32 at 66a9954, host-22 and top-33 at de8d0c5, the same as in the first closing run at 5505acd; runs host-14 and top-5 gave within 1% of them), against the plan's 22,000 cells for a partition and 16,000 for the top. Cells are counted without macros and partitions, as the sign-off counts them. The lane completion queues (four lanes of 8 beats of 137 bits), the lane stages (a header and four 128-bit beats each) and the request and completion trees of the top hold most of the flops, and each is required by the function, so the planned sizes are corrected instead.
+Synthesis at the slow corner of the RTL repaired after the freeze gave the figures below in the closing run at e4e2f9f (host-26 and top-41; the frozen RTL gave 32,646 and 28,070 cells), against the plan's 22,000 cells for a partition and 16,000 for the top. Cells are counted without macros and partitions, as the sign-off counts them. The lane completion queues (four lanes of 8 beats of 137 bits), the lane stages (a header and four 128-bit beats each) and the request and completion trees of the top hold most of the flops, and each is required by the function, so the planned sizes are corrected instead.
 
 .. list-table::
    :header-rows: 1
@@ -183,21 +183,21 @@ Synthesis at the slow corner of the final RTL gave the figures below in the clos
      - Cell area (um2)
    * - ``rre_host``
      - 22,000
-     - 32,646
-     - 11,561
-     - 5,499 and 3,511 of macros
+     - 32,579
+     - 11,569
+     - 5,580 and 3,511 of macros
    * - ``rre_top`` (own logic)
      - 16,000
-     - 28,070
-     - 12,120
-     - 5,166
+     - 27,951
+     - 12,152
+     - 5,167
    * - block
      - 192,000
-     - 289,238
-     - 104,608
+     - 288,583
+     - 104,704
      -
 
-Each partition's scan chains hold at most 2,000 flops, so its six chains carry up to 12,000 flops, 439 more than the partition has.
+Each partition's scan chains hold at most 2,000 flops, so its six chains carry up to 12,000 flops, 431 more than the partition has.
 
 Floorplan
 ---------

@@ -149,7 +149,7 @@ Figures
      - Value
    * - ``line_interval_cycles``
      - workload: for each host, cycles from the completion of its 64th line to that of its 256th, over 192; the worst host
-     - 8.00
+     - 8.33 at 384 cycles, against a goal of 8.0
    * - ``req_latency_cycles``
      - largest over requests whose own lane and channel were idle, whatever the host's other lanes held. When the request was taken, no request of any host waited for its channel, the partner held all 16 credits, nothing had gone out on the channel for 8 cycles, and the host had three reorder entries and three header entries free. No other packet went out on the channel before it.
      - 9
@@ -158,9 +158,9 @@ Figures
      - 7
    * - ``cpl_latency_queued_cycles``
      - for information: largest over all beats for the host's oldest request with ``host<h>_cpl_ready`` at 1, queued beats ahead included
-     - 12 in ``bursts``, 7 in the other runs
+     - 14 in ``bursts``, 7 in the other runs
 
-A run prints each latency for which it has samples. The sign-off takes each figure from the workload run and adds its least and largest over all runs as ``bench_min_`` and ``bench_max_`` figures, and the latency limits are judged on the largest. In the partition's bench check at 2d1eecb, ``bench_cpl_latency_queued_cycles`` is the workload run's 7, which runs/signoff.csv records, and ``bench_max_cpl_latency_queued_cycles`` is 12. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take about 23 s together when run one after another in Verilator on an otherwise idle machine and about 30 s under load, the APB table run nearly a third and ``bursts`` nearly a quarter of it.
+A run prints each latency for which it has samples. The sign-off takes each figure from the workload run and adds its least and largest over all runs as ``bench_min_`` and ``bench_max_`` figures, and the latency limits are judged on the largest. In the partition's bench check of the closing run, ``bench_cpl_latency_queued_cycles`` is the workload run's 7, which runs/signoff.csv records, and ``bench_max_cpl_latency_queued_cycles`` is 14. The workload also prints ``workload_start_ns`` and ``workload_end_ns``, the window of its line measurement, for the power analysis. The values above are those of the current RTL. The twelve runs take about 23 s together when run one after another in Verilator on an otherwise idle machine and about 30 s under load, the APB table run nearly a third and ``bursts`` nearly a quarter of it.
 
 The idle-path condition holds for enough beats to make the completion figure a measurement. The runs give these sample counts, and the largest idle-path latency is 7 in every run that has samples:
 
@@ -170,35 +170,38 @@ The idle-path condition holds for enough beats to make the completion figure a m
    * - Run
      - Idle-path beats
      - All beats of an oldest request
+   * - ``fairness``
+     - 460
+     - 3,017
    * - ``bursts``
      - 222
-     - 4,889
+     - 4,890
    * - ``errors``
-     - 122
-     - 305
-   * - ``mix``
-     - 80
-     - 424
+     - 184
+     - 369
    * - ``basic``
      - 80
      - 267
-   * - ``fairness``
-     - 12
-     - 853
+   * - ``mix``
+     - 65
+     - 409
+   * - ``workload``
+     - 7
+     - 2,560
    * - ``core_reset``
      - 6
-     - 24
+     - 25
    * - ``random +seed=1``
-     - 4
-     - 35
-   * - ``apb_tables``, ``workload``
-     - 1 each
-     - 2 and 2,560
+     - 3
+     - 32
+   * - ``apb_tables``
+     - 1
+     - 2
    * - ``apb_reset``, ``random +seed=2``, ``short_reset``
      - 0
-     - 4, 1 and 0
+     - 2, 1 and 0
 
-The 12 cycles of the queued figure come from the interleaved bursts in ``bursts``: beats 2 and 3 of host 0's oldest request (reorder entry 8) come in on channel 0 at cycles 3,061 and 3,062, among beats of seven younger entries of host 0 that the channel interleaves, and leave the host port at 3,072 and 3,074, with ``host0_cpl_ready`` at 1 throughout and the host port idle from 3,063 to 3,071. Where inside the partition they wait was not traced. With the testbench of the first closing runs, whose traffic differed, the figure read 8 cycles, from a beat that met younger beats of the same host in the channel's completion queue while the host's lane 0 had no credit left. The specification counts the completion latency only on an idle path, so these beats are samples of the queued figure alone.
+The queued figure reads 14 cycles in ``bursts`` and 7 in the other runs. Which beats give the 14 cycles, and where inside the partition they wait, was not traced on the current RTL. The specification counts the completion latency only on an idle path, so such beats are samples of the queued figure alone.
 
 Hand-over latencies
 ~~~~~~~~~~~~~~~~~~~
@@ -335,6 +338,24 @@ The latencies handed over are the testbench's figures: ``cpl_latency_cycles`` fo
      - 7
      - 9
      - 8.00
+   * - RTL, bench checks of the closing run on the repaired RTL
+     - host-26 and top-41, closing run
+     - e4e2f9f
+     - 7
+     - 9
+     - 8.33 at 384 cycles
+   * - top, synthesized and final netlists of top-41
+     - top-41, closing run, gate-level check
+     - e4e2f9f
+     - 7
+     - 9
+     - 8.33
+   * - partition, synthesized and final netlists of host-26 in every host
+     - host-26, closing run, gate-level check
+     - e4e2f9f
+     - 7
+     - 9
+     - 8.33
 
 In the closing runs at 5505acd and e46909b the figure for information, ``cpl_latency_queued_cycles``, differed between the designs in the ``bursts`` test: 8 cycles on the RTL, 7 on both levels' final netlists and on the partition's synthesized netlist, and 12 on the top's synthesized netlist. The difference lay in the testbench's traffic, not in the designs (runs/bench_stimulus_order.rst): traced port by port (``scripts/port_trace.py``), the design's outputs were equal on the RTL and both top netlists in every cycle until a port that the bench drives first differed, at cycle 3,036 between the RTL and the synthesized netlist and at cycle 1,446 between either and the final netlist. The agents drew from one shared random generator in their own processes, in an order that the simulator set anew for each design that it built, and the reference model sorted its samples by what other processes of the same clock edge had reported. Since 66a9954 each agent process draws from its own stream and the model takes such reports by cycle stamps. In the closing run at that commit every run of both levels' gate-level checks, on the synthesized and the final netlist from all four starts, printed the same figures and the same sample counts as the RTL's bench check: the queued figure reads 12 cycles in ``bursts`` and 7 in the other runs on every design, and the three handed-over figures 7, 9 and 8.00.
 
@@ -585,10 +606,20 @@ The sign-off draws mutants from the RTL and runs the twelve runs with each one. 
      - as host-22
      - 25 of 30
      - 19 of 20
+   * - partition
+     - host-26, closing run at e4e2f9f
+     - the present testbench, on the repaired RTL
+     - 28 of 30
+     - 16 of 20
+   * - top
+     - top-41, closing run at e4e2f9f
+     - as host-26
+     - 27 of 30
+     - 20 of 20
 
 The closing run at 66a9954 changed the testbench's traffic in every run. Its partition check (host-21) caught 27 of 30 as before, but with other members: the command proved mutant 18 equivalent, which it had left undecided at e46909b, and caught mutant 31 drawn in its place (``core_reset``), and mutant 23, caught in ``errors`` before, survived, since none of the six failing reads of the new traffic failed on beat 1. The ``errors`` run now sets the failing beat of host 1's reads by channel, and the sign-off's function checks of this testbench (``signoff run --only lock,design,bench,coverage,mutants``, partition with ``-j 3`` in 635 s, top with ``-j 4``, side by side beside the closing run's release run) catch mutant 23 in ``errors`` again: the partition 28 of 30 (mutant 14 also proved equivalent and replaced) and 16 of 20, the top 25 of 30 and 19 of 20 with the same survivors and the same catches as top-32. These function checks ran on the closing run's RTL; the gate-level check of this testbench on the closing run's netlists is recorded in runs/closing_signoff.rst.
 
-The closing run at de8d0c5, on this testbench and the same RTL and layouts, gave the same counts with the same members: the partition's check (host-22) catches mutant 23 in ``errors`` and leaves 12, 21, 90, 92, 93 and 107, the top's (top-33) leaves 1, 8, 10, 14, 17 and 108.
+The closing run at de8d0c5, on this testbench and the same RTL and layouts, gave the same counts with the same members: the partition's check (host-22) catches mutant 23 in ``errors`` and leaves 12, 21, 90, 92, 93 and 107, the top's (top-33) leaves 1, 8, 10, 14, 17 and 108. The repaired RTL changes the text of the arbiter, the lane and the write-data buffer, and with it part of the draw. In the closing run at e4e2f9f the partition's check (host-26) leaves 12, 21, 91, 92, 93 and 107, where 91 is the lane that pops its list head under a fatal error (90 before), and the top's (top-41) leaves 1, 8 and 15, where 15 is host 4's payload parity flag held at 0 (14 before); the others of the earlier survivors are no longer drawn or are caught.
 
 The back-to-back phase of ``mix`` judges every host, each on one lane. While it judged host 5 alone, a top mutant survived in which host 0's lane 3 never ends a write's fetch at the grant of the first data pair (the term ``!line_filling`` of that condition held at 0), so that the lane offers a write only once both pairs of its line have arrived and its writes start 6 cycles apart. With every host judged, ``mix`` fails on it (``channel 3: 25 of 25 staged writes of host 0 did not start 4 cycles after the write before, first at cycle 7651, 6 cycles after the write before``). The seven added hosts lengthen ``mix`` from 9,865 to 12,602 cycles, and its time in Verilator from 1.9 s to 2.5 s.
 

@@ -229,6 +229,33 @@ area is the cell and memory area of ``report_design_area``.
      - 0
      - not recorded
      - `closing_signoff <closing_signoff.rst>`__
+   * - host-24, the repaired lane and write-data buffer (a579c35), width from 52% (170.100 um)
+     - GDS
+     - +2.7
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - `arbitration_restage <arbitration_restage.rst>`__
+   * - host-25, the same at the frozen width of 169.938 um (52.05%)
+     - GDS
+     - +38.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - `arbitration_restage <arbitration_restage.rst>`__
+   * - host-26, the closing run's partition, from a clean checkout at e4e2f9f; final DEF equal to host-25's
+     - GDS
+     - +38.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - `closing_signoff <closing_signoff.rst>`__
 
 Top
 ---
@@ -569,6 +596,42 @@ records.
      - 0
      - not recorded
      - `closing_signoff <closing_signoff.rst>`__
+   * - top-38, the repaired arbiter (a579c35), on host-24
+     - global route, stopped on one edge over
+     - -142.0 before repair
+     - -21,738 before repair
+     - -99.2 before repair
+     - 1
+     - not routed
+     - not recorded
+     - `arbitration_restage <arbitration_restage.rst>`__
+   * - top-39, on host-25
+     - GDS, ECO stage repairing the scan enable tree
+     - +32.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not recorded
+     - `arbitration_restage <arbitration_restage.rst>`__
+   * - top-40, top-39's routed database with the ECO stage's hold repair at the ports from the FF reference
+     - GDS, ECO stage
+     - +39.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - not recorded
+     - `arbitration_restage <arbitration_restage.rst>`__
+   * - top-41, the closing run (e4e2f9f), on host-26; final DEF equal to top-40's
+     - GDS, ECO stage
+     - +39.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - not recorded
+     - `closing_signoff <closing_signoff.rst>`__
 
 Checks on these runs
 --------------------
@@ -578,7 +641,8 @@ Checks on these runs
 - `host_rebuild <host_rebuild.rst>`__: the clean rebuild of host-14 on the final RTL.
 - `port_budgets <port_budgets.rst>`__: the port budgets between the levels, moved until the top met timing on host-16 and top-13.
 - `host_signoff <host_signoff.rst>`__: the whole sign-off run of host-16.
-- `closing_signoff <closing_signoff.rst>`__: the closing ``make signoff`` from a clean checkout (host-23 and top-37), recorded in runs/signoff.csv, and the four before it (host-22 and top-33, host-21 and top-32, host-20 and top-31, host-19 and top-29).
+- `closing_signoff <closing_signoff.rst>`__: the closing ``make signoff`` from a clean checkout on the repaired RTL (host-26 and top-41), recorded in runs/signoff.csv, and the five before it on the frozen RTL (host-23 and top-37, host-22 and top-33, host-21 and top-32, host-20 and top-31, host-19 and top-29).
+- `arbitration_restage <arbitration_restage.rst>`__: the arbiter's round rule, the lane's restage and the write-data buffer's read order repaired after the freeze, with the checks before and after, the partition kept at its frozen width, and the ECO stage's hold repair at the ports (host-24, host-25, top-38 to top-40).
 - `bench_stimulus_order <bench_stimulus_order.rst>`__: the closing run's bench traffic traced port by port on the RTL and both netlists of the top, where the queued completion figure parts, and the top's mutants with ``patience = 4``.
 - `flat_timing <flat_timing.rst>`__: flat timing of top-14, top-17 and top-20 with host-16, and of the closing layouts top-29 and top-31 to top-33 with host-19 to host-22, in both modes at SS and FF.
 - `top_hold_buffers <top_hold_buffers.rst>`__: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay, the 3,365 hold buffers of the closing layout by class, and the trunk trials top-34 to top-36.

@@ -1,6 +1,98 @@
 Closing sign-off from a clean checkout
 ======================================
 
+Closing run on the repaired RTL (e4e2f9f)
+-----------------------------------------
+
+After the repairs of the arbiter, the lane and the write-data buffer (runs/arbitration_restage.rst)
+the closing run was made again, one ``make signoff`` from a fresh clone with an empty build folder
+at commit e4e2f9f:
+
+::
+
+    SIGNOFF_JOBS=9 SIGNOFF_JOBS_TOP=13 SIGNOFF_RECORD=1 make signoff
+
+The whole command took 5,351 s (89 minutes); nothing else ran beside it. Its layouts equal host-25
+and top-40 at their final DEF, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition to GDS and views (host-26)
+     - passed
+     - 128 s
+   * - top to GDS through its ECO stage (top-41)
+     - passed; the ECO stage inserted 41 hold buffers at the ports and left no router marker
+     - 451 s
+   * - sign-off of ``rre_host``
+     - SIGNOFF PASS, 27 checks passed
+     - 1,770 s
+   * - sign-off of ``rre_top``
+     - SIGNOFF OPEN, 27 checks passed; the goal on the line interval open on its pending row
+     - 3,270 s
+   * - ``make check-targets``, ``make check-floorplan-top``, ``tests/reset_xcheck.sh``
+     - passed
+     - 11, 7 and 0 s
+   * - ``make flat-timing``
+     - passed, setup +38.4 ps, hold +27.5 ps at SS and +6.5 ps at FF, both modes
+     - 153 s
+   * - ``tests/scan_shift.sh``
+     - passed, all 6 chains of the partition and 56 of the top
+     - 10 s
+   * - ``tests/line_rate.sh``
+     - open on its pending row: 8.33 cycles a line at a round trip of 384 cycles
+     - 2 s
+
+::
+
+    SIGNOFF PASS rre_host: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rre_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail bench_line_interval_cycles: 8.33 (at most 8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - host-23 and top-37 (3f44902)
+     - host-26 and top-41 (e4e2f9f)
+   * - partition setup / hold in sign-off
+     - +32.3 / +8.4 ps
+     - +40.6 / +5.8 ps (hold at FF, a lane 2 completion input)
+   * - partition power on the workload, static drop
+     - 99.70 mW, 0.67% (VDD)
+     - 99.95 mW, 0.67% on VDD (4.68 mV) and 0.78% on VSS (5.49 mV)
+   * - top setup / hold in sign-off
+     - +24.9 / +1.6 ps
+     - +42.0 / +4.8 ps (hold at FF, a scan link in channel 1's request tree)
+   * - top power, static drop
+     - 825.4 mW, 1.59% VDD and 1.19% VSS
+     - 827.4 mW, 1.60% on VDD (11.2 mV at ``u_host7``) and 1.28% on VSS (8.97 mV at a repair buffer in the spine)
+   * - mutants, all and control
+     - partition 28 and 16, top 25 and 19 (open)
+     - partition 28 and 16, top 27 and 20
+   * - coverage, lines and branches
+     - not compared
+     - partition 97.4% and 97.1%, top 98.1% and 97.3%
+   * - bench figures: completion, request, line interval
+     - 7, 9, 8.00 at 320 cycles
+     - 7, 9, 8.33 at 384 cycles
+   * - synthesized cells, partition and top
+     - 32,646 and 28,070
+     - 32,579 and 27,951
+   * - flat timing, setup / hold SS / hold FF
+     - +13.0 / +23.6 / +6.5 ps
+     - +38.4 / +27.5 / +6.5 ps
+
+The gate-level check passed 24 of 24 items on each level, so the new checks hold on the synthesized
+and final netlists too, and the DRC deck left no violation outside the classes that stock blocks
+break. The top's survivors are 1, 8 and 15 (the configuration block's state in the acknowledge, an
+APB master that changes ``apb_pwrite`` within a transfer, and host 4's payload parity flag), and
+the partition's are 12, 21, 91, 92, 93 and 107. The command wrote the figures above to
+runs/signoff.csv, which is committed from this run.
+
 Closing run (3f44902)
 ---------------------
 
