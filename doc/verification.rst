@@ -787,4 +787,4 @@ Three scripts of the project check what the sign-off command does not measure, o
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for the staged writes of one lane of each host, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The share bound of 0.21 and the spacing bound of three quarters are loose against the 0.235 and 36 of 38 that the round rule gives in ``fairness``, so a design that loses a few of a heavy host's slots can pass them. The request limit beside restaging lanes is checked for one host (6), one idle lane (2) and writes alone on the busy lanes, and a paused partner is released in the same time step as a clock edge, so that it may start one edge later on another build, which can move that phase's offsets by one. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for the staged writes of one lane of each host, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.
