@@ -290,7 +290,7 @@ Host completion link
      - 0
      - 2
 
-``host<h>_cpl_last`` is 1 on the final beat of each completion, and ``host<h>_cpl_tag`` carries the request's tag on every beat. The completions of one host leave in the order in which their header beats were taken at the host port, whatever the channels return first. ``host<h>_cpl_ready`` may be held low for any time. Beats then wait and no beat is lost. A beat with ``host<h>_cpl_valid`` at 1 and ``host<h>_cpl_ready`` at 0 keeps ``valid`` and every field until it is taken. A reorder entry is freed when its last beat has been read out of the reorder buffer, up to three beats can wait in the output registers beyond it, and the decoder holds up to two headers that have no entry yet. A host that holds ``ready`` low can therefore have up to ``ROB_ENTRIES`` + 5 requests taken when one-beat completions (writes and errors) wait in the output registers, and up to ``ROB_ENTRIES`` + 3 when every completion is a four-beat read.
+``host<h>_cpl_last`` is 1 on the final beat of each completion, and ``host<h>_cpl_tag`` carries the request's tag on every beat. The completions of one host leave in the order in which their header beats were taken at the host port, whatever the channels return first. ``host<h>_cpl_ready`` may be held low for any time. Beats then wait and no beat is lost. A beat with ``host<h>_cpl_valid`` at 1 and ``host<h>_cpl_ready`` at 0 keeps ``valid`` and every field until it is taken. A reorder entry is freed when its last beat has been issued from the reorder buffer, up to four beats can wait beyond their entries (in the memory read stage, the beat register and the two output registers), and the decoder holds up to two headers that have no entry yet. A host that holds ``ready`` low can therefore have up to ``ROB_ENTRIES`` + 6 requests taken when one-beat completions (writes and errors) wait beyond their entries, and up to ``ROB_ENTRIES`` + 3 when every completion is a four-beat read.
 
 Channel request link
 --------------------
