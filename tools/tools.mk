@@ -19,6 +19,8 @@ PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) 
 # simulation
 SIM := poppy
 SIM_RUN = $(SIM) sim --threads 4 --build-threads 4
+# many short runs side by side, one thread each
+SIM_BATCH_RUN = $(SIM) sim --threads 1 --build-threads 1
 
 # equivalence
 EQUIV := eqcheck
