@@ -34,6 +34,7 @@ package rre_ref_pkg;
     logic        exact;
     logic        either;
     logic        entered;
+    logic [63:0] room_cycle;
   } issue_t;
 
   typedef struct packed {
@@ -556,6 +557,7 @@ package rre_ref_pkg;
       end
       r.exact = !table_access_busy && table_access_end + 16 < now;
       r.entered = host_room(host, channel);
+      r.room_cycle = now;
       issues[host][channel].push_back(r);
 
       if (packet.write) begin
@@ -700,9 +702,10 @@ package rre_ref_pkg;
       for (int g = 0; g < HOSTS; g++) begin
         if (g == host || issues[g][channel].size() == 0)
           continue;
-        if (issues[g][channel][0].either)
+        if (issues[g][channel][0].either || !issues[g][channel][0].entered)
           continue;
-        if (issues[g][channel][0].accept_cycle + 24 < previous && host_issue_cycle[g][channel] + 24 < previous)
+        if (issues[g][channel][0].accept_cycle + 24 < previous && issues[g][channel][0].room_cycle + 24 < previous &&
+            host_issue_cycle[g][channel] + 24 < previous)
           waiting = g;
       end
       if (run_host[channel] == host && waiting >= 0)
@@ -726,7 +729,8 @@ package rre_ref_pkg;
       for (int g = 0; g < HOSTS; g++) begin
         if (issues[g][channel].size() == 0 || issues[g][channel][0].either || !issues[g][channel][0].entered)
           continue;
-        if (issues[g][channel][0].accept_cycle + 24 <= now && host_issue_cycle[g][channel] + 16 <= now) begin
+        if (issues[g][channel][0].accept_cycle + 24 <= now && issues[g][channel][0].room_cycle + 24 <= now &&
+            host_issue_cycle[g][channel] + 16 <= now) begin
           fail($sformatf("channel %0d: idle at cycle %0d while request %0d of host %0d has waited since cycle %0d",
                          channel, now, issues[g][channel][0].seq, g, issues[g][channel][0].accept_cycle));
           return;
@@ -860,8 +864,38 @@ package rre_ref_pkg;
         head_since[host] = now + 1;
         beat_index[host] = 0;
         completed[host]++;
-        if (!e.write)
-          line_done[host].push_back(now);
+        line_done[host].push_back(now);
+        note_room(host, now);
+      end
+    endfunction
+
+    // A request taken while its host had no room (host_room) waits in the RRE for a reorder entry.
+    // It counts as ready for its channel, in the arbitration checks, once earlier completions have
+    // left and the host has room for it, from that cycle on.
+    function void note_room(int host, longint now);
+      int waiting;
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        waiting += issues[host][c].size();
+      if (waiting >= 30)
+        return;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (issues[host][c].size() >= 14)
+          continue;
+        for (int i = 0; i < issues[host][c].size(); i++) begin
+          issue_t r;
+          r = issues[host][c][i];
+          if (r.entered)
+            continue;
+          for (int k = 0; k < completions[host].size() && k < ROB_ENTRIES - 2; k++) begin
+            if (completions[host][k].seq == r.seq) begin
+              r.entered = 1;
+              r.room_cycle = now;
+              issues[host][c][i] = r;
+              break;
+            end
+          end
+        end
       end
     endfunction
 

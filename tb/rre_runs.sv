@@ -1672,16 +1672,34 @@ package rre_runs_pkg;
     endtask
 
     // +round_trip=N sets the memory round trip. The sign-off judges the line interval against its
-    // goal, so the run fails on it only with +line_rate_check.
+    // goal, so the run fails on it only with +line_rate_check. The other options set the traffic of
+    // the line rate's cases (tests/line_rate.sh); without them every host reads lines 0 to 319 and
+    // the interval is measured from its 64th line to its 256th.
+    //   +workload_op=read|write|mix   reads, writes, or each request a read or a write at random
+    //   +workload_start=zero|host|split1|split2|random
+    //                                 each host's first line: 0; h; 0 for even hosts and 1 or 2 for
+    //                                 odd ones; or drawn from 0 to 1023 (address bits 7 to 6 give
+    //                                 the lane on which the host starts)
+    //   +workload_window=N            measure over N lines from each host's 1024th, with 512 lines
+    //                                 more after them, so that the window ends in full traffic
+    //   +workload_settle=N            or from its Nth
     static task test_workload();
       int lines;
       int first;
       int last;
       int trip;
+      int window;
+      int settle;
+      int start [HOSTS];
+      string op;
+      string arrangement;
       bit rate_check;
+      bit write;
       real interval;
       real worst;
       int worst_host;
+      real fitted;
+      int fitted_host;
       bit done;
       realtime window_start;
       watchdog_cycles = 40000;
@@ -1689,21 +1707,57 @@ package rre_runs_pkg;
       first = 64;
       last = 256;
       trip = 8 * ROB_ENTRIES;
+      op = "read";
+      arrangement = "zero";
       void'($value$plusargs("round_trip=%d", trip));
+      void'($value$plusargs("workload_op=%s", op));
+      void'($value$plusargs("workload_start=%s", arrangement));
+      settle = 1024;
+      void'($value$plusargs("workload_settle=%d", settle));
+      if ($value$plusargs("workload_window=%d", window)) begin
+        if (window < 64) begin
+          fail($sformatf("bench: workload window of %0d lines, at least 64 needed", window));
+          return;
+        end
+        first = settle;
+        last = first + window;
+        lines = last + 512;
+        watchdog_cycles = 12 * lines + 2 * trip + 40000;
+      end
+      if (op != "read" && op != "write" && op != "mix") begin
+        fail($sformatf("bench: no workload operation named %s", op));
+        return;
+      end
       rate_check = $test$plusargs("line_rate_check");
       start_up();
       program_standard(IDX_PRIVATE, 8'hFF);
       set_enable(8'hFF);
       for (int c = 0; c < CHANNELS; c++)
         round_trip[c] = trip;
+      for (int h = 0; h < HOSTS; h++)
+        case (arrangement)
+          "zero":   start[h] = 0;
+          "host":   start[h] = h;
+          "split1": start[h] = (h % 2 == 0) ? 0 : 1;
+          "split2": start[h] = (h % 2 == 0) ? 0 : 2;
+          "random": start[h] = random_range(0, 1023);
+          default: begin
+            fail($sformatf("bench: no workload arrangement named %s", arrangement));
+            return;
+          end
+        endcase
       note($sformatf("workload: round trip %0d cycles", trip));
+      note($sformatf("workload: %s, first lines %0d %0d %0d %0d %0d %0d %0d %0d, window %0d lines", op,
+                     start[0], start[1], start[2], start[3], start[4], start[5], start[6], start[7], last - first));
 
       for (int h = 0; h < HOSTS; h++)
-        for (int k = 0; k < lines; k++)
-          rre_stimulus::send(h, 0, IDX_PRIVATE, k);
+        for (int k = 0; k < lines; k++) begin
+          write = (op == "write") || (op == "mix" && chance(50));
+          rre_stimulus::send(h, write, IDX_PRIVATE, start[h] + k);
+        end
       done = 0;
       window_start = 0;
-      for (int i = 0; i < 20000 && !done; i++) begin
+      for (int i = 0; i < 20000 + 12 * lines + 2 * trip && !done; i++) begin
         tick();
         if (window_start == 0) begin
           window_start = $realtime;
@@ -1731,7 +1785,42 @@ package rre_runs_pkg;
         end
       end
       note($sformatf("workload: worst host %0d over lines %0d to %0d", worst_host, first, last));
+      // The completions of a busy host keep a phase that wanders by a few lines, so the interval
+      // between two lines can read a few cycles over 8 x lines although the host keeps the rate.
+      // The least-squares slope of completion cycle over line number does not depend on the phase
+      // at the window's ends.
+      fitted = 0.0;
+      for (int h = 0; h < HOSTS; h++) begin
+        real sum_x;
+        real sum_y;
+        real sum_xx;
+        real sum_xy;
+        real n;
+        real slope;
+        sum_x = 0.0;
+        sum_y = 0.0;
+        sum_xx = 0.0;
+        sum_xy = 0.0;
+        n = real'(last - first + 1);
+        for (int k = first; k <= last; k++) begin
+          real x;
+          real y;
+          x = real'(k - first);
+          y = real'(model.line_done[h][k] - model.line_done[h][first]);
+          sum_x += x;
+          sum_y += y;
+          sum_xx += x * x;
+          sum_xy += x * y;
+        end
+        slope = (n * sum_xy - sum_x * sum_y) / (n * sum_xx - sum_x * sum_x);
+        if (slope > fitted) begin
+          fitted = slope;
+          fitted_host = h;
+        end
+      end
+      note($sformatf("workload: worst fitted interval %0.5f cycles, host %0d", fitted, fitted_host));
       $display("FIGURE line_interval_cycles %0.2f", worst);
+      note($sformatf("workload: worst interval %0.4f cycles", worst));
       $display("FIGURE workload_start_ns %0d", longint'(window_start));
       $display("FIGURE workload_end_ns %0d", longint'($realtime));
       if (rate_check && worst > 8.0)
