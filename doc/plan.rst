@@ -161,7 +161,7 @@ The completion path has exactly 7 registers against the limit of 7, so there is 
 Throughput
 ----------
 
-With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 48 entries at one line per eight cycles last 384 cycles. An entry is held for the memory round trip and also for the 16 or so cycles of the request and completion paths, so the line rate holds for round trips of up to 368 cycles, counted at the channel port from the cycle in which the memory partner takes the request's last beat to the cycle of its first completion beat. At the 384 cycles (8 per reorder entry) that the requirements name, a host completes a line every 8.33 cycles. More entries do not close the gap, since the round trip named grows with them by the same 8 cycles an entry.
+With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 48 entries at one line per eight cycles last 384 cycles. An entry is held for the memory round trip and also for the 16 or so cycles of the request and completion paths, so the line rate can hold only for shorter round trips, counted at the channel port from the cycle in which the memory partner takes the request's last beat to the cycle of its first completion beat. The Interface specification (section Latency and throughput) gives the figures measured over reads, writes and mixes and over the lanes on which the hosts start: one line per eight cycles for every host up to 343 cycles, and 8.59 cycles a line for the worst host at the 384 cycles (8 per reorder entry) that the requirements name. More entries do not close the gap, since the round trip named grows with them by the same 8 cycles an entry: at 64 entries one line per eight cycles holds up to 467 cycles, and the worst host takes 8.45 cycles a line at 512.
 
 Verification
 ------------

@@ -82,7 +82,7 @@ Checks at the ports
    * - channel request
      - a beat only with a credit (16 preloaded at reset, one more for each credit pulse of a beat taken after reset); a read is one beat with ``last`` and data 0; a write is four beats on consecutive cycles with ``last`` on the fourth; ``op``, ``addr``, ``host`` and ``entry`` constant over a packet; address bits 5 to 0 zero and bits 7 to 6 equal to the channel
    * - channel request, arbitration
-     - no host takes more packets in a row than its weight (0 counts as 1) while another host's packet has waited at least 24 cycles, judged at the grant of the previous packet; the channel is never idle while credits have stayed at 12 or more for 8 cycles and a packet has waited 24 cycles from a host that sent nothing on that channel for 16 cycles. With every lane of a channel backlogged, each host takes exactly its weight between two packets of a host at weight 1. A packet starts 4 cycles after its lane's previous packet when it was taken at the host port at least 10 cycles (the request limit) before that slot. Both are judged in ``fairness`` and ``mix`` as described under Runs
+     - no host takes more packets in a row than its weight (0 counts as 1) while another host's packet has waited at least 24 cycles, judged at the grant of the previous packet; the channel is never idle while credits have stayed at 12 or more for 8 cycles and a packet has waited 24 cycles from a host that sent nothing on that channel for 16 cycles. A packet taken while its host had no room (fewer than three reorder entries or header entries free) waits inside the RRE for an entry, and its 24 cycles count from the cycle in which earlier completions gave its host room for it. With every lane of a channel backlogged, each host takes exactly its weight between two packets of a host at weight 1. A packet starts 4 cycles after its lane's previous packet when it was taken at the host port at least 10 cycles (the request limit) before that slot. Both are judged in ``fairness`` and ``mix`` as described under Runs
    * - channel completion
      - no more than 8 completion credits returned, and all 8 back when idle
    * - APB
@@ -133,7 +133,7 @@ Runs
    * - ``fairness``
      - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0. Then a held winner: with weights 1, 2, 4 and 4 for hosts 0 to 3 and two request credits left at a paused partner, hosts 0 and 1 each send a read to channel 0, host 1 a write and a read after it, host 0 a write, and hosts 2 and 3 twelve reads each; the partner then takes a beat every 4 cycles. Host 1 may send at most 2 packets on the channel between host 0's read and host 0's write. Last, whole weights per round, with every partner taking a beat every cycle and answering 2 cycles after the last beat. At ``WEIGHT`` 0x1111F111 every host sends 40 reads to channel 2, and while every host has a read staged, host 3 must take at least 0.21 of the packets and at least three quarters of its reads must start 4 cycles after its previous one. At 0x01A07F0F every host writes to channel 1, and at 0x11F13A1F hosts 0, 3 and 5 write and the others read on channel 3. Between two packets of host 1, in a stretch in which every host has a request staged, each host must take exactly its weight, in at least two such stretches. The first stretch is not judged, since the host after which the rounds start can still move. After six packets of host 1 the weights change to 0x21212121 while the traffic flows.
    * - ``workload``
-     - The sustained workload: every host reads 320 consecutive lines, weights 1, ``cpl_ready`` high, round trip 8 x ``ROB_ENTRIES`` cycles (384), or N cycles with ``+round_trip=N``. Prints the line interval, the round trip and the window for power. The run fails on an interval above 8.0 only with ``+line_rate_check``, since the sign-off judges the figure against its goal and a failing workload run would stop its gate-level and mutant checks.
+     - The sustained workload: every host reads 320 consecutive lines from line 0, weights 1, ``cpl_ready`` high, round trip 8 x ``ROB_ENTRIES`` cycles (384), or N cycles with ``+round_trip=N``. Prints the line interval, the round trip and the window for power. The run fails on an interval above 8.0 only with ``+line_rate_check``, since the sign-off judges the figure against its goal and a failing workload run would stop its gate-level and mutant checks. The line rate test's options set the requests (``+workload_op=read``, ``write`` or ``mix``, each request of a mix a write at even odds), each host's first line (``+workload_start=zero``, ``host``, ``split1``, ``split2`` or ``random``, see Line rate test) and a long window (``+workload_window=N`` lines from each host's 1,024th completion, or its ``+workload_settle=N``-th, with 512 more lines sent after the window); with a window the run also prints each host's interval fitted over it.
 
 Each run starts from both resets at power-up, released apart, with an APB access in the first cycle after ``apb_rst_n`` rises, and programs only the table entries it uses. A run fails on its first check's message (``ERROR cycle N: ...``), ends with ``BENCH FAIL`` and ``$error``, or else prints ``BENCH PASS`` last. A watchdog ends a run that passes its cycle limit, and a run stops early after 12 errors (``+error_limit=N`` changes this, ``+verbose`` traces every request).
 
@@ -149,7 +149,7 @@ Figures
      - Value
    * - ``line_interval_cycles``
      - workload: for each host, cycles from the completion of its 64th line to that of its 256th, over 192; the worst host
-     - 8.33 at 384 cycles, against a goal of 8.0
+     - 8.33 at 384 cycles, against a goal of 8.0; the line rate test's worst case gives 8.59
    * - ``req_latency_cycles``
      - largest over requests whose own lane and channel were idle, whatever the host's other lanes held. When the request was taken, no request of any host waited for its channel, the partner held all 16 credits, nothing had gone out on the channel for 8 cycles, and the host had three reorder entries and three header entries free. No other packet went out on the channel before it.
      - 9
@@ -423,9 +423,19 @@ Four-state reset simulation
 Line rate test
 --------------
 
-``tests/line_rate.sh`` runs the testbench's workload in the simulator at the round trip that the requirements name, 8 cycles per reorder entry (384 at 48 entries, taken from the size package), with ``+line_rate_check``. It prints the measured interval and round trip, and exits 0 when the run passes, 1 when the run fails on the line rate alone, and 2 when anything else goes wrong (a build failure, a crash, no ``BENCH`` line, no interval, another failure). It takes about 3 s. Its work folder is its argument, build/tests/line_rate by default. The exit 2 was seen with a broken RTL file and with a simulator command that fails at once.
+``tests/line_rate.sh`` checks the line rate figures that the Interface specification gives in section Latency and throughput. It holds them as ``ROB_ENTRIES:HOLD:WORST`` for 48 and for 64 reorder entries and runs ``scripts/line_rate.py check``, which runs the testbench's workload in the simulator once for each case, size and round trip, one thread a run and ``LINE_RATE_JOBS`` runs side by side (8 by default). A size other than the RTL's runs on a copy of the size package with ``ROB_ENTRIES`` rewritten. The round trips are HOLD, HOLD + 1 and 8 x ``ROB_ENTRIES``, and the cases are:
 
-On the current RTL the script exits 1 with an interval of 8.33 cycles at 384 cycles, a miss that stands in signoff/pending (row ``line_rate``). With ``+round_trip`` the workload gives 8.00 up to a round trip of 368 cycles and 8.02 at 369, 8.04 at 370, 8.08 at 372, 8.15 at 375 and 8.25 at 380. The partner's round trip was traced once, on the RTL before the arbitration repairs. In the measuring window every response started exactly 384 cycles after the partner took the request's last beat, and the 380 responses that started later all did so before cycle 2,094, where the hosts' first requests meet at the completion links.
+- reads and writes, with every host starting at line 0 (``zero``), host h at line h (``host``), and the even hosts at line 0 and the odd ones at line 1 (``split1``) or at line 2 (``split2``);
+- a mix, each request a write at even odds, every host starting at line 0;
+- for each of the seeds 1, 10, 24 and 46: reads, writes and a mix with each host's first line drawn from 0 to 1023 (``random``), and a mix from line 0. Seeds 10 and 19 give the worst figures found by the sweeps below.
+
+Each run measures every host over 5,000 lines from its 1,024th completion and fits its cycles per line by least squares. A case's figure is its worst host's, and a case keeps the rate when that figure is 8.000 to three decimals. The fit is used because a busy host's completions keep a phase that wanders by up to two lines, so the interval between two given lines can read a few cycles over 8 x lines for a host whose rate over the long run is exactly 8: at 64 entries, with the odd hosts starting at line 2, reads gave 8.0032 over 5,000 lines wherever the window started, and 8.0016 over 10,000, while the fit gave 8.0000. Where a host loses the rate, the fit and the interval agree to two decimals.
+
+The script exits 0 when every case keeps the rate at 8 cycles per entry, 1 when the listed figures hold and the rate is missed, and 2 when a listed figure is contradicted or a run fails for another reason (a build failure, a crash, no ``BENCH`` line, no figure, a failed check). The listed figures hold when every case keeps 8.000 at HOLD, some case misses it at HOLD + 1, and the worst figure at 8 cycles per entry rounds to WORST. Its work folder is its argument, build/tests/line_rate by default.
+
+On the current RTL the script exits 1, a miss that stands in signoff/pending (row ``line_rate``): every one of its 24 cases keeps 8.000 at 343 cycles at 48 entries and at 467 cycles at 64, writes from random first lines miss it one cycle later (seed 46, 8.0038 at 344; seed 24, 8.0015 at 468), and the worst host takes 8.59 cycles a line at 384 cycles and 8.45 at 512 (writes from random first lines, seed 10). It took 4 min 30 s with 14 runs side by side on an otherwise idle machine (runs/line_rate.rst)..
+
+The listed figures come from sweeps of the same cases with 48 random seeds at round trips around HOLD and at 8 cycles per entry (``scripts/line_rate.py sweep``, runs/line_rate.rst). The sweeps ran only the round trips that the record lists, and only 48 of the 65,536 arrangements of the hosts' starting lanes at random, so a round trip or an arrangement that was not run may give a worse figure. The partner's round trip was traced once, on the RTL before the arbitration repairs: in the sustained workload's measuring window every response started exactly 384 cycles after the partner took the request's last beat.
 
 Checks seen to fail
 -------------------
@@ -452,8 +462,8 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
      - the write-data buffer without its class of second pairs
      - fires in ``mix`` at 7,988 ns in host 6 lane 0; the other runs pass
    * - ``tests/line_rate.sh``
-     - the committed RTL at 1b63194, and the current RTL, both of which miss the line rate at 384 cycles
-     - exit 1 with 8.33 cycles a line; a broken RTL file and a simulator command that fails at once give exit 2
+     - the current RTL against the figures listed before the line rate test covered writes, mixes and other first lines: 8.00 up to 368 and 8.33 at 384 cycles at 48 entries, 8.00 up to 496 and 8.25 at 512 at 64 entries
+     - exit 2: at 368 cycles 22 of 24 cases miss 8.000 (writes from line 0 8.0833, odd hosts' writes from line 2 8.1625), and the worst figures are 8.49 at 384 and 8.37 at 512 (writes from random first lines, seed 4); the earlier form of the script, one run of the sustained workload, gave exit 1 on the RTL at 1b63194 and exit 2 with a broken RTL file and with a simulator command that fails at once
    * - the landing and sign-off scripts' step for a listed miss (``listed`` in scripts/steps.sh)
      - commands that exit 1 under a key that signoff/pending lists, exit 1 under a key that it lacks, and exit 2 under a listed key
      - the first is counted open, and the other two fail the step and the summary
@@ -787,4 +797,4 @@ Three scripts of the project check what the sign-off command does not measure, o
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The share bound of 0.21 and the spacing bound of three quarters are loose against the 0.235 and 36 of 38 that the round rule gives in ``fairness``, so a design that loses a few of a heavy host's slots can pass them. The request limit beside restaging lanes is checked for one host (6), one idle lane (2) and writes alone on the busy lanes, and a paused partner is released in the same time step as a clock edge, so that it may start one edge later on another build, which can move that phase's offsets by one. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for the staged writes of one lane of each host, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The share bound of 0.21 and the spacing bound of three quarters are loose against the 0.235 and 36 of 38 that the round rule gives in ``fairness``, so a design that loses a few of a heavy host's slots can pass them. The request limit beside restaging lanes is checked for one host (6), one idle lane (2) and writes alone on the busy lanes, and a paused partner is released in the same time step as a clock edge, so that it may start one edge later on another build, which can move that phase's offsets by one. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for the staged writes of one lane of each host, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency. The line rate test runs weights of 1, ``cpl_ready`` at 1 and partners that never stall, 48 of the 65,536 arrangements of the hosts' starting lanes at random, and only the round trips that runs/line_rate.rst lists; a fitted figure of 8.000 to three decimals passes a host that loses fewer than 20 cycles over its 40,000. The arbitration checks count a request that waits for a reorder entry as waiting only from the cycle in which its host has room for it, judged at the host port, so while a host's reorder buffer is full they see less of its waiting than the arbiter does.

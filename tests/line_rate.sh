@@ -16,7 +16,10 @@ sim=${SIM_RUN:-$(make -s --no-print-directory -f tools/tools.mk --eval 'sim-comm
 jobs=${LINE_RATE_JOBS:-8}
 
 # ROB_ENTRIES:HOLD:WORST, as listed
-listed="48:368:8.33 64:496:8.25"
+listed="48:343:8.59 64:467:8.45"
+# Seeds of the random cases: 10 gives the worst figure at 8 cycles per entry at both sizes, and 46
+# and 24 the cases that miss the rate one cycle beyond HOLD at 48 and at 64 entries.
+seeds="1 10 24 46"
 
 if [ -z "$sim" ]; then
     echo "FAIL: no simulator command in tools/tools.mk"
@@ -25,7 +28,7 @@ fi
 rm -rf "$work"
 mkdir -p "$work"
 SIM_RUN="$sim" timeout 3600 python3 scripts/line_rate.py check --rtl "$rtl" --work "$work" --jobs "$jobs" \
-    --listed $listed
+    --seeds $seeds --listed $listed
 status=$?
 case $status in
     0) echo "pass: every host keeps one line per 8 cycles at 8 cycles per reorder entry" ;;
