@@ -21,6 +21,7 @@ package rre_ref_pkg;
     logic [3:0][63:0] arrival;
     logic [3:0]       all_credits;
     logic [3:0][31:0] earlier_beats;
+    logic [63:0]      channel_cycle;
   } expect_t;
 
   typedef struct packed {
@@ -358,6 +359,12 @@ package rre_ref_pkg;
     int raw_run [CHANNELS];
     int longest_run [CHANNELS][HOSTS];
     longint line_done [HOSTS][$];
+    // round trip of each completed line at its channel, from the partner taking the request's last
+    // beat (the first beat's cycle, and three more for a write) to the first completion beat
+    int line_round_trip [HOSTS][$];
+    // per request: host, sequence, write, channel, cycles of the last host beat, the first channel
+    // beat, the first completion beat at the channel and the last completion beat at the host
+    int trace_fd;
     longint completed [HOSTS];
     int issued [HOSTS];
     int last_latency [HOSTS];
@@ -633,6 +640,7 @@ package rre_ref_pkg;
           e = completions[host][i];
           e.issued = 1;
           e.entry = 7'(entry);
+          e.channel_cycle = now;
           completions[host][i] = e;
           break;
         end
@@ -865,6 +873,10 @@ package rre_ref_pkg;
         beat_index[host] = 0;
         completed[host]++;
         line_done[host].push_back(now);
+        line_round_trip[host].push_back(int'(e.arrival[0] - e.channel_cycle) - (e.write ? 3 : 0));
+        if (trace_fd != 0)
+          $fdisplay(trace_fd, "%0d %0d %0d %0d %0d %0d %0d %0d", host, e.seq, e.write, e.channel, e.accept_cycle,
+                    e.channel_cycle, e.arrival[0], now);
         note_room(host, now);
       end
     endfunction

@@ -1683,6 +1683,13 @@ package rre_runs_pkg;
     //   +workload_window=N            measure over N lines from each host's 1024th, with 512 lines
     //                                 more after them, so that the window ends in full traffic
     //   +workload_settle=N            or from its Nth
+    //   +workload_start=lanes +workload_lanes=DDDDDDDD
+    //                                 host h's first line is digit h (0 to 3), the lane it starts on
+    //   +workload_stagger=N           host h offers its first request a random 0 to N cycles late
+    //   +workload_trace=FILE          one line for each completed request: host, sequence number,
+    //                                 write, channel, cycles of the last host beat, of the first
+    //                                 channel beat, of the first completion beat at the channel and
+    //                                 of the last completion beat at the host
     static task test_workload();
       int lines;
       int first;
@@ -1693,6 +1700,12 @@ package rre_runs_pkg;
       int start [HOSTS];
       string op;
       string arrangement;
+      string lanes;
+      string trace;
+      int stagger;
+      int longest_trip;
+      int delay [HOSTS];
+      bit late [HOSTS][$];
       bit rate_check;
       bit write;
       real interval;
@@ -1712,6 +1725,16 @@ package rre_runs_pkg;
       void'($value$plusargs("round_trip=%d", trip));
       void'($value$plusargs("workload_op=%s", op));
       void'($value$plusargs("workload_start=%s", arrangement));
+      void'($value$plusargs("workload_lanes=%s", lanes));
+      stagger = 0;
+      void'($value$plusargs("workload_stagger=%d", stagger));
+      if ($value$plusargs("workload_trace=%s", trace)) begin
+        model.trace_fd = $fopen(trace, "w");
+        if (model.trace_fd == 0) begin
+          fail($sformatf("bench: cannot write the workload trace %s", trace));
+          return;
+        end
+      end
       settle = 1024;
       void'($value$plusargs("workload_settle=%d", settle));
       if ($value$plusargs("workload_window=%d", window)) begin
@@ -1741,6 +1764,13 @@ package rre_runs_pkg;
           "split1": start[h] = (h % 2 == 0) ? 0 : 1;
           "split2": start[h] = (h % 2 == 0) ? 0 : 2;
           "random": start[h] = random_range(0, 1023);
+          "lanes": begin
+            if (lanes.len() != HOSTS || lanes[h] < "0" || lanes[h] > "3") begin
+              fail($sformatf("bench: workload lanes '%s' are not %0d digits 0 to 3", lanes, HOSTS));
+              return;
+            end
+            start[h] = lanes[h] - "0";
+          end
           default: begin
             fail($sformatf("bench: no workload arrangement named %s", arrangement));
             return;
@@ -1751,13 +1781,25 @@ package rre_runs_pkg;
                      start[0], start[1], start[2], start[3], start[4], start[5], start[6], start[7], last - first));
 
       for (int h = 0; h < HOSTS; h++)
+        delay[h] = stagger > 0 ? random_range(0, stagger) : 0;
+      if (stagger > 0)
+        note($sformatf("workload: hosts start %0d %0d %0d %0d %0d %0d %0d %0d cycles late", delay[0], delay[1],
+                       delay[2], delay[3], delay[4], delay[5], delay[6], delay[7]));
+      for (int h = 0; h < HOSTS; h++)
         for (int k = 0; k < lines; k++) begin
           write = (op == "write") || (op == "mix" && chance(50));
-          rre_stimulus::send(h, write, IDX_PRIVATE, start[h] + k);
+          if (delay[h] == 0)
+            rre_stimulus::send(h, write, IDX_PRIVATE, start[h] + k);
+          else
+            late[h].push_back(write);
         end
       done = 0;
       window_start = 0;
-      for (int i = 0; i < 20000 + 12 * lines + 2 * trip && !done; i++) begin
+      for (int i = 0; i < 20000 + 12 * lines + 2 * trip + stagger && !done; i++) begin
+        for (int h = 0; h < HOSTS; h++)
+          if (delay[h] > 0 && i == delay[h])
+            foreach (late[h][k])
+              rre_stimulus::send(h, late[h][k], IDX_PRIVATE, start[h] + k);
         tick();
         if (window_start == 0) begin
           window_start = $realtime;
@@ -1819,6 +1861,12 @@ package rre_runs_pkg;
         end
       end
       note($sformatf("workload: worst fitted interval %0.5f cycles, host %0d", fitted, fitted_host));
+      longest_trip = 0;
+      for (int h = 0; h < HOSTS; h++)
+        for (int k = first; k <= last; k++)
+          if (model.line_round_trip[h][k] > longest_trip)
+            longest_trip = model.line_round_trip[h][k];
+      note($sformatf("workload: longest round trip in the window %0d cycles", longest_trip));
       $display("FIGURE line_interval_cycles %0.2f", worst);
       note($sformatf("workload: worst interval %0.4f cycles", worst));
       $display("FIGURE workload_start_ns %0d", longint'(window_start));
@@ -1827,6 +1875,10 @@ package rre_runs_pkg;
         fail($sformatf("workload: line rate missed, host %0d completes a line every %0.2f cycles at a round trip of %0d cycles, above 8.0",
                        worst_host, worst, trip));
       wait_quiet(8000, "workload");
+      if (model.trace_fd != 0) begin
+        $fclose(model.trace_fd);
+        model.trace_fd = 0;
+      end
       for (int h = 0; h < HOSTS; h++)
         require(cover_req_stall[h] > 0, $sformatf("request stall of host %0d", h));
     endtask
