@@ -172,14 +172,15 @@ def run_all(args, jobs):
 # it; f, of its first completion beat at the channel port; u, of its last completion beat at the
 # host port. Request k - 4 is the host's previous request on the same channel, k - E the previous
 # one in the same reorder entry. Every figure below is in cycles, for a write and for a read.
-#   intake      t[k] <= max(t[k-1] + INTAKE_GAP, u[k-E] + INTAKE_FREE, s[k-32], s[k-64]), the last
-#               two for the header buffer's 32 entries and a lane's 16 header credits
+#   intake      t[k] <= max(t[k-1] + INTAKE_GAP, u[k-E] + INTAKE_FREE, s[k-35] .. s[k-32], s[k-64]),
+#               the last terms for the header buffer's 32 entries and a lane's 16 header credits
 #   request     s[k] <= max over m of ready[k-4m] + FIRST_WAIT + m * STEP_WAIT, where
 #               ready[k] = max(t[k] + REQ_PATH, u[k-E] + FREE_PATH) and m runs from 0 back
 #               through the requests k - 4m that were ready before request k - 4m - 4 left
 #               (ready[k-4m] <= s[k-4m-4])
 #   round trip  f[k] <= s[k] + RT, RT the longest round trip
 #   completion  u[k] <= max(f[k] + CPL_PATH, u[k-1] + RELEASE_GAP)
+LANES = 4
 HDR_ENTRIES = 32
 LANE_HDR_CREDITS = 16
 INTAKE_GAP = {1: 5, 0: 1}
@@ -233,10 +234,14 @@ def premises(path, entries):
                 limit = mine[k - 1][1] + INTAKE_GAP[w]
                 if k >= entries:
                     limit = max(limit, mine[k - entries][4] + INTAKE_FREE[w])
-                # a header entry, or a lane's header credit, returns at its request's grant
-                for back in (HDR_ENTRIES, 4 * LANE_HDR_CREDITS):
-                    if k >= back:
-                        limit = max(limit, mine[k - back][2])
+                # A header entry, or a lane's header credit, returns at its request's grant. A
+                # lane's requests are granted in order, so once requests k - 35 to k - 32 (one on
+                # each lane) have left, every request up to k - 32 has, and at most 31 hold
+                # entries; request k - 64 is the 16th before it on its own lane.
+                if k >= HDR_ENTRIES + 3:
+                    limit = max(limit, max(mine[k - HDR_ENTRIES - j][2] for j in range(LANES)))
+                if k >= LANES * LANE_HDR_CREDITS:
+                    limit = max(limit, mine[k - LANES * LANE_HDR_CREDITS][2])
                 note("intake", limit - t)
             # back through the requests that were ready before the previous one on the channel left
             m = 0
