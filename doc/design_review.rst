@@ -118,7 +118,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - Reads of a line that was still being written when its lane staged it go first, then second pairs, then the lane granted least recently.
      - ``bench:mix`` (a write beside restaging lanes, held to the 10-cycle limit); the reference model holds every request whose own lane and channel are idle to that limit
    * - P9
-     - The requirements ask for one line per eight cycles at memory round trips of up to 8 cycles per reorder entry, 384 cycles at 48 entries. An entry also lives through the request and completion paths, so by Little's law the rate falls there, for the worst host over reads, writes, mixes and the lanes on which the hosts start to 8.59 cycles a line, and to 8.45 at 64 entries and 512 cycles.
+     - The requirements ask for one line per eight cycles at memory round trips of up to 8 cycles per reorder entry, 384 cycles at 48 entries. An entry also lives through the request and completion paths and their waits, so by Little's law the rate falls there: no host takes more than 10.0 cycles a line for any start of the hosts, by the bound of the Implementation plan (section Throughput), at 48 entries and 384 cycles or at 64 and 512, and the worst of the line rate test's cases takes 8.63 and 8.48.
      - medium
-     - None in the design: the latency limits bound the paths from below, and the round trip named grows with the entries. The miss is listed in signoff/pending (rows ``line_rate`` and the top's line interval goal); one line per eight cycles holds for every host up to 343 cycles (467 at 64 entries).
+     - None in the design: the latency limits bound the paths from below, and the round trip named grows with the entries. The miss is listed in signoff/pending (rows ``line_rate`` and the top's line interval goal); one line per eight cycles held for every host in every case run up to 349 cycles (480 at 64 entries).
      - tests/line_rate.sh; ``bench:workload`` at 384 cycles and with the line rate test's options

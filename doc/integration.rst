@@ -236,6 +236,6 @@ Open items
 
 The partition is signed off (host-26) and the top is not (top-41). These items are open on the closing run's layouts, as signoff/pending and the README list them:
 
-- With all hosts busy and a memory round trip of 8 cycles per reorder entry (384 cycles, counted at the channel port), the worst host completes a line every 8.59 cycles against the goal of 8.0, over reads, writes, mixes and the lanes on which the hosts start; one line per eight cycles holds for every host up to 343 cycles (Interface specification, section Latency and throughput). The sign-off's sustained workload, whose hosts all read from line 0, gives 8.33. This is the only sign-off item of the top that does not pass (SIGNOFF OPEN).
+- With all hosts busy and a memory round trip of 8 cycles per reorder entry (384 cycles, counted at the channel port), no host takes more than 10.0 cycles a line for any start of the hosts, a bound, and the worst of the line rate test's cases takes 8.63, against the goal of 8.0; one line per eight cycles held for every host in every case run up to 349 cycles (Interface specification, section Latency and throughput). The sign-off's sustained workload, whose hosts all read from line 0, gives 8.33. This is the only sign-off item of the top that does not pass (SIGNOFF OPEN).
 - Hold at FF keeps +4.8 ps in the top's sign-off on a scan link in the spine, and the views check fails at one input by 2.2 ps over its tolerance (see Timing views).
 - The block has 411,170 cell instances after layout, without decap and fill, against the specification's estimate of 192,000 cells.

@@ -457,11 +457,11 @@ Latency and throughput
 
 Both paths are counted with nothing queued ahead. For the request path the request's own lane and channel are idle, whatever the host's other lanes hold. For the completion path the memory partner holds all the completion credits of its channel when it sends the beat, so the channel's completion queue is empty, and no earlier beat of that channel for the same host is still to leave the host port, so the lane's completion queue is empty too. A beat that meets queued beats waits for them, as in any queue, and a long bank conflict stalls the channel's completion queue instead of losing data.
 
-With all eight hosts busy, each sending requests for consecutive lines back to back, every host sustains one 64-byte line per eight cycles, which is the channels' full rate, for memory round trips of up to 343 cycles at 48 reorder entries and up to 467 cycles at 64, counted at the channel port from the cycle in which the memory partner takes a request's last beat to the cycle of its first completion beat. This holds for reads, writes and mixes of the two in every case measured, with the hosts starting on one lane or on different ones. A reorder entry is held for the round trip and also for about 16 cycles while its request and completion cross the partition and the top, so the entries cannot cover the 8 cycles per entry that the requirements name. At that round trip, 384 cycles at 48 entries, the worst host completes a line every 8.59 cycles, and every 8.45 cycles at 64 entries and 512 cycles, which misses the goal of 8.0.
+With all eight hosts busy, each sending requests for consecutive lines back to back, every host sustained one 64-byte line per eight cycles, which is the channels' full rate, in every one of the 132 starts run near that round trip (below) for memory round trips of up to 349 cycles at 48 reorder entries and up to 480 cycles at 64, counted at the channel port from the cycle in which the memory partner takes a request's last beat to the cycle of its first completion beat. A reorder entry is held for the round trip and also for the request and completion paths and their waits, so the entries cannot cover the 8 cycles per entry that the requirements name. At that round trip, 384 cycles at 48 entries and 512 at 64, with equal weights, ``host<h>_cpl_ready`` at 1 and memory partners that take a beat in every cycle and return each credit in the next, no host takes more than 10.0 cycles a line at either size, whatever the lanes and cycles on which the hosts start, by a bound derived from the longest that a request can wait at its channel and behind its host's own requests (Implementation plan, section Throughput), and the worst host over the 912 starts run took 8.63 cycles a line at 48 entries and 8.48 at 64, which misses the goal of 8.0.
 
-These figures are the worst over the cases of the line rate test (Top-level testbench, section Line rate test): reads, writes and random mixes with half of each, with every host starting at line 0, host h at line h, the odd hosts at line 1 or at line 2, and 48 random sets of first lines, each host's cycles per line fitted over 5,000 lines. Address bits 7 to 6 of a host's first line give the lane on which it starts, so the eight hosts' lanes can be arranged in 65,536 ways, and an arrangement that was not run may give a higher figure. Each memory partner takes a beat every cycle, returns each credit in the next cycle and sends each completion's beats back to back. Reads with every host starting at line 0, as in the sustained workload below, give the least figure at 384 cycles, 8.33, and keep one line per eight cycles up to 368 cycles.
+The starts run are reads, writes and random mixes with half of each: with every host starting at line 0, host h at line h, the odd hosts at line 1 or at line 2, four given sets of starting lanes, random first lines, and random first lines with each host's first request up to 200 cycles late (runs/line_rate_bound.rst); the line rate test runs 21 of them, the worst among them. Each host's cycles per line are fitted over 5,000 lines from its 2,048th, and a case that misses 8.000 below 8 cycles per entry is measured again over 10,000 lines from its 4,096th, so that a slow start-up transient does not count as a miss. Each memory partner takes a beat every cycle, returns each credit in the next cycle and sends each completion's beats back to back, starting once the round trip has passed and its channel's completion link is free; a read taken within four cycles of another therefore waits for it, and its round trip runs a few cycles longer (up to 392 cycles for reads and 403 for mixes at 384), for which the bound is taken at the longest round trip. Reads with every host starting at line 0, as in the sustained workload below, take 8.33 cycles a line at 384 cycles.
 
-The testbench measures the figures below on the sustained workload and the directed runs. In the sustained workload every host reads consecutive lines from line 0, all weights are equal, ``host<h>_cpl_ready`` stays 1, and the memory partner answers each request after a fixed round trip of 8 x ``ROB_ENTRIES`` cycles (384), counted as above.
+The testbench measures the figures below on the sustained workload and the directed runs. In the sustained workload every host reads consecutive lines from line 0, all weights are equal, ``host<h>_cpl_ready`` stays 1, and the memory partner answers each request after a round trip of 8 x ``ROB_ENTRIES`` cycles (384), counted as above, or later when its channel's completion link is busy.
 
 .. list-table::
    :header-rows: 1

@@ -161,7 +161,16 @@ The completion path has exactly 7 registers against the limit of 7, so there is 
 Throughput
 ----------
 
-With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 48 entries at one line per eight cycles last 384 cycles. An entry is held for the memory round trip and also for the 16 or so cycles of the request and completion paths, so the line rate can hold only for shorter round trips, counted at the channel port from the cycle in which the memory partner takes the request's last beat to the cycle of its first completion beat. The Interface specification (section Latency and throughput) gives the figures measured over reads, writes and mixes and over the lanes on which the hosts start: one line per eight cycles for every host up to 343 cycles, and 8.59 cycles a line for the worst host at the 384 cycles (8 per reorder entry) that the requirements name. More entries do not close the gap, since the round trip named grows with them by the same 8 cycles an entry: at 64 entries one line per eight cycles holds up to 467 cycles, and the worst host takes 8.45 cycles a line at 512.
+With all eight hosts busy, a channel moves one line every four cycles for reads (four completion beats) and for writes (four request beats), so four channels give one line per cycle and each host one line per eight cycles. Little's law then bounds the life of a reorder entry: 48 entries at one line per eight cycles last 384 cycles. An entry is held for the memory round trip and also for the request and completion paths and their waits, so the line rate can hold only for shorter round trips, counted at the channel port from the cycle in which the memory partner takes the request's last beat to the cycle of its first completion beat. The Interface specification (section Latency and throughput) gives the figures: one line per eight cycles for every host in every start run up to 349 cycles, and at the 384 cycles (8 per reorder entry) that the requirements name at most 10.0 cycles a line for any start of the hosts, by the bound below, and 8.63 for the worst start run. More entries do not close the gap, since the round trip named grows with them by the same 8 cycles an entry: at 64 entries one line per eight cycles holds up to 480 cycles in every start run, and at 512 cycles the bound is again 10.0 and the worst start run takes 8.48.
+
+The bound follows from four inequalities over the requests of one host, each taken at the ports, with the host always offering its next request, weights 1, ``host<h>_cpl_ready`` at 1, and a memory partner that takes a beat in every cycle and returns its credit in the next. For request k, t is the cycle of its last beat at the host port, s of its last beat at the channel port (the partner takes it there), f of its first completion beat at the channel port and u of its last completion beat at the host port. Request k - 4 is the host's previous request on the same channel, since consecutive lines take the lanes in turn, and request k - E the previous one in the same reorder entry (E = ``ROB_ENTRIES``). Cycles are given for a write and, in brackets, for a read.
+
+- Intake: t[k] <= max(t[k-1] + 5 [1], u[k-E] + 1 [-3], s[k-35], s[k-34], s[k-33], s[k-32], s[k-64]). The host port takes a write's five beats back to back; a header that finds no free entry waits at the head of the input skid buffer, and an entry is freed when its last beat is issued, before that beat reaches the port. The other terms are the header buffer's 32 entries and a lane's 16 header credits, each returned at its request's grant: a lane's requests are granted in order, so once requests k - 35 to k - 32, one on each lane, have left, so has every request before them, and at most 31 hold entries; request k - 64 is the 16th before request k on its lane.
+- Request: with nothing queued, request k has its last beat at the channel at ready[k] = max(t[k] + 12 [9], u[k-E] + 13 [6]) (section Latency: 9 cycles to the first beat, three more to a write's last). Three things can delay it. The write-data buffer's read port serves the host's four lanes, two reads a line, so a lane's first read waits at most 6 cycles. A packet already on the channel keeps it at most 3 more cycles. The arbiter grants each host at most once in a round, a round does not close while a ready host has its weight left, and a new round starts after the host granted last, so a host already granted in the current round waits for at most the other 7 of that round and 6 of the next: 13 packets of at most 4 cycles. A grant does not wait for credits with this partner, which returns each credit within a few cycles of its beat, so that no more than 11 of the 16 are out at a grant. So s[k] <= ready[k] + 61. A request that is ready before the host's previous request on its channel has left waits behind it, and each further grant of the host there comes within 40 cycles of the one before: 4 for its own packet, 5 more until its lane shows the next packet (at most 9 after the grant, with the read port's wait), 3 for a packet granted meanwhile, and one packet of each other host in the next round, 28. So s[k] <= max over m of ready[k-4m] + 61 + 40m, with m running back through the requests that were ready before the request ahead of them on the channel left.
+- Round trip: f[k] <= s[k] + RT, with RT the longest round trip.
+- Completion: u[k] <= max(f[k] + 7 [10], u[k-1] + 2 [5]). The completion path takes 7 cycles, three more to a read's fourth beat; the reorder head's beats have the first claim on their banks, so they wait for no other beat; the host port issues the lines in order, one cycle apart for one-beat completions and four for reads, and one cycle more when consecutive lines come from different lanes.
+
+Every term is a constant added to an earlier event's cycle, so over the long run a host completes lines at least as fast as the slowest cycle through the inequalities allows, its cycle mean in max-plus terms. Through a reorder entry, from one line's last completion beat to the last completion beat of the line that takes the entry next, a write takes at most 13 + 61 + RT + 7 = RT + 81 cycles (a read RT + 77), for E lines. Through a queue of the host's own requests on one channel, a grant comes every 40 cycles for 4 lines, 10 cycles a line. The intake and the release in order give 5 and 2 (1 and 5 for reads) cycles a line, the header buffer and credits at most (12 + 61) / 32 and (12 + 61) / 64, and a path that mixes these cycles is no slower than the slowest of them. So no host takes more than max((RT + 81) / E, 10) cycles a line, whatever the lanes and the cycles on which the hosts start: 10.0 at 48 entries and 384 cycles, where the entries' cycle gives 9.69, and at 64 entries and 512 cycles, where it gives 9.27. The bound is loose, because it charges every request the longest wait at once: the worst of the 912 starts run comes to 8.63 and 8.48. ``scripts/line_rate.py`` holds the constants, computes the bound from them, and checks every inequality on every request of the test's runs at 8 cycles per entry (Top-level testbench, section Line rate test). The wait constants are argued here from the RTL and not proved formally.
 
 Verification
 ------------

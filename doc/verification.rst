@@ -149,7 +149,7 @@ Figures
      - Value
    * - ``line_interval_cycles``
      - workload: for each host, cycles from the completion of its 64th line to that of its 256th, over 192; the worst host
-     - 8.33 at 384 cycles, against a goal of 8.0; the line rate test's worst case gives 8.59
+     - 8.33 at 384 cycles, against a goal of 8.0; the line rate test's worst case gives 8.63, within the bound of 10.0 for any start
    * - ``req_latency_cycles``
      - largest over requests whose own lane and channel were idle, whatever the host's other lanes held. When the request was taken, no request of any host waited for its channel, the partner held all 16 credits, nothing had gone out on the channel for 8 cycles, and the host had three reorder entries and three header entries free. No other packet went out on the channel before it.
      - 9
@@ -423,19 +423,25 @@ Four-state reset simulation
 Line rate test
 --------------
 
-``tests/line_rate.sh`` checks the line rate figures that the Interface specification gives in section Latency and throughput. It holds them as ``ROB_ENTRIES:HOLD:WORST`` for 48 and for 64 reorder entries and runs ``scripts/line_rate.py check``, which runs the testbench's workload in the simulator once for each case, size and round trip, one thread a run and ``LINE_RATE_JOBS`` runs side by side (8 by default). A size other than the RTL's runs on a copy of the size package with ``ROB_ENTRIES`` rewritten. The round trips are HOLD, HOLD + 1 and 8 x ``ROB_ENTRIES``, and the cases are:
+``tests/line_rate.sh`` checks the line rate figures that the Interface specification gives in section Latency and throughput. It holds them as ``ROB_ENTRIES:HOLD:WORST:BOUND`` for 48 and for 64 reorder entries and runs ``scripts/line_rate.py check``, which runs the testbench's workload in the simulator once for each case, size and round trip, one thread a run and ``LINE_RATE_JOBS`` runs side by side (8 by default). A size other than the RTL's runs on a copy of the size package with ``ROB_ENTRIES`` rewritten. The round trips are HOLD, HOLD + 1 and 8 x ``ROB_ENTRIES``, and the cases are:
 
 - reads and writes, with every host starting at line 0 (``zero``), host h at line h (``host``), and the even hosts at line 0 and the odd ones at line 1 (``split1``) or at line 2 (``split2``);
 - a mix, each request a write at even odds, every host starting at line 0;
-- for each of the seeds 1, 10, 24 and 46: reads, writes and a mix with each host's first line drawn from 0 to 1023 (``random``), and a mix from line 0. Seeds 10 and 19 give the worst figures found by the sweeps below.
+- for each of the seeds 1 and 61: reads, writes and a mix with each host's first line drawn from 0 to 1023 (``random``), and a mix from line 0;
+- writes with the hosts starting on the lanes 0, 0, 1, 2, 2, 0, 2, 0 and 1, 1, 2, 3, 2, 2, 0, 1 (``+workload_start=lanes``, host h's first line is digit h);
+- for seed 7: reads, writes and a mix from random first lines, each host offering its first request a random 0 to 200 cycles late (``+workload_stagger=200``).
 
-Each run measures every host over 5,000 lines from its 1,024th completion and fits its cycles per line by least squares. A case's figure is its worst host's, and a case keeps the rate when that figure is 8.000 to three decimals. The fit is used because a busy host's completions keep a phase that wanders by up to two lines, so the interval between two given lines can read a few cycles over 8 x lines for a host whose rate over the long run is exactly 8: at 64 entries, with the odd hosts starting at line 2, reads gave 8.0032 over 5,000 lines wherever the window started, and 8.0016 over 10,000, while the fit gave 8.0000. Where a host loses the rate, the fit and the interval agree to two decimals.
+Seed 61 gives the worst figure at 8 cycles per entry at both sizes in the sweeps, the two lane sets gave figures beyond those listed before the bound (8.603 and 8.600 at 48 entries), writes with host h starting at line h miss the rate one cycle beyond HOLD at 48 entries, and the late starts of seed 7 one cycle beyond it at 64.
 
-The script exits 0 when every case keeps the rate at 8 cycles per entry, 1 when the listed figures hold and the rate is missed, and 2 when a listed figure is contradicted or a run fails for another reason (a build failure, a crash, no ``BENCH`` line, no figure, a failed check). The listed figures hold when every case keeps 8.000 at HOLD, some case misses it at HOLD + 1, and the worst figure at 8 cycles per entry rounds to WORST. Its work folder is its argument, build/tests/line_rate by default.
+Each run measures every host over 5,000 lines from its 2,048th completion and fits its cycles per line by least squares. A case's figure is its worst host's, and a case keeps the rate when that figure is 8.000 to three decimals. The fit is used because a busy host's completions keep a phase that wanders by up to two lines, so the interval between two given lines can read a few cycles over 8 x lines for a host whose rate over the long run is exactly 8: at 64 entries, with the odd hosts starting at line 2, reads gave 8.0032 over 5,000 lines wherever the window started, and 8.0016 over 10,000, while the fit gave 8.0000. Where a host loses the rate, the fit and the interval agree to two decimals. The window starts at the 2,048th line, and below 8 cycles per entry a case that misses 8.000 there is run again and measured over 10,000 lines from its 4,096th, whose figure then decides, so that a start-up transient does not read as a miss. Measured from the 1,024th line, writes from lanes 3, 2, 0, 2, 0, 2, 0, 1 at 343 cycles gave 8.0019, since host 1 falls 24 cycles behind by its 2,000th line and then keeps 8 cycles a line; from the 2,048th, writes from lanes 3, 2, 0, 2, 0, 1, 0, 1 gave 8.0016 at 344 cycles and 8.0033 at 347, and 8.0000 at both from the 4,096th.
 
-On the current RTL the script exits 1, a miss that stands in signoff/pending (row ``line_rate``): every one of its 24 cases keeps 8.000 at 343 cycles at 48 entries and at 467 cycles at 64, writes from random first lines miss it one cycle later (seed 46, 8.0038 at 344; seed 24, 8.0015 at 468), and the worst host takes 8.59 cycles a line at 384 cycles and 8.45 at 512 (writes from random first lines, seed 10). It took 4 min 30 s with 14 runs side by side on an otherwise idle machine (runs/line_rate.rst)..
+At 8 cycles per entry each run also writes a trace of every request's cycles at the ports (``+workload_trace``), and the script checks the four inequalities of the line rate bound (Implementation plan, section Throughput) on every request of every case, start-up included, and that each case's figure stays within the bound taken at its longest round trip. It prints the least margin of each inequality over the runs.
 
-The listed figures come from sweeps of the same cases with 48 random seeds at round trips around HOLD and at 8 cycles per entry (``scripts/line_rate.py sweep``, runs/line_rate.rst). The sweeps ran only the round trips that the record lists, and only 48 of the 65,536 arrangements of the hosts' starting lanes at random, so a round trip or an arrangement that was not run may give a worse figure. The partner's round trip was traced once, on the RTL before the arbitration repairs: in the sustained workload's measuring window every response started exactly 384 cycles after the partner took the request's last beat.
+The script exits 0 when every case keeps the rate at 8 cycles per entry, 1 when the listed figures hold and the rate is missed, and 2 when a listed figure is contradicted or a run fails for another reason (a build failure, a crash, no ``BENCH`` line, no figure, a missing or unparsed trace, a failed check). The listed figures hold when every case keeps 8.000 at HOLD, some case misses it at HOLD + 1, the worst figure at 8 cycles per entry rounds to WORST, the bound that the script computes from its constants rounds to BOUND, and every inequality and every case meets the bound. Its work folder is its argument, build/tests/line_rate by default.
+
+On the current RTL the script exits 1, a miss that stands in signoff/pending (row ``line_rate``): every one of its 21 cases keeps 8.000 at 349 cycles at 48 entries and at 480 cycles at 64; writes with host h from line h miss it at 350 (8.0031 from the 2,048th line, 8.0009 on the later window), and writes from random first lines with late starts (seed 7) at 481 (8.0104 on both windows); at 8 cycles per entry the worst host takes 8.63 cycles a line at 48 entries and 8.48 at 64 (writes from random first lines, seed 61), within the bound of 10.00; and the least margins of the bound's inequalities over every request are 0 cycles for the intake, 25 for the request (22 at 64 entries) and 0 for the completion. It took 1 min 58 s with 8 runs side by side on an otherwise idle machine (runs/line_rate_bound.rst).
+
+The listed round trips and worst figures come from sweeps of the same kinds of cases over more seeds and lane sets (``scripts/line_rate.py sweep``, runs/line_rate_bound.rst). HOLD and WORST are the figures of the cases run, and a start or round trip that was not run may give a figure beyond them; BOUND holds for every start, as far as its derivation in the Implementation plan holds.
 
 Checks seen to fail
 -------------------
@@ -464,6 +470,12 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
    * - ``tests/line_rate.sh``
      - the current RTL against the figures listed before the line rate test covered writes, mixes and other first lines: 8.00 up to 368 and 8.33 at 384 cycles at 48 entries, 8.00 up to 496 and 8.25 at 512 at 64 entries
      - exit 2: at 368 cycles 22 of 24 cases miss 8.000 (writes from line 0 8.0833, odd hosts' writes from line 2 8.1625), and the worst figures are 8.49 at 384 and 8.37 at 512 (writes from random first lines, seed 4); the earlier form of the script, one run of the sustained workload, gave exit 1 on the RTL at 1b63194 and exit 2 with a broken RTL file and with a simulator command that fails at once
+   * - ``tests/line_rate.sh``, on the cases with given starting lanes, late starts and the later window
+     - the figures listed before the line rate bound: 48:343:8.59 and 64:467:8.45, with the bound of 10.00 added
+     - exit 2: every case keeps 8.000 at 344 and at 468 cycles, and the worst host takes 8.63 cycles a line at 384 and 8.48 at 512 (writes from random first lines, seed 61), against the listed 8.59 and 8.45; writes from lanes 0, 0, 1, 2, 2, 0, 2, 0 gave 8.6030 and 8.4596
+   * - ``scripts/line_rate.py check``, the line rate bound's inequalities and the bound
+     - a scratch copy of the script whose request waits are 0 cycles for a request's first grant and 32 for each further one, which makes the bound 8.42 at 384 cycles; 14 cases at 48 entries (seed 61, lanes 0, 0, 1, 2, 2, 0, 2, 0)
+     - exit 2: ``the request inequality of the bound fails by 36 cycles in write-random-s61``, failing by 7 to 36 cycles in all 14 cases, and ``write-random-s61 at ROB_ENTRIES 48 takes 8.6315 cycles a line, above the bound of 8.42``, in 6 of the write cases; least margins ``intake 0, request -36, completion 0``
    * - the landing and sign-off scripts' step for a listed miss (``listed`` in scripts/steps.sh)
      - commands that exit 1 under a key that signoff/pending lists, exit 1 under a key that it lacks, and exit 2 under a listed key
      - the first is counted open, and the other two fail the step and the summary
@@ -797,4 +809,4 @@ Three scripts of the project check what the sign-off command does not measure, o
 Not tested
 ----------
 
-Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The share bound of 0.21 and the spacing bound of three quarters are loose against the 0.235 and 36 of 38 that the round rule gives in ``fairness``, so a design that loses a few of a heavy host's slots can pass them. The request limit beside restaging lanes is checked for one host (6), one idle lane (2) and writes alone on the busy lanes, and a paused partner is released in the same time step as a clock edge, so that it may start one edge later on another build, which can move that phase's offsets by one. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for the staged writes of one lane of each host, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency. The line rate test runs weights of 1, ``cpl_ready`` at 1 and partners that never stall, 48 of the 65,536 arrangements of the hosts' starting lanes at random, and only the round trips that runs/line_rate.rst lists; a fitted figure of 8.000 to three decimals passes a host that loses fewer than 20 cycles over its 40,000. The arbitration checks count a request that waits for a reorder entry as waiting only from the cycle in which its host has room for it, judged at the host port, so while a host's reorder buffer is full they see less of its waiting than the arbiter does.
+Payload parity (status 2) and control parity (``HOST_FATAL``, the stopped host port) cannot be caused at the ports, so status 2, a set ``HOST_FATAL`` bit and a fatal host's discarding of completion beats are not tested in the testbench. The partition parity test covers them at the partition's ports, but not the ``HOST_FATAL`` register or another host sharing the channel with a fatal one. That the lane queue never receives a beat without a credit is checked only by the design's own assertion, since the lanes are not ports of ``rre_top``. Scan and the scan ports are not exercised in the testbench, and ``scan_en`` stays 0; the scan shift test covers shifting through the routed netlists, and capture is not tested. The weights are held to exactly one round's worth only while every lane of the channel is backlogged and the round leaves no cycle to fill, because the rounds cannot be told apart at the ports otherwise. With reads that restage, as for host 3 at weight 15, only the host's share and spacing are bounded, and two hosts writing at weights 3 and 1 in ``mix`` are held to the upper bound alone, since their lanes are fed one write per five cycles and run dry. A weight change during traffic is checked for lost and repeated packets, not for the round in which it takes effect. The share bound of 0.21 and the spacing bound of three quarters are loose against the 0.235 and 36 of 38 that the round rule gives in ``fairness``, so a design that loses a few of a heavy host's slots can pass them. The request limit beside restaging lanes is checked for one host (6), one idle lane (2) and writes alone on the busy lanes, and a paused partner is released in the same time step as a clock edge, so that it may start one edge later on another build, which can move that phase's offsets by one. The no-gap rule is checked for a waiting host whose lane has been quiet for 16 cycles, and for the staged writes of one lane of each host, which the credits then limit to one beat per cycle. The exact request path of 9 cycles is held only for a host with nothing else waiting, and the limit of 10 for every request on an idle lane and channel. Memory errors use statuses 1 to 3 from the partner but never a partner that fails a read beat with non-zero data. Table contents are never read before they are written, so the power-up contents of the table SRAM are not observed. Exact completion cycles are checked only in the timed phase of ``bursts``, for hosts 5 and 3, with ``host<h>_cpl_ready`` at 1 and good requests alone; elsewhere only the idle-path limit holds a completion's latency. The line rate test runs weights of 1, ``cpl_ready`` at 1 and partners that never stall, 912 starts of the hosts (random first lines, given starting lanes and starts up to 200 cycles late) of the 65,536 arrangements of their starting lanes and any start cycles, and only the round trips that runs/line_rate_bound.rst lists; a fitted figure of 8.000 to three decimals passes a host that loses fewer than 20 cycles over its 40,000. So the round trips that keep 8.000 and the worst figure at 8 cycles per entry are those of the cases run: the sweeps found a worse case (8.63) than the test's cases had before (8.60), and a start not run may keep the rate only at shorter round trips. The line rate bound holds for every start only as far as its derivation does: its waits (13 other packets for a request's first grant, a grant every 40 cycles for a host's queued requests, 6 cycles at the write-data read port) are argued from the RTL by hand, not proved, and its inequalities are checked on the requests of the test's runs at 8 cycles per entry alone; the header buffer and lane credit terms of the intake inequality never bound a request in those runs, so their constants are not seen at work. The arbitration checks count a request that waits for a reorder entry as waiting only from the cycle in which its host has room for it, judged at the host port, so while a host's reorder buffer is full they see less of its waiting than the arbiter does.

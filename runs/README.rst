@@ -643,7 +643,8 @@ Checks on these runs
 - `host_signoff <host_signoff.rst>`__: the whole sign-off run of host-16.
 - `closing_signoff <closing_signoff.rst>`__: the closing ``make signoff`` from a clean checkout on the repaired RTL (host-26 and top-41), recorded in runs/signoff.csv, and the five before it on the frozen RTL (host-23 and top-37, host-22 and top-33, host-21 and top-32, host-20 and top-31, host-19 and top-29).
 - `arbitration_restage <arbitration_restage.rst>`__: the arbiter's round rule, the lane's restage and the write-data buffer's read order repaired after the freeze, with the checks before and after, the partition kept at its frozen width, and the ECO stage's hold repair at the ports (host-24, host-25, top-38 to top-40).
-- `line_rate <line_rate.rst>`__: the line rate over reads, writes, mixes and the lanes on which the hosts start, at 48 and 64 reorder entries, with the tables of every run (`line_rate_tables <line_rate_tables.rst>`__) and ``tests/line_rate.sh`` exiting 2 on the figures listed before and 1, the listed miss, on those listed now.
+- `line_rate_bound <line_rate_bound.rst>`__: the requests' cycles traced at the ports, the bound of 10.0 cycles a line at 8 cycles per reorder entry for any start of the hosts, sweeps of 912 starts at 8 cycles per entry and of 132 around the largest round trip that keeps the rate, on traffic measured after it settles, with their tables (`line_rate_bound_tables <line_rate_bound_tables.rst>`__), and ``tests/line_rate.sh`` exiting 2 on the figures listed before and 1, the listed miss, on those listed now.
+- `line_rate <line_rate.rst>`__: the line rate over reads, writes, mixes and the lanes on which the hosts start, at 48 and 64 reorder entries, with the tables of every run (`line_rate_tables <line_rate_tables.rst>`__) and ``tests/line_rate.sh`` exiting 2 on the figures listed before them and 1, the listed miss, on the figures they set, since replaced (line_rate_bound).
 - `bench_stimulus_order <bench_stimulus_order.rst>`__: the closing run's bench traffic traced port by port on the RTL and both netlists of the top, where the queued completion figure parts, and the top's mutants with ``patience = 4``.
 - `flat_timing <flat_timing.rst>`__: flat timing of top-14, top-17 and top-20 with host-16, and of the closing layouts top-29 and top-31 to top-33 with host-19 to host-22, in both modes at SS and FF.
 - `top_hold_buffers <top_hold_buffers.rst>`__: where top-14's 12,711 hold buffers went, the partitions' clock alignment and the tree's insertion delay, the 3,365 hold buffers of the closing layout by class, and the trunk trials top-34 to top-36.

@@ -4,8 +4,9 @@ Line rate over reads, writes, mixes and starting lanes
 The line rate that the documents listed came from one arrangement of the workload: every host
 reading consecutive lines from line 0. These runs measure the same workload with writes, with
 random mixes and with the hosts starting on other lanes, at 48 and at 64 reorder entries, and
-set the figures that the Interface specification now gives (section Latency and throughput) and
-that ``tests/line_rate.sh`` checks. All runs are of the RTL at 271d95e (the RTL of the closing run,
+set the figures that the Interface specification gave (section Latency and throughput) and that
+``tests/line_rate.sh`` checked until the line rate bound and the sweeps of settled traffic in
+`line_rate_bound <line_rate_bound.rst>`__ replaced them. All runs are of the RTL at 271d95e (the RTL of the closing run,
 e4e2f9f) with the testbench of that commit, in the simulator, one thread a run and 7 or 14 runs
 side by side on the 15 cores of this machine, each about 20 s.
 

@@ -18,7 +18,7 @@ sim=${SIM_RUN:-$(make -s --no-print-directory -f tools/tools.mk --eval 'sim-comm
 jobs=${LINE_RATE_JOBS:-8}
 
 # ROB_ENTRIES:HOLD:WORST:BOUND, as listed
-listed="48:343:8.59:10.00 64:467:8.45:10.00"
+listed="48:349:8.63:10.00 64:480:8.48:10.00"
 # Seeds of the random cases, starting lanes of further write cases, and seeds of the cases with
 # late starts: seed 61 gives the worst figure at 8 cycles per entry at both sizes in the sweeps,
 # lanes 00122020 and 11232201 gave figures beyond those listed before the bound, writes with host h
