@@ -133,7 +133,7 @@ Runs
    * - ``fairness``
      - Seven hosts stream reads on channel 0 while the partner takes a beat every 4 cycles, and host 0 sends a write. Then host 5 holds ``cpl_ready`` low with more reads than reorder entries while the other hosts' traffic must complete; ``HOST_FATAL`` stays 0. Then a held winner: with weights 1, 2, 4 and 4 for hosts 0 to 3 and two request credits left at a paused partner, hosts 0 and 1 each send a read to channel 0, host 1 a write and a read after it, host 0 a write, and hosts 2 and 3 twelve reads each; the partner then takes a beat every 4 cycles. Host 1 may send at most 2 packets on the channel between host 0's read and host 0's write. Last, whole weights per round, with every partner taking a beat every cycle and answering 2 cycles after the last beat. At ``WEIGHT`` 0x1111F111 every host sends 40 reads to channel 2, and while every host has a read staged, host 3 must take at least 0.21 of the packets and at least three quarters of its reads must start 4 cycles after its previous one. At 0x01A07F0F every host writes to channel 1, and at 0x11F13A1F hosts 0, 3 and 5 write and the others read on channel 3. Between two packets of host 1, in a stretch in which every host has a request staged, each host must take exactly its weight, in at least two such stretches. The first stretch is not judged, since the host after which the rounds start can still move. After six packets of host 1 the weights change to 0x21212121 while the traffic flows.
    * - ``workload``
-     - The sustained workload: every host reads 320 consecutive lines from line 0, weights 1, ``cpl_ready`` high, round trip 8 x ``ROB_ENTRIES`` cycles (384), or N cycles with ``+round_trip=N``. Prints the line interval, the round trip and the window for power. The run fails on an interval above 8.0 only with ``+line_rate_check``, since the sign-off judges the figure against its goal and a failing workload run would stop its gate-level and mutant checks. The line rate test's options set the requests (``+workload_op=read``, ``write`` or ``mix``, each request of a mix a write at even odds), each host's first line (``+workload_start=zero``, ``host``, ``split1``, ``split2`` or ``random``, see Line rate test) and a long window (``+workload_window=N`` lines from each host's 1,024th completion, or its ``+workload_settle=N``-th, with 512 more lines sent after the window); with a window the run also prints each host's interval fitted over it.
+     - The sustained workload: every host reads 320 consecutive lines from line 0, weights 1, ``cpl_ready`` high, round trip 8 x ``ROB_ENTRIES`` cycles (384), or N cycles with ``+round_trip=N``. Prints the line interval, the round trip and the window for power. The run fails on an interval above 8.0 only with ``+line_rate_check``, since the sign-off judges the figure against its goal and a failing workload run would stop its gate-level and mutant checks. The line rate test's options set the requests (``+workload_op=read``, ``write`` or ``mix``, each request of a mix a write at even odds), each host's first line (``+workload_start=zero``, ``host``, ``split1``, ``split2`` or ``random``, see Line rate test) and a long window (``+workload_window=N`` lines from each host's 1,024th completion, or its ``+workload_settle=N``-th, with 512 more lines sent after the window); with a window the run also prints each host's interval fitted over it and the longest round trip in it. Further options set given starting lanes (``+workload_start=lanes`` with ``+workload_lanes=DDDDDDDD``, host h's first line digit h), first requests up to N cycles late (``+workload_stagger=N``) and a ``TRACE`` line for each completed request with its cycles at the ports (``+workload_trace``).
 
 Each run starts from both resets at power-up, released apart, with an APB access in the first cycle after ``apb_rst_n`` rises, and programs only the table entries it uses. A run fails on its first check's message (``ERROR cycle N: ...``), ends with ``BENCH FAIL`` and ``$error``, or else prints ``BENCH PASS`` last. A watchdog ends a run that passes its cycle limit, and a run stops early after 12 errors (``+error_limit=N`` changes this, ``+verbose`` traces every request).
 
@@ -435,7 +435,7 @@ Seed 61 gives the worst figure at 8 cycles per entry at both sizes in the sweeps
 
 Each run measures every host over 5,000 lines from its 2,048th completion and fits its cycles per line by least squares. A case's figure is its worst host's, and a case keeps the rate when that figure is 8.000 to three decimals. The fit is used because a busy host's completions keep a phase that wanders by up to two lines, so the interval between two given lines can read a few cycles over 8 x lines for a host whose rate over the long run is exactly 8: at 64 entries, with the odd hosts starting at line 2, reads gave 8.0032 over 5,000 lines wherever the window started, and 8.0016 over 10,000, while the fit gave 8.0000. Where a host loses the rate, the fit and the interval agree to two decimals. The window starts at the 2,048th line, and below 8 cycles per entry a case that misses 8.000 there is run again and measured over 10,000 lines from its 4,096th, whose figure then decides, so that a start-up transient does not read as a miss. Measured from the 1,024th line, writes from lanes 3, 2, 0, 2, 0, 2, 0, 1 at 343 cycles gave 8.0019, since host 1 falls 24 cycles behind by its 2,000th line and then keeps 8 cycles a line; from the 2,048th, writes from lanes 3, 2, 0, 2, 0, 1, 0, 1 gave 8.0016 at 344 cycles and 8.0033 at 347, and 8.0000 at both from the 4,096th.
 
-At 8 cycles per entry each run also writes a trace of every request's cycles at the ports (``+workload_trace``), and the script checks the four inequalities of the line rate bound (Implementation plan, section Throughput) on every request of every case, start-up included, and that each case's figure stays within the bound taken at its longest round trip. It prints the least margin of each inequality over the runs.
+At 8 cycles per entry each run also prints a ``TRACE`` line with every request's cycles at the ports (``+workload_trace``), which the script takes out of the run's log, and the script checks the four inequalities of the line rate bound (Implementation plan, section Throughput) on every request of every case, start-up included, and that each case's figure stays within the bound taken at its longest round trip. It prints the least margin of each inequality over the runs.
 
 The script exits 0 when every case keeps the rate at 8 cycles per entry, 1 when the listed figures hold and the rate is missed, and 2 when a listed figure is contradicted or a run fails for another reason (a build failure, a crash, no ``BENCH`` line, no figure, a missing or unparsed trace, a failed check). The listed figures hold when every case keeps 8.000 at HOLD, some case misses it at HOLD + 1, the worst figure at 8 cycles per entry rounds to WORST, the bound that the script computes from its constants rounds to BOUND, and every inequality and every case meets the bound. Its work folder is its argument, build/tests/line_rate by default.
 

@@ -17,11 +17,14 @@ window; the test ran it as at 8411d6d.
 Traces
 ------
 
-The testbench's ``+workload_trace`` writes, for every completed request, the cycles of its last
+The testbench's ``+workload_trace`` prints, for every completed request, the cycles of its last
 beat at the host port, its first beat at the channel port, its first completion beat at the channel
 port and its last completion beat at the host port. Sixty runs were traced at 384 cycles and 48
 entries: reads, writes and mixes from ten lane sets (four given, six drawn), each with all hosts
-starting together and with starts up to 200 cycles late. What they showed:
+starting together and with starts up to 200 cycles late. These traces were written to files by the
+option's first form (88b864e), which the sign-off's design check refused, since the bench may not
+write files (CI at 6febdcf: ``fail bench/writes: 1 places where the bench writes a file``); the
+option now prints the same lines. What they showed:
 
 - A write's last beat at the channel comes at least 12 cycles after its last beat at the host port
   and at least 13 after the last completion beat of the request that held its reorder entry before;

@@ -103,7 +103,6 @@ def sources(rtl, pkg):
 def run(sim, files, work, entries, trip, case, window, settle, trace=False):
     op, start, seed, stagger = case
     log = work / f"e{entries}_r{trip}_{case_name(case)}.log"
-    trace_file = work / f"e{entries}_r{trip}_{case_name(case)}.trace"
     options = [f"+workload_op={op}"]
     if start.startswith("lanes:"):
         options += ["+workload_start=lanes", f"+workload_lanes={start[6:]}"]
@@ -112,7 +111,7 @@ def run(sim, files, work, entries, trip, case, window, settle, trace=False):
     if stagger:
         options.append(f"+workload_stagger={stagger}")
     if trace:
-        options.append(f"+workload_trace={trace_file}")
+        options.append("+workload_trace")
     command = sim + ["--top", "rre_tb", "--timescale", "1ns/1ps"] + files + [
         "+test=workload", f"+round_trip={trip}"] + options + [
         f"+workload_window={window}", f"+workload_settle={settle}", f"+seed={seed}", "+period_ns=1.0"]
@@ -122,6 +121,11 @@ def run(sim, files, work, entries, trip, case, window, settle, trace=False):
     except subprocess.TimeoutExpired:
         status = "timeout"
     text = log.read_text(errors="replace")
+    # the trace lines go to the check and out of the log
+    traced = [line[6:] for line in text.splitlines() if line.startswith("TRACE ")]
+    if trace:
+        log.write_text("".join(line + "\n" for line in text.splitlines() if not line.startswith("TRACE "))
+                       + f"({len(traced)} TRACE lines taken out by scripts/line_rate.py)\n")
     interval = re.findall(r"workload: worst fitted interval ([0-9.]+) cycles", text)
     window = re.findall(r"workload: worst interval ([0-9.]+) cycles", text)
     measured = re.findall(r"workload: round trip (\d+) cycles", text)
@@ -132,7 +136,7 @@ def run(sim, files, work, entries, trip, case, window, settle, trace=False):
     errors = len(re.findall(r"^ERROR cycle", text, re.M))
     good = (status == 0 and verdict == ["PASS"] and errors == 0 and len(interval) == 1 and len(window) == 1
             and measured == [str(trip)] and len(longest) == 1 and (len(late) == 1) == bool(stagger)
-            and (not trace or trace_file.is_file()))
+            and (not trace or len(traced) > 0))
     row = {
         "entries": entries, "round_trip": trip, "case": case_name(case), "op": op, "start": start,
         "seed": seed, "stagger": stagger, "first_lines": firsts[0] if firsts else "",
@@ -143,8 +147,7 @@ def run(sim, files, work, entries, trip, case, window, settle, trace=False):
         "problem": "" if good else f"exit {status}, {verdict or 'no BENCH line'}, {errors} errors, see {log}",
     }
     if trace and good:
-        row["premises"] = premises(trace_file, entries)
-        trace_file.unlink()
+        row["premises"] = premises(traced, entries, str(log))
     return row
 
 
@@ -201,11 +204,11 @@ def bound(entries, trip):
     return max(turn / entries, STEP_WAIT / 4)
 
 
-def premises(path, entries):
-    """the least margin of each inequality over every request of a trace (negative when one fails),
-    and the longest round trip in it"""
+def premises(traced, entries, path):
+    """the least margin of each inequality over every request of a run's trace lines (negative when
+    one fails), and the longest round trip in them; path names the run in messages"""
     lines = {}
-    for text in open(path):
+    for text in traced:
         fields = text.split()
         if len(fields) != 8:
             raise SystemExit(f"FAIL: {path}: unparsed trace line {text!r}")
@@ -484,4 +487,13 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # a stop with a message (a missing package line, an unparsed trace line) is a failed run, exit 2
+    try:
+        STATUS = main()
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(stop.code)
+            STATUS = 2
+        else:
+            STATUS = stop.code
+    sys.exit(STATUS)

@@ -362,9 +362,10 @@ package rre_ref_pkg;
     // round trip of each completed line at its channel, from the partner taking the request's last
     // beat (the first beat's cycle, and three more for a write) to the first completion beat
     int line_round_trip [HOSTS][$];
-    // per request: host, sequence, write, channel, cycles of the last host beat, the first channel
-    // beat, the first completion beat at the channel and the last completion beat at the host
-    int trace_fd;
+    // when set, a TRACE line for each completed request: host, sequence, write, channel, cycles of
+    // the last host beat, the first channel beat, the first completion beat at the channel and the
+    // last completion beat at the host
+    bit trace_on;
     longint completed [HOSTS];
     int issued [HOSTS];
     int last_latency [HOSTS];
@@ -874,8 +875,8 @@ package rre_ref_pkg;
         completed[host]++;
         line_done[host].push_back(now);
         line_round_trip[host].push_back(int'(e.arrival[0] - e.channel_cycle) - (e.write ? 3 : 0));
-        if (trace_fd != 0)
-          $fdisplay(trace_fd, "%0d %0d %0d %0d %0d %0d %0d %0d", host, e.seq, e.write, e.channel, e.accept_cycle,
+        if (trace_on)
+          $display("TRACE %0d %0d %0d %0d %0d %0d %0d %0d", host, e.seq, e.write, e.channel, e.accept_cycle,
                     e.channel_cycle, e.arrival[0], now);
         note_room(host, now);
       end

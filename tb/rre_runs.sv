@@ -1686,10 +1686,10 @@ package rre_runs_pkg;
     //   +workload_start=lanes +workload_lanes=DDDDDDDD
     //                                 host h's first line is digit h (0 to 3), the lane it starts on
     //   +workload_stagger=N           host h offers its first request a random 0 to N cycles late
-    //   +workload_trace=FILE          one line for each completed request: host, sequence number,
-    //                                 write, channel, cycles of the last host beat, of the first
-    //                                 channel beat, of the first completion beat at the channel and
-    //                                 of the last completion beat at the host
+    //   +workload_trace               prints a line for each completed request: TRACE, host, sequence
+    //                                 number, write, channel, cycles of the last host beat, of the
+    //                                 first channel beat, of the first completion beat at the channel
+    //                                 and of the last completion beat at the host
     static task test_workload();
       int lines;
       int first;
@@ -1701,7 +1701,6 @@ package rre_runs_pkg;
       string op;
       string arrangement;
       string lanes;
-      string trace;
       int stagger;
       int longest_trip;
       int delay [HOSTS];
@@ -1728,13 +1727,7 @@ package rre_runs_pkg;
       void'($value$plusargs("workload_lanes=%s", lanes));
       stagger = 0;
       void'($value$plusargs("workload_stagger=%d", stagger));
-      if ($value$plusargs("workload_trace=%s", trace)) begin
-        model.trace_fd = $fopen(trace, "w");
-        if (model.trace_fd == 0) begin
-          fail($sformatf("bench: cannot write the workload trace %s", trace));
-          return;
-        end
-      end
+      model.trace_on = $test$plusargs("workload_trace");
       settle = 1024;
       void'($value$plusargs("workload_settle=%d", settle));
       if ($value$plusargs("workload_window=%d", window)) begin
@@ -1875,10 +1868,7 @@ package rre_runs_pkg;
         fail($sformatf("workload: line rate missed, host %0d completes a line every %0.2f cycles at a round trip of %0d cycles, above 8.0",
                        worst_host, worst, trip));
       wait_quiet(8000, "workload");
-      if (model.trace_fd != 0) begin
-        $fclose(model.trace_fd);
-        model.trace_fd = 0;
-      end
+      model.trace_on = 0;
       for (int h = 0; h < HOSTS; h++)
         require(cover_req_stall[h] > 0, $sformatf("request stall of host %0d", h));
     endtask
