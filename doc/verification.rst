@@ -476,6 +476,9 @@ Each new check was run once on a scratch copy of the RTL with one fault planted,
    * - ``scripts/line_rate.py check``, the line rate bound's inequalities and the bound
      - a scratch copy of the script whose request waits are 0 cycles for a request's first grant and 32 for each further one, which makes the bound 8.42 at 384 cycles; 14 cases at 48 entries (seed 61, lanes 0, 0, 1, 2, 2, 0, 2, 0)
      - exit 2: ``the request inequality of the bound fails by 36 cycles in write-random-s61``, failing by 7 to 36 cycles in all 14 cases, and ``write-random-s61 at ROB_ENTRIES 48 takes 8.6315 cycles a line, above the bound of 8.42``, in 6 of the write cases; least margins ``intake 0, request -36, completion 0``
+   * - ``scripts/line_rate.py``, a stop with a message (a bad lane set, an unparsed ``TRACE`` line)
+     - ``check --lanes 0012``; and ``premises`` given the trace line ``0 1 2``
+     - exit 2 with ``FAIL: lane set 0012 is not eight digits 0 to 3``; ``FAIL: x: unparsed trace line '0 1 2'`` (before 650abbb such a stop exited 1, the listed miss's status)
    * - the landing and sign-off scripts' step for a listed miss (``listed`` in scripts/steps.sh)
      - commands that exit 1 under a key that signoff/pending lists, exit 1 under a key that it lacks, and exit 2 under a listed key
      - the first is counted open, and the other two fail the step and the summary
