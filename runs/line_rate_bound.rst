@@ -28,15 +28,15 @@ option now prints the same lines. What they showed:
 
 - A write's last beat at the channel comes at least 12 cycles after its last beat at the host port
   and at least 13 after the last completion beat of the request that held its reorder entry before;
-  a read's 9 and 6 cycles. A write is taken at the host port 1 cycle after that completion beat at
-  the earliest, and every time the entry was the only thing it waited for.
+  a read's 9 and 6 cycles. Whenever a write waited for its entry alone, the host port took its last
+  beat exactly 1 cycle after that completion beat.
 - A request's wait beyond those paths reached 36 cycles on settled traffic, more than one packet of
   each other host (28): the arbiter had granted the host early in its round, and the next round
   started behind it. At start-up a request waited up to 160 cycles behind its host's own requests on
   the same channel.
-- The last completion beat leaves the host port 7 cycles after the first completion beat reaches
-  the channel, 10 for a read, or 1 (4) cycles after the line before; 1 cycle more when the two lines
-  come from different lanes.
+- The last completion beat leaves the host port at most 7 cycles after the first completion beat
+  reaches the channel, 10 for a read, or at most 1 (4) cycles after the line before, 1 cycle more
+  when the two lines come from different lanes.
 - Writes' round trips were exactly 384 cycles. Of the reads' lines from the 2,048th on, 36% had
   longer round trips, up to 389 cycles, and mixes up to 402, because the partner sends a completion
   only when its channel's completion link is free, and reads granted less than four cycles apart
